@@ -9,6 +9,7 @@ CONFIG := signoff/cobarin_wrp.toml
 all: place
 
 -include mk/*.mk
+-include model/model.mk
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants

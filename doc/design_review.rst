@@ -1,0 +1,97 @@
+=========================
+Cobarin-WRP Design Review
+=========================
+
+The plan of Cobarin-WRP was checked for faults before design work, against the requirements alone. Each fault below was shown with a concrete failing case, and the plan was changed as stated. Rows R1 to R11 were found in the plan as first written. Rows R12 to R16 were found later in the same way and also held for the plan. The fixes are part of Cobarin-WRP Specification and Cobarin-WRP Interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At a field start every region is stopped, and the map FIFO wakes only the map region. The lookup, cache and output regions get no clock edge during the settings copy, so their copies (level thresholds, base addresses) never load, and the field's first 21 samples are filtered with the old coefficients.
+     - serious
+     - All four gates open for the transfer. Every region loads its copies before the transfer ends, and the map reader holds the field's first sample in the map FIFO until then.
+     - Bench run settings.
+   * - R2
+     - A transfer handshake whose ends are reset only by their own domains. A clk_cfg reset during a transfer lets the core copy half-cleared settings. A clk_cfg or clk_core reset while idle after an odd number of transfers makes a false request, which freezes the register side and withholds ``cfg_ack`` until the next field.
+     - serious
+     - Both ends of every handshake and FIFO are cleared when either domain is in reset. The core issues no copy strobe while it sees a clk_cfg reset, and a clk_core reset drops any freeze. R14 sets how the foreign reset is applied.
+     - Bench run resets.
+   * - R3
+     - The map filter in the map region was the map FIFO's only reader, and that region stops in bypass. The FIFO fills in 431 ns and overflows, and no field start reaches the core again.
+     - serious
+     - A map reader in the lookup region pops the FIFO, carries the line and field starts and gives zero offsets in bypass, with the same one-line output latency.
+     - Bench run bypass.
+   * - R4
+     - At the right edge, 1919.0 clamps to x0 = 1918 with a fraction of 16/16, which four bits cannot hold. Clamping before the level shift gives x0+1 = 960 at level 1, one column past that level's picture, so foreign data is blended at the right and bottom borders.
+     - serious
+     - Shift by the level first, clamp against (W>>L)-2 and (H>>L)-2, and carry five-bit fractions and nine-bit weights.
+     - Bench run corners.
+   * - R5
+     - A clk_vid reset alone in mid-line empties the FIFOs while the core keeps draining. The rest of the line leaves after the release without a line start, and its length depends on the reset length against the fill latency.
+     - serious
+     - The core discards pixels after a clk_vid reset, and the map reader and raster restart at the next field start while the lookup and fill drain normally. R13 and R16 refine the discard.
+     - Bench run vid_reset.
+   * - R6
+     - Once a backlog has built behind a miss, the head pops at 75 Mpixel/s while the output drains at 74.25 or 74.18 Mpixel/s. Nothing stops the head, so a 16-entry output FIFO overflows about 21 us into the line.
+     - serious
+     - The head pops only against a credit of free output FIFO entries, returned through the synchronized read pointer, and the output FIFO has 32 entries.
+     - Bench run slow_out.
+   * - R7
+     - With four requests outstanding, an identity warp on a row that straddles two tile rows (1,920 beats in 2,222 cycles) keeps up only for a first-beat latency of about 60 cycles. At 80 cycles the backlog reaches 627 entries and the map FIFO overflows on every odd row.
+     - serious
+     - Eight requests outstanding, which carries one beat per cycle up to a first-beat latency of 112 cycles. The interface states the latency tolerated and the demand.
+     - Bench run workload (100-cycle latency, ``mpixel_per_s``, no overflow).
+   * - R8
+     - The lookup region stops after the field's last pixel while the pixel FIFO still holds pixels waiting on fills. Their reference releases arrive with the lookup clock stopped, so slots leak in every field until the lookup stalls for good.
+     - serious
+     - A region stays enabled while another region can send it an event. The lookup region stays on while the pixel FIFO holds a pixel or a release is in flight.
+     - RTL assertion that every reference count is zero once a field has drained, bench run workload over several fields, model run.
+   * - R9
+     - The lookup stalled only on a full miss queue or a full pixel FIFO. A pixel with four misses against a queue with two free entries loses two keys, their slots never become ready and the head waits forever.
+     - minor
+     - Stall when free slots or free queue entries are fewer than the pixel's misses, and when the pixel FIFO's free entries are no more than the pixels in flight to it.
+     - Model run (pipeline model), bench run misses.
+   * - R10
+     - Trunk branches balanced at the four gates, with leaf trees of 0.45 to 1.2 mm, give 0.65 to 0.75 ns of skew against 0.6 ns. Padding every branch to the longest (2.28 mm) puts insertion at 3.52 ns against 3.5 ns, and a short ungated branch clocks the gate enables 2 ns early.
+     - serious
+     - Balance at the leaves by measured leaf latency, pad the ungated branch to leaf latency, join the SRAM clock pins to their region's tree after the tree is built, run the trunk on met3 and met4 with a wide rule, keep every region within about 1.0 mm of its gate, and budget 1.5 ns trunk, 0.5 ns gate and 1.0 ns leaf.
+     - Clock tree run (report by region), sign-off timing.
+   * - R11
+     - Each bank's read port was planned on one face. In the macro's LEF, ``addr1[6:2]`` lie on the right edge near the bottom and ``addr0[8:2]``, ``csb0``, ``web0`` and ``clk0`` on the left edge, the last three on met3.
+     - minor
+     - Orientations R0, MY, MX and R180 so that ``dout1`` faces the read channel and most of ``addr1`` the vertical channel, and a routing channel along every macro edge.
+     - Floorplan check in CI, the placed layout picture.
+   * - R12
+     - Tags survive from one field to the next. A source picture that is rewritten in frame memory for each field is then blended from tiles fetched in the previous field.
+     - serious
+     - Every settings transfer invalidates all 32 tags, also when it completes without loading during a clk_cfg reset.
+     - Bench runs settings (source changed in every field) and resets (clk_cfg reset over a field start).
+   * - R13
+     - After a clk_vid reset the core still pops pixels of the abandoned field. If each pop takes a credit and the discarded pixel never enters the output FIFO, no read ever returns that credit, and the core stops for good once 32 are lost.
+     - serious
+     - Pixels are discarded at the pop and take no credit. The credit count is held at 32 while the core sees the clk_vid reset and stays there until the first kept pixel.
+     - Bench run vid_reset (credit at 32 at the first kept pixel, output in the following fields).
+   * - R14
+     - A foreign reset applied asynchronously to running core logic clears some flops of a crossing in a cycle in which others still load. The foreign Gray pointer also jumps to zero in a step that is not a Gray step and can be seen before the clear.
+     - serious
+     - The foreign reset is synchronized on both edges and used as a synchronous clear. Gray pointers get a third synchronizer stage so that the clear arrives first, and settings copies are qualified by the synchronized clk_cfg reset, with the settings cleared three clk_cfg edges after the reset asserts.
+     - Bench run resets, crossing check at sign-off.
+   * - R15
+     - The frame-memory request budget of 4.63 ns left out the clock insertion. With the port registers at the regions' 3.0 ns, the request output misses by 0.07 ns.
+     - serious
+     - The port registers get an early leaf of at most 2.5 ns insertion, with every other sink within the 0.6 ns skew, and only an output buffer after each register, which leaves 0.46 ns. The budget is part of the clock plan.
+     - Clock tree report (insertion at the port registers) and sign-off timing.
+   * - R16
+     - A clk_vid reset early in a field, while the field's first pixel is still in the lookup or the pixel FIFO. The discard ended at the first pixel that starts a field, so it ends at that pixel, and the rest of the abandoned field is output after the release.
+     - serious
+     - Everything popped is discarded until the lookup, pixel FIFO and read and blend stages have drained. Only then does the map reader look for a field start.
+     - Bench run vid_reset (reset ending just before a field start).
+
+None of the covering runs has been made yet.

@@ -1,0 +1,675 @@
+=========================
+Cobarin-WRP Specification
+=========================
+
+Cobarin-WRP warps one channel of broadcast video by a displacement map. The map is a second video that arrives in raster order beside the output raster. Each 16-bit map sample holds signed 8-bit x and y offsets that move one output pixel's sampling point in the stored source picture. The block filters the map and scales it by a gain, adds the offset to the raster position, chooses one of three prefiltered source levels from the local stretch of the map, and blends the 2x2 quad of source pixels around the sampling point. Source pixels come from frame memory through a cache of 32 tiles.
+
+The block is one flat level, ``cobarin_wrp``, on sky130_fd_sc_hd with ten SRAM macros from the PDK. It is estimated at 36,000 standard cells until the first synthesis and runs at 75 MHz on its core clock. Three asynchronous clocks serve it: clk_core (datapath, cache and frame-memory port), clk_vid (map input and output stream) and clk_cfg (register port). The modes are ``func`` and ``shift``. Ports, registers and handshakes are specified in Cobarin-WRP Interface.
+
+Normal operation
+================
+
+A field begins when a map sample with ``map_field_start`` reaches the head of the map FIFO and the previous field has drained. The block then copies the settings from the register side into the core and invalidates every cache tag (see Settings transfer), so that every setting and the source picture take effect from the field's first pixel.
+
+The map reader pops the map FIFO once per sample. The map filter forms the filtered, scaled offset of each sample, and the address unit turns it into a source level, a quad position and two fractions. The output raster runs one map line behind the map, because the vertical filter needs map row y+1 to form output row y. Each output pixel passes the lookup, which finds or allocates the cache tiles of its quad, and waits in the pixel FIFO until those tiles are filled. The head of the pixel FIFO is popped when its tiles are ready and the output FIFO has room, its quad is read from the four cache banks, blended, and written into the output FIFO, which the clk_vid side empties onto the output stream.
+
+While quads hit in the cache, the block accepts and delivers one pixel per core cycle. A miss costs a tile request on the frame-memory port, which returns 16 beats. The lookup continues behind a miss, so misses are hidden as long as the pixel FIFO, the miss queue and the eight outstanding requests absorb them (see Throughput).
+
+A field ends when its last pixel has been written into the output FIFO (or discarded) and every busy flag of the core has cleared. ``FIELD_COUNT`` then increments and every clk_core region stops until the next field start, which covers vertical blanking. In bypass the offsets are zero and the map region stays stopped, while the map still paces the raster.
+
+Pipeline
+========
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 14 16 14 18 38
+
+   * - Unit
+     - Module (instance)
+     - Estimated cells
+     - Clock
+     - Function
+   * - Map input
+     - ``wrp_map_in`` (``u_map_in``)
+     - 1,200
+     - clk_vid
+     - Registers the map port and writes the map FIFO (32 entries of 18 bits in flops, Gray pointers).
+   * - Map reader
+     - ``wrp_map_read`` (``u_map_read``)
+     - 400
+     - lookup region
+     - Pops the map FIFO, carries line and field starts, holds the first sample of a field for the transfer, gives zero offsets in bypass.
+   * - Map filter
+     - ``wrp_map_filter`` (``u_map_filter``)
+     - 6,500
+     - map region
+     - Horizontal filter of ``H_TAPS`` taps, line buffers, vertical filter, gain, differences for the footprint.
+   * - Address unit
+     - ``wrp_addr`` (``u_addr``)
+     - 4,000
+     - lookup region
+     - Raster counters, sampling point, footprint, level, quad position and fractions.
+   * - Lookup
+     - ``wrp_lookup`` (``u_lookup``)
+     - 8,000
+     - lookup region
+     - Tile keys, 32 tags in flops, allocation, reference counts, miss queue entry, descriptor into the pixel FIFO.
+   * - Pixel FIFO
+     - ``wrp_pixel_fifo`` (``u_pixel_fifo``)
+     - 600
+     - lookup region (write), cache region (read)
+     - 256 descriptors of 64 bits, head pop against ready bits and output credit.
+   * - Fill
+     - ``wrp_fill`` (``u_fill``)
+     - 2,800
+     - cache region
+     - Miss queue (8 entries), frame-memory requests (8 outstanding), beats written into the banks, ready bits.
+   * - Cache read
+     - ``wrp_cache`` (``u_cache``)
+     - 1,500
+     - cache region
+     - Bank addresses, four bank reads, bank data registers.
+   * - Interpolator
+     - ``wrp_interp`` (``u_interp``)
+     - 6,000
+     - output region
+     - Bilinear blend of luma and key, vertical blend of chroma, rounding.
+   * - Output
+     - ``wrp_out`` (``u_out``)
+     - 2,000
+     - output region (write), clk_vid (read)
+     - Output FIFO (32 entries of 32 bits in flops, Gray pointers), output registers.
+   * - Registers
+     - ``wrp_regs`` (``u_regs``)
+     - 3,000
+     - clk_cfg
+     - Register port, settings, status reads, register side of the transfer.
+   * - Gate control
+     - ``wrp_gate_ctrl`` (``u_gate_ctrl``)
+     - 500
+     - clk_core, ungated
+     - Gate enables, transfer sequencer, field tracking, flush, core reset synchronizer and clk_core synchronizers.
+
+SRAMs, clock gates and synchronizers are used only through the wrappers ``wrp_sram_512x32``, ``wrp_sram_256x32``, ``wrp_clock_gate`` (sky130_fd_sc_hd__sdlclkp_4), ``wrp_sync`` and ``wrp_reset_sync``. Inside each SRAM wrapper the macro instance is ``u_macro``. Repair buffers may add a few thousand cells to the total, which is corrected at the first synthesis.
+
+``H_TAPS`` (odd, 3 to 7, default 5) sets the horizontal filter. Each tap costs two 8x8 multipliers and a sample register, about 750 cells, and the value is fixed once the first synthesis has been counted.
+
+The quad read runs from the sampling-address register at the end of the pixel FIFO's prefetch stage to the bank address registers (cycle 1), through the SRAM, whose data follows the falling edge (cycle 2), to the bank data registers (cycle 3). It must not exceed four cycles, because the pixel FIFO and the output credit are sized for it. The interpolator takes three cycles from the bank data registers to its blend register, and the output FIFO is written at the following edge.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - Instances
+     - Macro
+     - Use
+   * - ``u_cache_bank0`` to ``u_cache_bank3``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - Cache bank b = 2*(y & 1) + (x & 1), 512 pixels each. Port 0 takes fill writes and port 1 the quad reads.
+   * - ``u_line_buf0`` to ``u_line_buf3``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - Two rows of the horizontally filtered map, 960 words each at two samples per word. Row slot A is in buffers 0 and 1, row slot B in buffers 2 and 3. Port 0 writes row y+1 into the older slot and port 1 reads both stored rows.
+   * - ``u_pixel_fifo0``, ``u_pixel_fifo1``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - Pixel FIFO, descriptor bits 31:0 and 63:32. Port 0 writes and port 1 reads.
+
+Port 0 is used only for writes and port 1 only for reads. A word is never written on port 0 and read on port 1 in the same cycle, in any macro, because the macro's result is then undefined. The macros come with typical Liberty views only, so their timing is derated by 10% and every figure that rests on it is an estimate.
+
+The sizes follow from the picture. Four cache banks of 512 words hold 2,048 pixels, which is 32 tiles of 64 pixels. A map row of 1,920 samples of 16 bits fills 960 words, so two rows need 1,920 of the 2,048 words in the four line buffers.
+
+Arithmetic
+==========
+
+The reference model and the RTL agree bit for bit on the following. MW and MH are the width and height of ``MAP_SIZE``, W and H those of ``SRC_SIZE``, T is ``H_TAPS``, c[k] is ``HCOEF`` k (signed 8 bits) and g is ``GAIN`` (unsigned 4.4, 0 to 255). The operator ``>>>`` is an arithmetic shift right (floor), and ``sat8`` saturates to [-128, 127].
+
+Map samples
+-----------
+
+::
+
+   m(x, r) = (mx, my), signed 8-bit, x = 0..MW-1 in the line, r = map line in the field, 0..MH-1
+
+Horizontal filter
+-----------------
+
+::
+
+   half = (T-1)/2
+   hx(x,r) = sat8( (sum_{k=0}^{T-1} c[k] * mx(clampx(x + k - half), r) + 32) >>> 6 )
+   hy(x,r) likewise with my
+   clampx(i) = min(max(i, 0), MW-1)
+
+Note that c[0] multiplies the leftmost (oldest) sample, x-half.
+
+Vertical filter
+---------------
+
+Rows are replicated at the field's edges.
+
+::
+
+   clampr(i) = min(max(i, 0), MH-1)
+   vx(x,y) = (hx(x,clampr(y-1)) + 2*hx(x,y) + hx(x,clampr(y+1)) + 2) >>> 2
+   vy(x,y) likewise with hy
+
+The result always fits in 8 signed bits.
+
+Gain and bypass
+---------------
+
+::
+
+   sx = vx * g,  sy = vy * g        (signed, units of 1/16 pixel, 12.4)
+
+In bypass, sx = sy = 0 and every difference below is 0 (dxx = dyx = dxy = dyy = 0).
+
+Footprint and level
+-------------------
+
+Differences are in units of 1/16 pixel.
+
+::
+
+   dxx = sx(clampx(x+1),y) - sx(clampx(x-1),y)
+   dyx = sy(clampx(x+1),y) - sy(clampx(x-1),y)
+   dxy = g * (hx(x,clampr(y+1)) - hx(x,clampr(y-1)))
+   dyy = g * (hy(x,clampr(y+1)) - hy(x,clampr(y-1)))
+   F = max(|32 + dxx| + |dyx|, |dxy| + |32 + dyy|), saturated to 16 bits (0..65535)
+   L = 2 if F >= T2, else 1 if F >= T1, else 0
+
+An identity map gives F = 32. The vertical differences use the horizontally filtered rows y+1 and y-1 without the vertical filter, because only those rows are stored.
+
+Sampling point and quad
+-----------------------
+
+x and y are the output raster position. Positions are in units of 1/16 pixel, and a signed 18-bit value holds them.
+
+::
+
+   px = 16*x + sx,  py = 16*y + sy
+   qx = px >>> L,   qy = py >>> L
+   WL = W >> L,     HL = H >> L
+   qx = min(max(qx, 0), 16*(WL-1));  x0 = min(qx >> 4, WL-2);  fx = qx - 16*x0    (fx 0..16)
+   qy = min(max(qy, 0), 16*(HL-1));  y0 = min(qy >> 4, HL-2);  fy = qy - 16*y0    (fy 0..16)
+
+So 0 <= x0 <= WL-2 and 0 <= y0 <= HL-2, and the quad is pixels (x0..x0+1, y0..y0+1) of level L. The shift by the level comes before the clamp, so that a quad never reaches past its level's picture. A clamped fraction can be exactly 16, which is why fractions carry five bits. The four pixels of a quad always have four different parities and so fall in four different banks.
+
+Blend
+-----
+
+Each source pixel is a frame-memory field {key, chroma, luma} of 10 bits each.
+
+::
+
+   w00 = (16-fx)*(16-fy)    pixel (x0,   y0)
+   w10 = fx*(16-fy)         pixel (x0+1, y0)
+   w01 = (16-fx)*fy         pixel (x0,   y0+1)
+   w11 = fx*fy              pixel (x0+1, y0+1)
+   luma = (sum w*luma + 128) >> 8
+   key  = (sum w*key + 128) >> 8
+
+The weights take nine bits and sum to 256, and the results lie in 0 to 1023.
+
+The source is 4:2:2, with Cb on even columns and Cr on odd ones. The output pixel needs Cb if its x is even and Cr if it is odd, and the column c is the one of x0 and x0+1 whose parity equals (x & 1).
+
+::
+
+   chroma = ((16-fy)*C(c,y0) + fy*C(c,y0+1) + 8) >> 4
+   out_data = {key, chroma, luma}
+
+Tiles and cache
+===============
+
+A tile is 32 pixels wide and 2 rows high at one level. Its 18-bit key for a level-L pixel (x, y) is {L[1:0], tx, ty} with tx = x >> 5 (6 bits) and ty = y >> 1 (10 bits). A quad touches one, two or four tiles, depending on whether x0 & 31 is 31 and whether y0 is odd.
+
+The tile's frame-memory address is ``{LEVELn_BASE[25:0], 8'b0} + {ty, tx, 8'b0}``, a 34-bit sum. A tile is 16 consecutive 128-bit words (256 bytes), a tile row of a level is 64 tiles (16 KiB), and a level spans at most 1,024 tile rows (16 MiB). Beat k (0 to 15) of a tile holds the aligned quad at x = 32*tx + 2k and 2k+1 and y = 2*ty and 2*ty+1.
+
+The cache has 32 slots. Slot s holds one tile, and pixel (x, y) of it is in bank b = 2*(y & 1) + (x & 1) at address s*16 + ((x & 31) >> 1). Beat k writes word s*16 + k of every bank, with bank 0 taking bits 31:0, bank 1 bits 63:32, bank 2 bits 95:64 and bank 3 bits 127:96.
+
+Lookup
+------
+
+The lookup accepts one pixel per cycle and compares up to four distinct keys against the 32 tags, which are held in flops with valid bits, reference counts and ready bits. Hits take a reference in the compare cycle. Misses, up to four, are allocated in the following cycle from slots whose reference count is zero, never from a slot that the same pixel hits. The new tags are forwarded to the next pixel's compare. A new slot's ready bit is cleared and its key enters the miss queue. A tag that is being filled counts as a hit, and its pixels wait on the ready bit.
+
+The lookup stalls the whole front end (map reader, map filter and address unit) in any of these cases:
+
+* fewer slots are free than the pixel misses,
+* the miss queue has fewer free entries than the pixel misses,
+* the pixel FIFO has no more free entries than there are pixels between the compare and the FIFO write.
+
+Every settings transfer invalidates all 32 tags with the one-cycle strobe ``tags_invalidate``, after the previous field has drained and before the field's first sample is released. The strobe is issued in every transfer, also in one that completes without loading the copies during a clk_cfg reset. A source picture that changes in every field is therefore fetched again in each field.
+
+Pixel FIFO and fill
+-------------------
+
+Every pixel passes through the pixel FIFO, which keeps the output in raster order behind misses. The head is popped when all its slots are ready and the output credit is nonzero. A pixel popped during a flush is discarded and needs no credit (see Resets and crossings). The popped pixel's references are released in the cycle after its bank reads are issued, so a slot is never refilled under a pending read.
+
+The fill unit takes keys from the miss queue and issues one tile request for each, with at most eight outstanding. Beats return in request order and are written into the banks as they arrive. The slot's ready bit is set in the cycle after the last beat's write. Because a slot is read only once it is ready and refilled only when no reference remains, a fill write and a quad read never meet on one word. They can use ports 0 and 1 of one bank in the same cycle on different words.
+
+Output credit
+-------------
+
+The credit is the free space of the output FIFO as the core sees it. The pixel FIFO keeps a 6-bit count of kept pops, and the output stage returns the FIFO's read pointer through a three-stage Gray synchronizer and one register (``out_read_count``). The head is popped only if (kept pops - ``out_read_count``) mod 64 is less than 32. Pixels in the read and blend stages are therefore counted against the credit, and the output FIFO cannot overflow even though the core, at up to 75 Mpixel/s, is faster than an output drained at 74.25 Mpixel/s or 74.25/1.001 Mpixel/s.
+
+Clocks and clock gating
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 22 34
+
+   * - Clock
+     - Period
+     - Pin
+     - Use
+   * - clk_core
+     - 13.333 ns (75 MHz)
+     - north edge, middle
+     - map filter to interpolator, cache, frame-memory port
+   * - clk_vid
+     - 13.468 ns (74.25 MHz; 74.25/1.001 MHz is slower)
+     - south edge, middle
+     - map input and output stream
+   * - clk_cfg
+     - 40 ns (25 MHz)
+     - south edge, beside the register port
+     - register port and settings
+
+The three clocks are asynchronous to each other. In mode ``shift`` every clock runs at 50 ns (20 MHz).
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Gate
+     - Gated clock
+     - Contents
+   * - ``u_cg_map``
+     - clk_map
+     - ``wrp_map_filter`` with ``u_line_buf0`` to ``u_line_buf3``
+   * - ``u_cg_lookup``
+     - clk_lookup
+     - ``wrp_map_read``, ``wrp_addr``, ``wrp_lookup``, write side of the pixel FIFO
+   * - ``u_cg_cache``
+     - clk_cache
+     - read side of the pixel FIFO with ``u_pixel_fifo0`` and ``u_pixel_fifo1``, ``wrp_fill``, ``wrp_cache`` with ``u_cache_bank0`` to ``u_cache_bank3``, frame-memory port registers
+   * - ``u_cg_out``
+     - clk_out
+     - ``wrp_interp``, write side of ``wrp_out``
+   * - none
+     - clk_core
+     - ``wrp_gate_ctrl``
+
+Each gate is a ``wrp_clock_gate`` whose enable comes from a flop in ``wrp_gate_ctrl``. A region's clock must run in the cycle after its first valid input, so its enable is set in the cycle before. An enable stays set while its region holds work or while another region can send it an event. The enables are:
+
+::
+
+   en_map    = transfer | ((field_active | front_busy) & ~bypass_active)
+   en_lookup = transfer | field_active | map FIFO not empty | front_busy | lookup_busy | flush
+   en_cache  = transfer | field_active | lookup_busy | pixfifo_busy | fill_busy | read_busy | flush
+   en_out    = transfer | field_active | pixfifo_busy | read_busy | flush
+
+``field_active`` is set when a transfer ends and cleared when the field has drained. The lookup region wakes one cycle early from the second stage of the map FIFO's write-pointer synchronizer. The lookup region stays on while the pixel FIFO holds a pixel or a reference release is in flight, and the cache region while any request is queued or outstanding. All four gates are open during a settings transfer, and every region stops once a field has drained.
+
+The register file is on clk_cfg and the core's copies of the settings sit inside the regions, so only ``wrp_gate_ctrl`` is on the ungated branch. The specification's limit is 85% of clk_core flops behind a gate, and the share is measured on the netlist.
+
+Clock tree
+----------
+
+clk_core runs from its pin through a placed trunk to the four gates, each near the middle of its region, and to the ungated branch. The trunk buffers and gates are placed by script, and the trunk runs on met3 and met4 with double width and double spacing. The tree builder makes each region's leaf tree below its gate. The SRAM clock pins are taken off the clock before the tree is built and joined to their region's tree afterwards, because the tree builder would otherwise drive them from a separate macro tree. Balancing is done at the leaves. Once the leaf trees exist, each trunk branch is padded to the target less its gate and its measured leaf latency, and the ungated branch is padded to the same leaf latency.
+
+.. list-table:: clk_core insertion budget at the slow corner
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part
+     - Region sinks (ns)
+     - Port registers (ns)
+   * - Trunk, pin to gate
+     - 1.5
+     - 1.5
+   * - Gate
+     - 0.5
+     - 0.5
+   * - Leaf tree
+     - 1.0
+     - 0.5 at most
+   * - Insertion
+     - 3.0
+     - 2.5 at most
+   * - Spare against the 3.5 ns limit
+     - 0.5
+     - 1.0
+
+The frame-memory port registers (request and response) sit on a leaf of their own below ``u_cg_cache``, which is built apart from the region's other leaves and placed beside the pins. Their insertion must be at most 2.5 ns, as the request budget in Timing budgets requires. The skew limit of 0.6 ns holds between them and every other clk_core sink, so with the port registers at 2.5 ns every other sink must lie at or below 3.1 ns. Of the regions' 0.5 ns spare, only 0.1 ns can therefore be used. A trunk of 1.5 ns and a leaf of 1.0 ns correspond to the placement rules in Floorplan (every sink within about 3.0 mm of the clk_core pin and within about 1.0 mm of its gate).
+
+clk_vid runs from its pin to the map input stage at the west edge and to the output stage at the east edge on a trunk of equal branches. Its limits are 3.0 ns of insertion and 0.5 ns of skew. clk_cfg has a local tree at the south edge.
+
+Resets and crossings
+====================
+
+Each domain has its own active-low reset pin (``rst_core_n``, ``rst_vid_n``, ``rst_cfg_n``). A ``wrp_reset_sync`` in the domain asserts the domain's reset asynchronously and releases it at the second rising edge of the domain's clock after the pin rises (the third when the pin rises close to an edge). Every flop of the domain is reset by it, except FIFO and SRAM storage, which needs no reset. A reset pulse must last at least 120 ns, which is three cycles of the slowest clock. While the logic behind a port is in reset, that port accepts nothing.
+
+Foreign resets
+--------------
+
+A domain learns that another domain is in reset through a two-flop ``wrp_sync`` of the other domain's reset pin, so both the assertion and the release are synchronized. The result is used only as a synchronous clear of the domain's own crossing logic: its FIFO end, its handshake ends and, in clk_core, the credit count. A foreign reset is never applied asynchronously to running logic, because an asynchronous assertion inside a running domain would clear some flops of a path in a cycle in which others still load.
+
+The foreign domain's own Gray pointer is reset asynchronously the moment its reset asserts, and it then jumps to zero in one step that is not a Gray step. The synchronizers of Gray pointers therefore have three stages, one more than the foreign-reset synchronizer, so that the clear always reaches the surviving end before the jumped pointer does. The end stays cleared for as long as the foreign reset is seen.
+
+The settings copies are qualified in the same way. The core sees a clk_cfg reset through its own synchronizer and issues no copy strobe while it is seen, and the settings registers take their reset values synchronously three clk_cfg edges after the pin asserts. They are cleared from a two-flop synchronizer of the pin and have no asynchronous reset, which makes them the one exception to the rule that every flop is reset asynchronously. The register port itself is reset asynchronously and accepts nothing until one edge after the settings clear has ended. The core (two or three clk_core cycles) has therefore seen the reset before any setting changes, and it never copies a half-cleared set.
+
+.. list-table:: Foreign-reset signals
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Signal
+     - Domain
+     - Use
+   * - ``core_vid_running``
+     - clk_core
+     - clears the core ends of both FIFOs, the kept-pop count and the read-pointer register, and starts the flush
+   * - ``core_cfg_running``
+     - clk_core
+     - blocks the copy strobe, ends a transfer without loading
+   * - ``vid_core_running``
+     - clk_vid
+     - clears the clk_vid ends of both FIFOs
+   * - clk_cfg copy of ``rst_core_n``
+     - clk_cfg
+     - drops a freeze, releases a held write acknowledge, answers status reads with 0
+
+Reset of one domain
+-------------------
+
+A reset of clk_core alone resets all core state and empties both FIFOs. The register side drops any freeze and releases a held write acknowledge. Beats that the arbiter returns afterwards for requests made before the reset are not expected, so the arbiter's channel must drop its pending responses (see Cobarin-WRP Interface, Integration).
+
+A reset of clk_vid alone empties both FIFOs and puts the core into flush. The map reader and the raster abandon the field. The lookup, pixel FIFO and fill drain normally, so every reference is released and every outstanding response is written. Every pixel popped during the flush is discarded at the pop, is marked discarded through the read and blend stages, is not written into the output FIFO and takes no credit. The kept-pop count and the read-pointer register are held clear while the core sees the clk_vid reset, so the credit stays at 32 until the first kept pixel. The flush ends only when the front end, the lookup, the pixel FIFO and the read and blend stages have all emptied. Only then does the map reader look for a field start, and the first kept pixel is the first pixel of the next field. A field start cannot end the flush, because pixels of the abandoned field may still be in the pipeline when the reset ends.
+
+A reset of clk_cfg alone returns the settings to their reset values. The core keeps its current copies, and a transfer that meets the reset completes without loading them. The video path is not disturbed. The next transfer after the reset loads the reset values or whatever has been written since.
+
+After a reset of clk_vid or clk_core the map stage drops samples until the next ``map_field_start``. The outcome at every port is listed in Cobarin-WRP Interface, Resets.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Crossing
+     - Direction
+     - Method
+   * - Map FIFO
+     - clk_vid to clk_core
+     - Gray write and read pointers through three-stage synchronizers, data read from the clk_vid storage by a multiplexer addressed from the core
+   * - Output FIFO
+     - clk_core to clk_vid
+     - Gray pointers through three-stage synchronizers, data read from the clk_core storage by a multiplexer addressed from clk_vid
+   * - Overflow event
+     - clk_vid to clk_core
+     - toggle through a two-flop synchronizer
+   * - Settings bus
+     - clk_cfg to clk_core
+     - held stable by the freeze, loaded on the copy strobe
+   * - Transfer handshake
+     - both ways
+     - four-phase ``xfer_req`` and ``xfer_frozen`` through two-flop synchronizers
+   * - Status handshake
+     - both ways
+     - four-phase ``stat_req`` and ``stat_ack`` through two-flop synchronizers, ``stat_data`` and ``stat_clear`` held while qualified
+   * - Foreign resets
+     - every pair
+     - two-flop synchronizers, used as synchronous clears
+
+Every crossing path is bounded in the constraints by one clk_core period (``set_max_delay -ignore_clock_latency``) and has no hold check (``set_false_path -hold``).
+
+Settings transfer
+=================
+
+Settings are written on clk_cfg and copied into the core once per field, so every setting takes effect from the first pixel of the next field. The transfer runs as follows.
+
+#. The map reader holds a sample with ``map_field_start`` at the head of the map FIFO. Once the previous field has drained, no flush is under way and clk_vid is out of reset, ``wrp_gate_ctrl`` raises ``xfer_req`` and opens all four gates.
+#. The register side sees the request, freezes the settings, holds back acknowledges of settings writes and raises ``xfer_frozen``.
+#. The core sees ``xfer_frozen`` and issues ``settings_load`` and ``tags_invalidate`` in one clk_core cycle. Every unit loads its copies from the settings bus, and the lookup invalidates all tags.
+#. The core drops ``xfer_req``. The register side unfreezes, completes any held write and drops ``xfer_frozen``.
+#. The core sees ``xfer_frozen`` low, sets ``field_active`` and releases the first sample.
+
+The transfer takes about 21 clk_core cycles. The map FIFO's 32 entries absorb the samples that arrive meanwhile. If the core sees a clk_cfg reset in step 2 or 3, it issues ``tags_invalidate`` alone and completes the transfer. ``transfer_done`` is issued at the end of every transfer, and the map reader ignores one that it is not waiting for.
+
+Test modes
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Effect
+   * - ``func``
+     - 0
+     - 0
+     - normal operation
+   * - ``shift``
+     - 1
+     - 1
+     - every clock at 20 MHz, every clock gate open (SCE), every reset synchronizer passes its pin through
+
+Eight scan chains are stitched by location: six on clk_core of equal length, one on clk_vid and one on clk_cfg. No chain mixes clocks, and no chain ends on a synchronizer's first stage. Until scan insertion the RTL drives ``scan_out`` to 0.
+
+Floorplan
+=========
+
+Utilization counts standard cells, taps and macros over the core area. The macros cover 8 x 683.1 x 416.54 um = 2.276 mm2 for the eight 512x32 macros and 2 x 479.78 x 397.5 um = 0.381 mm2 for the two 256x32 macros, 2.658 mm2 in all. With about 0.40 mm2 of standard cells, 45% utilization needs (2.658 + 0.40) / 0.45 = 6.80 mm2 of core. At 1.4:1 (width to height) the core is sqrt(6.80 / 1.4) = 2.203 mm high and 3.084 mm wide. The cell area is an estimate, and the outline is corrected from the cell area at the first placement.
+
+The data flows from west to east, and the frame-memory port sits at the middle of the north edge beside the clk_core pin.
+
+* Cache banks form a 2x2 group next to the frame-memory pins, with the fill unit and the port registers between the pins and the group. The banks are R0 (lower left), MY (lower right), MX (upper left) and R180 (upper right), so that ``dout1`` faces a horizontal read channel between the rows and most of ``addr1`` faces the vertical channel. That channel holds the bank address and data registers. Fill writes reach the upper pair from the north and the lower pair from the south.
+* Line buffers form a 2x2 group in the same orientations west of the cache group, with the map filter in its read channel and the map input stage and pins at the west edge. Each group is at least 2 x 683.1 + 60 = 1,426 um wide. Side by side, with 40 um channels at the edges and 60 um between them, the two groups would take 2 x 1,426 + 60 + 80 = 2,992 um of the 3,084 um width and leave no room for the interpolator. The line-buffer group therefore stands lower than the cache group and as far north as that allows.
+* The pixel FIFO macros stand south of the cache group, with ``dout1`` towards the read channel and ``din0`` towards the lookup.
+* The map reader, address unit and lookup are south of the cache group. The interpolator sits between the read channel and the east edge, and the output stage at the east edge beside the output pins. The registers and test pins are at the south edge.
+
+The macros have pins on all four edges (``csb0``, ``web0`` and ``clk0`` on met3, the rest on met4). Every macro edge keeps a routing channel of at least 40 um, no pin edge faces the core boundary, macros stand at least 60 um apart where pins face each other, and only R0, MX, MY and R180 are used.
+
+Every clk_core sink is kept within about 3.0 mm (Manhattan) of the clk_core pin, and every region's sinks within about 1.0 mm of its gate. The south corners lie 1.54 + 2.20 = 3.74 mm from the pin, so they take no clk_core sinks. The white space that 45% leaves falls mainly there and along the south edge.
+
+.. list-table:: Pins
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Edge
+     - Pins
+   * - north, middle
+     - ``fm_*``, ``clk_core``
+   * - west, middle
+     - ``map_*``
+   * - east, middle
+     - ``out_*``
+   * - south
+     - ``cfg_*``, ``clk_cfg``, ``clk_vid`` (middle), resets, ``scan_*``, ``test_mode``
+
+Signals are routed on met1 to met4.
+
+Power
+=====
+
+The grid has met1 rails, vertical met4 straps and horizontal met5 straps. Over each SRAM, met5 reaches the macro's met4 supply pins (``vccd1``, ``vssd1``). The block's supply pins are the met5 straps' ends at the west and east edges, where the chip grid joins them, and those points are the sources for the drop analysis.
+
+The specification allows a static drop of 3% per rail, which is 54 mV at 1.80 V. This is the block's own share, and the chip grid's drop up to the strap ends is outside it. Each SRAM macro is assumed to draw 6 mW, so the ten macros draw 60 mW, or 33 mA per rail. The standard cells add the power of the workload run's activity.
+
+The met5 straps are sized for half of the budget (27 mV), with the rest left to met4, the rails and the vias. A load drawn at the middle of straps fed from both ends sees I*R/4, where R is the end-to-end resistance 0.0285 ohm/sq x 3,084 um / total width. Each milliampere drawn at the middle therefore needs 0.0285 x 3,084 / (4 x 27) = 0.81 um of met5 width per rail, which is 27 um for the macros alone. The strap width is set from the measured power once the workload run has given the activity.
+
+Timing budgets
+==============
+
+Timing is checked at the slow corner (ss, 1.60 V, 100 C) with scan flops, clock gates, 5% OCV and the clock uncertainty, and hold also at the fast corner. Setup uncertainty is 0.4 ns on clk_core and clk_vid and 1.2 ns on clk_cfg, and hold uncertainty is 0.05 ns. The budgets below are referred to the clock at the block's pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Path
+     - Outside delay
+     - Inside the block
+   * - Frame-memory port, each way
+     - 8.7 ns
+     - 13.333 - 8.7 = 4.63 ns, 4.23 ns after uncertainty
+   * - Map input
+     - 6.1 ns
+     - 13.468 - 6.1 = 7.37 ns
+   * - Output stream
+     - 6.7 ns
+     - 13.468 - 6.7 = 6.77 ns
+   * - Register port, each way
+     - 16 ns
+     - 40 - 16 = 24 ns
+   * - Gate enable
+     - none
+     - 13.333 - 1.5 = 11.8 ns (launch at leaf latency, capture at the gate, 1.5 ns earlier)
+   * - Quad read
+     - none
+     - three cycles, four at most
+   * - Crossings
+     - none
+     - 13.333 ns
+
+Frame-memory request
+--------------------
+
+The arbiter registers only at its own end, across the die. An output path of the block starts at the clock pin, so the request budget must carry the clock insertion of the request registers. Only an output buffer may follow each request register. At the slow corner the request outputs keep:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Term
+     - ns
+   * - Period
+     - 13.333
+   * - Output delay
+     - -8.700
+   * - Setup uncertainty
+     - -0.400
+   * - Insertion at the port registers, 2.5 ns with a 5% late derate
+     - -2.625
+   * - Clock to output of the register (sky130_fd_sc_hd__dfrtp_2, 5% derate)
+     - -0.900
+   * - Output buffer into the 20 fF port load (sky130_fd_sc_hd__buf_8, 5% derate)
+     - -0.250
+   * - Margin for the wire from the buffer to the pin
+     - 0.458
+
+A margin of about 0.46 ns remains only if the registers are clocked at 2.5 ns or earlier and placed beside the pins. At the 3.0 ns of the regions the margin would be 0.46 - 0.53 = -0.07 ns. The clock report gives the insertion at the port registers by name, and that figure is the check, because sign-off timing refers port delays to the mean clock arrival at the port registers and so leaves the insertion out.
+
+The response and ready inputs are captured on the same early leaf. Their setup budget gains the capture clock's insertion and is not critical. ``fm_req_ready`` may pass only through the hold logic of the request registers. With a minimum input delay of 0 ns, the hold check at each input register sees the whole insertion of its leaf, so hold repair adds delay on the frame-memory, map and register inputs at the fast corner.
+
+Other ports
+-----------
+
+The output stream leaves 6.77 - 0.4 = 6.37 ns. Its registers on clk_vid at up to 3.0 ns of insertion use 3.15 + 0.90 + 0.25 = 4.30 ns with the same derates, which leaves 2.07 ns. The map input leaves 7.37 - 0.4 = 6.97 ns to a register, and the register port 24 - 1.2 = 22.8 ns each way. All outputs come straight from registers, and the map and register inputs are registered before use.
+
+Throughput
+==========
+
+1080i needs 1920 x 1080 x 30 = 62.2 Mpixel/s, which is 83% of core cycles averaged over a frame. Within a line the map brings 1,920 samples in 1920 / 74.25 MHz = 25.86 us (1,939 core cycles), and the line lasts 2200 / 74.25 MHz = 29.63 us (2,222 core cycles). The lookup keeps pace with the map, and the decoupling behind it is the pixel FIFO, the map FIFO and the pipeline, about 300 entries, which is less than a line. The blend side must therefore pop 1,920 pixels in every line of 2,222 core cycles, 1920 / 2222 = 86.4% of core cycles (64.8 Mpixel/s), or the map FIFO overflows. An overflow drops samples, sets ``STATUS.overflow`` and resynchronizes at the next field.
+
+Output FIFO depth
+-----------------
+
+The credit must cover every pixel between the pop and the return of the read pointer, or the pop rate drops below one per cycle even with the output stream idle. The loop is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - Pop to the bank data registers (quad read)
+     - 3, at most 4
+   * - Blend to the blend register
+     - 3
+   * - Write into the output FIFO
+     - 1
+   * - Write pointer to clk_vid (three stages and the phase)
+     - 4
+   * - Output register loaded
+     - 1
+   * - Read pointer to clk_core (three stages, the register and the phase)
+     - 5
+   * - Credit compared at the next pop
+     - 1
+   * - Total
+     - 18, at most 19
+
+A depth of at least 19 sustains one pixel per cycle. The Gray pointers need a power of two, 16 is too small, and 32 entries leave 13 entries of margin.
+
+Frame-memory demand
+-------------------
+
+An identity warp on a row whose quads straddle two tile rows needs 120 tile fills, 1,920 beats in the line's 2,222 cycles, which is one beat per pixel. With eight requests of 16 beats outstanding, a request is issued when the oldest completes, and its first beat must arrive before the other seven have delivered their 7 x 16 = 112 beats. The port therefore sustains one beat per cycle for a first-beat latency of up to 112 cycles, counted from the edge at which the request is taken. Beyond that it delivers 128 beats in every (latency + 16) cycles, which stays above the straddling row's 0.864 beats per cycle up to a latency of 128 / 0.864 - 16 = 132 cycles. The specification's tolerance is 112 cycles, and the workload run's memory model uses 100.
+
+Verification plan
+=================
+
+The testbench is self-checking and is written from this specification and a reference model, by an author other than the RTL's. It compares every output pixel with the reference model and fails on any mismatch, missing pixel, extra pixel, protocol error on a port or hang. An assertion in the RTL checks that every reference count is zero once a field has drained. Each counterexample of the protocol model check becomes a bench case.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - What it covers
+   * - workload
+     - Full 1920-sample lines at 1080i line timing over several fields with a reference warp and a memory first-beat latency of 100 cycles. It prints ``FIGURE mpixel_per_s``, the output pixels over the time from the first to the last output pixel, and fails below 62.2 or on any overflow. Its activity is used for power.
+   * - resets
+     - Each reset alone in mid-traffic, during a settings transfer and while idle after an odd number of transfers. An access on every port in the first cycle after each reset ends. A clk_cfg reset over a field start with the source changed between the fields.
+   * - settings
+     - Thresholds, coefficients, gain, sizes and base addresses written in blanking take effect from the next field's first pixel. A settings write during a transfer is held and applies to the following field. A source picture changed in every field is fetched again.
+   * - bypass
+     - Bypass on at one field and off two fields later, with output in every field and no overflow.
+   * - corners
+     - Quads at the four corners of each level, clamped positions and fractions of 16.
+   * - vid_reset
+     - A clk_vid reset in mid-line with misses outstanding. Nothing is output until the next field, whose first pixel is the first output, and the credit is 32 at that pixel. The reset also ends just before a field start while the flush is still under way.
+   * - slow_out
+     - Offset +31 on odd rows with a fast memory and clk_vid at 74.25/1.001 MHz, so that the credit limits the pop rate.
+   * - misses
+     - Four misses per pixel against a nearly full miss queue, slots exhausted, a memory with long and irregular latency, and beats with nothing outstanding.
+   * - overflow
+     - A map FIFO overflow: sticky ``STATUS.overflow``, samples dropped until the next field start, a complete next field and the clear.
+   * - registers
+     - Reset values, read and write of every register, unlisted addresses, ``ID``, status and counter reads, status reads during a clk_core reset and back-to-back accesses.
+
+.. list-table:: Flow and other runs
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - What it covers
+   * - model
+     - The two Murphi models of the lookup protocol (see Protocol model check). It runs outside CI.
+   * - synthesis
+     - Cell count and the value of ``H_TAPS``, gated-flop share, four-state simulation that no control output is unknown after reset.
+   * - floorplan check
+     - Utilization, keep-outs, pin sides, macro orientation, scan chains and routing layers against this specification, in CI.
+   * - placement
+     - Global placement in CI, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, and the early sign-off.
+   * - clock tree
+     - Clock report by region: insertion and skew per region, at the port registers and on clk_vid.
+   * - scan
+     - Shift simulation through every chain.
+   * - sign-off
+     - Timing in both modes at the slow and fast corners with extracted parasitics, static IR drop, DRC, LVS, equivalence, crossings, the testbench on RTL and netlist, coverage and mutants.
+
+Protocol model check
+====================
+
+.. include:: protocol_model.rst
