@@ -1,0 +1,1 @@
+repair_antennas -iterations 5 -ratio_margin 30

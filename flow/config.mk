@@ -1,0 +1,59 @@
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR = $(PROJECT_DIR)/flow
+
+export DESIGN_NAME = cobarin_wrp
+export DESIGN_NICKNAME = cobarin_wrp
+export PLATFORM = sky130hd
+
+# run-time views, made by flow/sram_views.tcl
+export SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+export SRAM_VIEWS ?= $(WORK_HOME)/views
+export SRAM_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/$(macro)_TT_1p8V_25C.lib)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)
+
+# corners; synthesis maps with the platform's typical library
+export STDCELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export SLOW_LIB_FILES = $(STDCELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(STDCELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+export CORNERS = slow fast
+
+# synthesis
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
+export FLOW_SDC = $(FLOW_DIR)/flow.sdc
+export SDC_FILE = $(FLOW_SDC)
+export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export SYNTH_MEMORY_MAX_BITS = 4096
+
+# floorplan
+export CORE_AREA = 40.02 40.8 3223.68 2314.72
+export DIE_AREA = 0 0 3263.7 2355.52
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.50
+export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_chains.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna.tcl
+
+export NUM_CORES = 4

@@ -1,0 +1,114 @@
+include = "signoff/cobarin_wrp.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/sky130hd/cobarin_wrp/base/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/cobarin_wrp/base/6_final.odb"
+gds = "build/flow/results/sky130hd/cobarin_wrp/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# the run-time LEFs carry ANTENNAGATEAREA on every input, which the kit's omit;
+# the models are the project's own, quiet, with the kit's read timing
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0", "*u_macro/addr1", "*u_macro/wmask0"]
+reason = "the kit's Liberty limits these inputs to 0.04 ns, below the output slew of any cell in the library, and its tables end there; they are held to the SDC's limit"
+
+# Scan shift runs at 20 MHz from the tester, which needs no more than a fifth
+# of the 50 ns period on either side of the block, so every port in shift keeps
+# 10 ns for the tester and its board.
+[[timing.port]]
+name = ["fm_*", "map_*", "out_*", "cfg_*", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# In functional operation the scan inputs reach only scan-data pins that scan_en
+# deselects, and the scan outputs are read by nobody, so they keep the shift budget.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain ones after the floorplan and the chains are stitched after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_map_in.write_gray"]
+stages = 2
+reason = "map FIFO write pointer, Gray coded; the second stage also feeds the early lookup enable and a third register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_map_read.read_gray", "u_out.write_gray", "u_out.read_gray"]
+stages = 3
+reason = "FIFO pointers, Gray coded, with a third stage so that the foreign-reset clear arrives first"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_map_in.overflow_flag"]
+stages = 3
+reason = "overflow toggle, one change per event"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_gate_ctrl.xfer_req", "u_regs.xfer_frozen", "u_regs.stat_req", "u_gate_ctrl.stat_ack"]
+reason = "four-phase request and acknowledge levels of the settings transfer and the status read"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_map_in.storage*"]
+reason = "map FIFO words, written before the write pointer moves and read only once it has been synchronized"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_out.storage*"]
+reason = "output FIFO words, written before the write pointer moves and read only once it has been synchronized"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.set_*"]
+reason = "settings held frozen by the register side while the core copies them on settings_load"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_gate_ctrl.stat_data"]
+reason = "status and counters captured before the acknowledge rises and held until the request drops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.stat_clear"]
+reason = "clear bits held with the status request"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_vid_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "test_mode passes each reset pin around its synchronizer to the flops, and the tester holds the pins inactive while it shifts"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_vid_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "each reset pin reaches its own domain's reset synchronizer and, to clear the crossing ends, a two-flop synchronizer in every other domain"

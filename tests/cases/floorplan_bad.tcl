@@ -1,0 +1,16 @@
+# a cache bank turned on its side, a line buffer pushed against the west core
+# edge and a map pin moved to the east edge
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {[regexp {u_cache_bank1[./]u_macro$} [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient R90
+    }
+    if {[regexp {u_line_buf0[./]u_macro$} [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+        $inst setLocation [[$block getCoreArea] xMin] [[$inst getBBox] yMin]
+    }
+}
+set die [$block getDieArea]
+place_pin -pin_name map_valid -layer met3 -pin_size {1.0 0.3} \
+    -location [list [expr {[$die xMax] / 1000.0}] 1000.34]
