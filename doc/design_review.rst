@@ -16,7 +16,7 @@ The plan of Cobarin-WRP was checked for faults before design work, against the r
    * - R1
      - At a field start every region is stopped, and the map FIFO wakes only the map region. The lookup, cache and output regions get no clock edge during the settings copy, so their copies (level thresholds, base addresses) never load, and the field's first 21 samples are filtered with the old coefficients.
      - serious
-     - All four gates open for the transfer. Every region loads its copies before the transfer ends, and the map reader holds the field's first sample in the map FIFO until then.
+     - All four gates open for the transfer until the copy strobe. Every region loads its copies at that strobe, and the map reader holds the field's first sample in the map FIFO until the cycle after it.
      - Bench run settings.
    * - R2
      - A transfer handshake whose ends are reset only by their own domains. A clk_cfg reset during a transfer lets the core copy half-cleared settings. A clk_cfg or clk_core reset while idle after an odd number of transfers makes a false request, which freezes the register side and withholds ``cfg_ack`` until the next field.
@@ -52,7 +52,7 @@ The plan of Cobarin-WRP was checked for faults before design work, against the r
      - The lookup region stops after the field's last pixel while the pixel FIFO still holds pixels waiting on fills. Their reference releases arrive with the lookup clock stopped, so slots leak in every field until the lookup stalls for good.
      - serious
      - A region stays enabled while another region can send it an event. The lookup region stays on while the pixel FIFO holds a pixel or a release is in flight.
-     - RTL assertion that every reference count is zero once a field has drained, bench run workload over several fields, model run.
+     - Bench runs workload and random, with the RTL assertion that every reference count is zero once a field has drained, and the model run.
    * - R9
      - The lookup stalled only on a full miss queue or a full pixel FIFO. A pixel with four misses against a queue with two free entries loses two keys, their slots never become ready and the head waits forever.
      - minor
@@ -62,12 +62,12 @@ The plan of Cobarin-WRP was checked for faults before design work, against the r
      - Trunk branches balanced at the four gates, with leaf trees of 0.45 to 1.2 mm, give 0.65 to 0.75 ns of skew against 0.6 ns. Padding every branch to the longest (2.28 mm) puts insertion at 3.52 ns against 3.5 ns, and a short ungated branch clocks the gate enables 2 ns early.
      - serious
      - Balance at the leaves by measured leaf latency, pad the ungated branch to leaf latency, join the SRAM clock pins to their region's tree after the tree is built, run the trunk on met3 and met4 with a wide rule, keep every region within about 1.0 mm of its gate, and budget 1.5 ns trunk, 0.5 ns gate and 1.0 ns leaf.
-     - Clock tree run (report by region), sign-off timing.
+     - Clock tree run (report by region) and sign-off timing, not yet run.
    * - R11
      - Each bank's read port was planned on one face. In the macro's LEF, ``addr1[6:2]`` lie on the right edge near the bottom and ``addr0[8:2]``, ``csb0``, ``web0`` and ``clk0`` on the left edge, the last three on met3.
      - minor
      - Orientations R0, MY, MX and R180 so that ``dout1`` faces the read channel and most of ``addr1`` the vertical channel, and a routing channel along every macro edge.
-     - Floorplan check in CI, the placed layout picture.
+     - Floorplan check in CI and the placed layout picture.
    * - R12
      - Tags survive from one field to the next. A source picture that is rewritten in frame memory for each field is then blended from tiles fetched in the previous field.
      - serious
@@ -82,16 +82,16 @@ The plan of Cobarin-WRP was checked for faults before design work, against the r
      - A foreign reset applied asynchronously to running core logic clears some flops of a crossing in a cycle in which others still load. The foreign Gray pointer also jumps to zero in a step that is not a Gray step and can be seen before the clear.
      - serious
      - The foreign reset is synchronized on both edges and used as a synchronous clear. Gray pointers get a third synchronizer stage so that the clear arrives first, and settings copies are qualified by the synchronized clk_cfg reset, with the settings cleared three clk_cfg edges after the reset asserts.
-     - Bench run resets, crossing check at sign-off.
+     - Bench run resets. Crossing check at sign-off, not yet run.
    * - R15
-     - The frame-memory request budget of 4.63 ns left out the clock insertion. With the port registers at the regions' 3.0 ns, the request output misses by 0.07 ns.
+     - The frame-memory request budget of 4.63 ns, counted from the clock pin, left out the clock insertion. With the port registers at the regions' 3.0 ns, the request output misses by 0.07 ns.
      - serious
-     - The port registers get an early leaf of at most 2.5 ns insertion, with every other sink within the 0.6 ns skew, and only an output buffer after each register, which leaves 0.46 ns. The budget is part of the clock plan.
-     - Clock tree report (insertion at the port registers) and sign-off timing.
+     - The constraints count the port delays from the mean clock arrival at the port registers, so the 8.7 ns outside budget is taken from the register clock and the chip's clock tree balances that arrival against the arbiter's registers. The block's insertion delay at the port registers goes into the integration notes. The port registers stay within the 0.6 ns skew limit of the other sinks, with only an output buffer after each.
+     - Clock tree report (insertion at the port registers) and sign-off timing once the tree is built, not yet run.
    * - R16
      - A clk_vid reset early in a field, while the field's first pixel is still in the lookup or the pixel FIFO. The discard ended at the first pixel that starts a field, so it ends at that pixel, and the rest of the abandoned field is output after the release.
      - serious
      - Everything popped is discarded until the lookup, pixel FIFO and read and blend stages have drained. Only then does the map reader look for a field start.
      - Bench run vid_reset (reset ending just before a field start).
 
-None of the covering runs has been made yet.
+The bench runs named above pass on the RTL. The clock tree, routing and sign-off runs have not been made yet.

@@ -182,7 +182,7 @@ Ports
      - south
      - scan chain outputs, 0 until scan insertion
 
-The parameter ``H_TAPS`` (odd, 3 to 7, default 5) sets the number of horizontal map filter taps.
+The parameter ``H_TAPS`` (odd, 3 to 7, default 3) sets the number of horizontal map filter taps. The block is built with the default.
 
 Frame-memory read port
 ======================
@@ -190,7 +190,7 @@ Frame-memory read port
 Request
 -------
 
-``fm_req_valid`` and ``fm_req_addr`` are held stable from the cycle in which ``fm_req_valid`` rises until the request is taken. The block does not wait for ``fm_req_ready`` before it raises ``fm_req_valid``, and a new request may follow in the cycle after one is taken. ``fm_req_ready`` has no effect while ``fm_req_valid`` is low.
+``fm_req_valid`` and ``fm_req_addr`` are held stable from the cycle in which ``fm_req_valid`` rises until the request is taken. The block does not wait for ``fm_req_ready`` before it raises ``fm_req_valid``. After a request is taken, ``fm_req_valid`` is 0 for at least one cycle, so the block presents at most one request every second cycle. ``fm_req_ready`` has no effect while ``fm_req_valid`` is low.
 
 .. list-table:: Two requests, the first held for two cycles
    :header-rows: 1
@@ -202,28 +202,33 @@ Request
      - 2
      - 3
      - 4
+     - 5
    * - ``fm_req_valid``
      - 1
      - 1
      - 1
+     - 0
      - 1
      - 0
    * - ``fm_req_ready``
      - 0
      - 0
      - 1
+     - any
      - 1
      - any
    * - ``fm_req_addr``
      - A
      - A
      - A
+     - any
      - B
      - any
    * - taken at the end
      -
      -
      - A
+     -
      - B
      -
 
@@ -286,7 +291,7 @@ Beat k (0 to 15) of a tile holds the aligned quad at x = 32*tx + 2k and 2k+1 and
 
 The two top bits of each pixel are ignored. The source is 4:2:2, so the chroma field holds Cb on even columns and Cr on odd ones.
 
-A beat received with no request outstanding is ignored and sets ``STATUS.spurious_beat``. While clk_core's logic is in reset, ``fm_req_valid`` is 0 and every beat is ignored without record.
+A beat received with no request outstanding is ignored and sets ``STATUS.spurious_beat``, also in vertical blanking. While clk_core's logic is in reset, ``fm_req_valid`` is 0 and every beat is ignored without record.
 
 Demand and latency
 ------------------
@@ -352,7 +357,7 @@ Samples are dropped in these cases:
 * before the first ``map_field_start`` after a reset of clk_vid or clk_core,
 * while the map FIFO is full, in which case ``STATUS.overflow`` is set and every sample is dropped until the next ``map_field_start``.
 
-The output of a field in which an overflow occurred is incomplete. The next field is complete.
+The output of a field in which an overflow occurred is incomplete, and the pixels that are output are the first pixels of its raster in order. The next field is complete.
 
 A field whose lines or line count differ from ``MAP_SIZE`` gives undefined output, but the block does not hang, and the next complete field is correct.
 
@@ -508,7 +513,7 @@ No access waits longer than 32 clk_cfg cycles while the clocks run.
 Registers
 =========
 
-Addresses are byte addresses on ``cfg_addr``. Unlisted addresses read 0, and writes to them or to read-only registers are ignored and still acknowledged. Unused bits read 0. Every setting takes effect from the first pixel of the next field.
+Addresses are byte addresses on ``cfg_addr``. An address that is not a multiple of 4 is an unlisted address. Unlisted addresses read 0, and writes to them or to read-only registers are ignored and still acknowledged. Unused bits read 0. Every setting takes effect from the first pixel of the next field.
 
 .. list-table::
    :header-rows: 1
@@ -595,11 +600,11 @@ Addresses are byte addresses on ``cfg_addr``. Unlisted addresses read 0, and wri
    * - 0x0FC
      - ``ID``
      - [31:16] 0x5752, [15:8] H_TAPS, [7:0] 0x01
-     - 0x57520501 with H_TAPS = 5
+     - 0x57520301 with H_TAPS = 3
      - R
      - constant
 
-``STATUS.overflow`` is set when a map sample is dropped because the map FIFO is full. ``STATUS.spurious_beat`` is set by a response beat with nothing outstanding. ``STATUS.field_active`` is 1 from the end of a field's settings transfer until the field has drained. ``FIELD_COUNT`` counts every drained field, including one abandoned after an overflow or a clk_vid reset. ``FILL_COUNT`` counts requests taken (``fm_req_valid`` and ``fm_req_ready`` high at an edge). Both counters wrap.
+``STATUS.overflow`` is set when a map sample is dropped because the map FIFO is full. ``STATUS.spurious_beat`` is set by a response beat with nothing outstanding. ``STATUS.field_active`` is 1 from the cycle after the copy of a field's settings until the field has drained. A field in which an overflow occurred stays active until the next ``map_field_start`` abandons it. ``FIELD_COUNT`` counts every drained field, including one abandoned after an overflow or a clk_vid reset. ``FILL_COUNT`` counts requests taken (``fm_req_valid`` and ``fm_req_ready`` high at an edge). Both counters wrap.
 
 The settings must meet these requirements. Outside them the output is undefined, but the block does not hang.
 
@@ -620,7 +625,7 @@ Concurrent events
      - The acknowledge is held until the register side unfreezes. The write then takes effect, after the copy, so it applies from the field after the one that the transfer starts. A settings write acknowledged before the freeze applies to the field that the transfer starts.
    * - A settings write in the same clk_cfg cycle as the freeze
      - The freeze wins, and the write is held.
-   * - A read or a ``STATUS`` access during a transfer
+   * - A read, a ``STATUS`` access or a write to a read-only or unlisted address during a transfer
      - Served without waiting. A settings read returns the frozen value.
    * - Two writes to one register before a field start
      - The later one is copied.
@@ -666,7 +671,7 @@ Each reset pin asserts asynchronously. The logic of the pin's own domain leaves 
      - While asserted
      - Outcome
    * - clk_core
-     - ``fm_req_valid`` is 0 and beats are ignored. Map samples are dropped. Status reads return 0 with an acknowledge. Settings writes are not held.
+     - ``fm_req_valid`` is 0 and beats are ignored. Map samples are dropped. Pixels already in the output FIFO can still leave in the first three clk_vid cycles after the pin falls, and then ``out_valid`` stays 0. Status reads return 0 with an acknowledge. Settings writes are not held.
      - All core state is reset, both FIFOs are emptied and every outstanding request is forgotten, so the arbiter must drop their responses. ``STATUS``, ``FIELD_COUNT`` and ``FILL_COUNT`` read 0. The map stage waits for the next ``map_field_start``, and the next field is complete.
    * - clk_vid
      - Map samples are dropped. All ``out_*`` are 0.
@@ -695,7 +700,7 @@ An access in the first cycles after a reset pin rises has these outcomes, counti
      - Returns 0, either from the reset answer or from the freshly reset core.
    * - clk_vid
      - Map sample with ``map_field_start``
-     - Dropped at edges 1 and 2, taken from edge 4 on, either at edge 3, and held until the core's flush has ended.
+     - Dropped at edges 1 to 3, taken from edge 5 on, and held until the core's flush has ended. At edge 4 it is taken when the clk_vid logic leaves reset at edge 2 and dropped when it leaves reset at edge 3.
    * - clk_vid
      - Output stream
      - ``out_valid`` stays 0 until the first pixel of the first field taken.
@@ -744,7 +749,7 @@ Drivers and loads. Every input other than a clock is timed with a sky130_fd_sc_h
      - 16 ns
      - 24 ns each way
 
-The delays are referred to the clock at the block's pin. The frame-memory port registers are clocked at no more than 2.5 ns of insertion, which the clock report gives by name. The minimum input and output delays are 0 ns.
+Each delay is counted from the mean arrival of the port's clock at the block's registers on that port's paths, not from the clock pin. The chip's clock tree must therefore balance that arrival against the registers at the other end of each port, the frame-memory arbiter's registers in particular. The block's insertion delay at its port registers is given by name in the clock report. The clock tree has not been built yet, and until it is, the insertion budget of 3.0 ns on clk_core and on clk_vid stands in for it. The minimum input and output delays are 0 ns.
 
 Supply. The supply pins are the ends of the met5 straps at the west and east edges. The static drop limit of 3% (54 mV at 1.80 V) counts from those points, so the chip grid's own drop up to them is additional.
 

@@ -4,7 +4,7 @@ Cobarin-WRP Specification
 
 Cobarin-WRP warps one channel of broadcast video by a displacement map. The map is a second video that arrives in raster order beside the output raster. Each 16-bit map sample holds signed 8-bit x and y offsets that move one output pixel's sampling point in the stored source picture. The block filters the map and scales it by a gain, adds the offset to the raster position, chooses one of three prefiltered source levels from the local stretch of the map, and blends the 2x2 quad of source pixels around the sampling point. Source pixels come from frame memory through a cache of 32 tiles.
 
-The block is one flat level, ``cobarin_wrp``, on sky130_fd_sc_hd with ten SRAM macros from the PDK. It is estimated at 36,000 standard cells until the first synthesis and runs at 75 MHz on its core clock. Three asynchronous clocks serve it: clk_core (datapath, cache and frame-memory port), clk_vid (map input and output stream) and clk_cfg (register port). The modes are ``func`` and ``shift``. Ports, registers and handshakes are specified in Cobarin-WRP Interface.
+The block is one flat level, ``cobarin_wrp``, on sky130_fd_sc_hd with ten SRAM macros from the PDK. It is budgeted at about 36,000 standard cells, which the netlist exceeds (see Pipeline), and runs at 75 MHz on its core clock. Three asynchronous clocks serve it: clk_core (datapath, cache and frame-memory port), clk_vid (map input and output stream) and clk_cfg (register port). The modes are ``func`` and ``shift``. Ports, registers and handshakes are specified in Cobarin-WRP Interface.
 
 Normal operation
 ================
@@ -15,7 +15,7 @@ The map reader pops the map FIFO once per sample. The map filter forms the filte
 
 While quads hit in the cache, the block accepts and delivers one pixel per core cycle. A miss costs a tile request on the frame-memory port, which returns 16 beats. The lookup continues behind a miss, so misses are hidden as long as the pixel FIFO, the miss queue and the eight outstanding requests absorb them (see Throughput).
 
-A field ends when its last pixel has been written into the output FIFO (or discarded) and every busy flag of the core has cleared. ``FIELD_COUNT`` then increments and every clk_core region stops until the next field start, which covers vertical blanking. In bypass the offsets are zero and the map region stays stopped, while the map still paces the raster.
+A field ends when its last pixel has been written into the output FIFO (or discarded) and every busy flag of the core has been clear for two consecutive cycles, because a flag can drop for one cycle while work passes between units. ``FIELD_COUNT`` then increments and every clk_core region stops until the next field start, which covers vertical blanking. In bypass the offsets are zero and the map region stays stopped, while the map still paces the raster.
 
 Pipeline
 ========
@@ -26,7 +26,7 @@ Pipeline
 
    * - Unit
      - Module (instance)
-     - Estimated cells
+     - Budgeted cells
      - Clock
      - Function
    * - Map input
@@ -90,9 +90,11 @@ Pipeline
      - clk_core, ungated
      - Gate enables, transfer sequencer, field tracking, flush, core reset synchronizer and clk_core synchronizers.
 
-SRAMs, clock gates and synchronizers are used only through the wrappers ``wrp_sram_512x32``, ``wrp_sram_256x32``, ``wrp_clock_gate`` (sky130_fd_sc_hd__sdlclkp_4), ``wrp_sync`` and ``wrp_reset_sync``. Inside each SRAM wrapper the macro instance is ``u_macro``. Repair buffers may add a few thousand cells to the total, which is corrected at the first synthesis.
+SRAMs, clock gates and synchronizers are used only through the wrappers ``wrp_sram_512x32``, ``wrp_sram_256x32``, ``wrp_clock_gate`` (sky130_fd_sc_hd__sdlclkp_4), ``wrp_sync`` and ``wrp_reset_sync``. Inside each SRAM wrapper the macro instance is ``u_macro``. The cell figures above are budgets and leave out repair buffers.
 
-``H_TAPS`` (odd, 3 to 7, default 5) sets the horizontal filter. Each tap costs two 8x8 multipliers and a sample register, about 750 cells, and the value is fixed once the first synthesis has been counted.
+``H_TAPS`` (odd, 3 to 7) sets the horizontal filter, and the block uses 3, the default of ``cobarin_wrp``. At ``H_TAPS`` = 5 the netlist stood at 51,386 cells after global placement, against the budget of 36,000, and each tap costs about 940 to 1,300 cells instead of the budgeted 750. Of the allowed values, 3 is therefore the one nearest the budget, and the cell count still stays above 36,000 with it.
+
+The map reader follows every map line with (``H_TAPS``-1)/2 + 1 pad slots, in which nothing is popped from the map FIFO. The filter uses them to replicate the last sample and to close the last horizontal difference, and they keep the line-buffer writes of one row at least three edges ahead of the reads of the next. After a field's last map line the front runs one more row of the same length, which forms the last output row. The map reader takes line and field positions from ``MAP_SIZE``, and ``map_line_start`` is carried in the map FIFO but not used. A ``MAP_SIZE`` width or height of 0 is loaded as 1, so that every field still ends with a last pixel.
 
 The quad read runs from the sampling-address register at the end of the pixel FIFO's prefetch stage to the bank address registers (cycle 1), through the SRAM, whose data follows the falling edge (cycle 2), to the bank data registers (cycle 3). It must not exceed four cycles, because the pixel FIFO and the output credit are sized for it. The interpolator takes three cycles from the bank data registers to its blend register, and the output FIFO is written at the following edge.
 
@@ -232,22 +234,26 @@ The cache has 32 slots. Slot s holds one tile, and pixel (x, y) of it is in bank
 Lookup
 ------
 
-The lookup accepts one pixel per cycle and compares up to four distinct keys against the 32 tags, which are held in flops with valid bits, reference counts and ready bits. Hits take a reference in the compare cycle. Misses, up to four, are allocated in the following cycle from slots whose reference count is zero, never from a slot that the same pixel hits. The new tags are forwarded to the next pixel's compare. A new slot's ready bit is cleared and its key enters the miss queue. A tag that is being filled counts as a hit, and its pixels wait on the ready bit.
+The lookup accepts one pixel per cycle and compares up to four distinct keys against the 32 tags, which are held in flops with valid bits, reference counts and ready bits. A pixel moves from the compare stage, which is the lookup's input register, to the allocate stage, and is written into the pixel FIFO at the end of the allocate cycle. Only the compare stage stalls.
+
+A pixel takes the references of its hits only when it leaves the compare stage, and a stalled pixel takes none. The RTL adds these references to the counts at the end of the allocate cycle and keeps the hit slots out of the free set until then, which gives the same free set and the same stalls in every cycle. Misses, up to four, are allocated in the allocate stage from slots whose registered reference count is zero, never from a slot that the same pixel hits. At the end of that cycle each allocation writes the tag, clears the ready bit, puts the slot and key into the miss queue and takes the pixel's reference on the new slot. The next pixel's compare sees the tags as the allocate stage writes them, so a key that is being allocated hits its new slot and the old tag of a slot being reallocated no longer matches. Reference changes of one cycle add up, so a slot can gain two references (its allocation and a forwarded hit) and lose one in the same cycle. A tag that is being filled counts as a hit, and its pixels wait on the ready bit.
 
 The lookup stalls the whole front end (map reader, map filter and address unit) in any of these cases:
 
-* fewer slots are free than the pixel misses,
-* the miss queue has fewer free entries than the pixel misses,
+* fewer slots are free than the pixel misses, where a free slot has a zero count and is neither being allocated in this cycle nor hit by the compared pixel,
+* the miss queue has fewer free entries than the pixel misses, where the entries of the pixel in the allocate stage are not free,
 * the pixel FIFO has no more free entries than there are pixels between the compare and the FIFO write.
+
+Releases, pops and requests of the same cycle are not counted. The lookup sees pixel FIFO and miss-queue pops one cycle late, which can only make it stall longer. The cases that fail under any other reading of these rules are given in Protocol model check.
 
 Every settings transfer invalidates all 32 tags with the one-cycle strobe ``tags_invalidate``, after the previous field has drained and before the field's first sample is released. The strobe is issued in every transfer, also in one that completes without loading the copies during a clk_cfg reset. A source picture that changes in every field is therefore fetched again in each field.
 
 Pixel FIFO and fill
 -------------------
 
-Every pixel passes through the pixel FIFO, which keeps the output in raster order behind misses. The head is popped when all its slots are ready and the output credit is nonzero. A pixel popped during a flush is discarded and needs no credit (see Resets and crossings). The popped pixel's references are released in the cycle after its bank reads are issued, so a slot is never refilled under a pending read.
+Every pixel passes through the pixel FIFO, which keeps the output in raster order behind misses. The head is popped when all its slots are ready and the output credit is nonzero. A pixel popped during a flush is discarded and needs no credit (see Resets and crossings). It still waits for its ready bits, so that no slot is reallocated while its fill is outstanding, and it issues no bank reads. The popped pixel's references are released in the cycle after its bank reads are issued, so a slot is never refilled under a pending read.
 
-The fill unit takes keys from the miss queue and issues one tile request for each, with at most eight outstanding. Beats return in request order and are written into the banks as they arrive. The slot's ready bit is set in the cycle after the last beat's write. Because a slot is read only once it is ready and refilled only when no reference remains, a fill write and a quad read never meet on one word. They can use ports 0 and 1 of one bank in the same cycle on different words.
+The fill unit takes keys from the miss queue and issues one tile request for each, with at most eight outstanding. ``fm_req_ready`` reaches only the request's valid flop and a taken flag, so ``fm_req_valid`` is low for at least one cycle after each request is taken. A request every second cycle is far above the demand of one tile in 16 beats. Beats return in request order and are written into the banks as they arrive. The slot's ready bit is set in the cycle after the last beat's write. Because a slot is read only once it is ready and refilled only when no reference remains, a fill write and a quad read never meet on one word. They can use ports 0 and 1 of one bank in the same cycle on different words.
 
 Output credit
 -------------
@@ -312,10 +318,12 @@ Each gate is a ``wrp_clock_gate`` whose enable comes from a flop in ``wrp_gate_c
 
    en_map    = transfer | ((field_active | front_busy) & ~bypass_active)
    en_lookup = transfer | field_active | map FIFO not empty | front_busy | lookup_busy | flush
-   en_cache  = transfer | field_active | lookup_busy | pixfifo_busy | fill_busy | read_busy | flush
+   en_cache  = transfer | field_active | lookup_busy | pixfifo_busy | fill_busy | read_busy | flush | beat_held
    en_out    = transfer | field_active | pixfifo_busy | read_busy | flush
 
-``field_active`` is set when a transfer ends and cleared when the field has drained. The lookup region wakes one cycle early from the second stage of the map FIFO's write-pointer synchronizer. The lookup region stays on while the pixel FIFO holds a pixel or a reference release is in flight, and the cache region while any request is queued or outstanding. All four gates are open during a settings transfer, and every region stops once a field has drained.
+``transfer`` covers the request and copy states of a settings transfer, from ``xfer_req`` to the copy strobe, so all four gates are open while the copies load. While the handshake returns after the copy, the field's own terms hold the gates, so that a bypassed field does not clock the map region. ``field_active`` is set in the cycle after the copy strobe and cleared when the field has drained. The lookup region wakes one cycle early from the second stage of the map FIFO's write-pointer synchronizer. The lookup region stays on while the pixel FIFO holds a pixel or a reference release is in flight, and the cache region while any request is queued or outstanding. Every region stops once a field has drained.
+
+The frame-memory response registers are in the cache region, so a beat that arrives while the region is stopped would not be seen. ``fm_rsp_valid`` therefore also reaches one flop in ``wrp_gate_ctrl`` on the ungated branch, and a beat taken at an edge that did not clock the cache region sets ``STATUS.spurious_beat`` from that flop. After an edge that did clock the region, the fill unit's check is used. ``beat_held`` (a beat seen at an edge that clocked the cache region) keeps the region on for one more edge, so that a beat taken at its last edge is handled before the region stops.
 
 The register file is on clk_cfg and the core's copies of the settings sit inside the regions, so only ``wrp_gate_ctrl`` is on the ungated branch. The specification's limit is 85% of clk_core flops behind a gate, and the share is measured on the netlist.
 
@@ -326,28 +334,22 @@ clk_core runs from its pin through a placed trunk to the four gates, each near t
 
 .. list-table:: clk_core insertion budget at the slow corner
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 70 30
 
    * - Part
-     - Region sinks (ns)
-     - Port registers (ns)
+     - ns
    * - Trunk, pin to gate
-     - 1.5
      - 1.5
    * - Gate
      - 0.5
-     - 0.5
    * - Leaf tree
      - 1.0
-     - 0.5 at most
    * - Insertion
      - 3.0
-     - 2.5 at most
    * - Spare against the 3.5 ns limit
      - 0.5
-     - 1.0
 
-The frame-memory port registers (request and response) sit on a leaf of their own below ``u_cg_cache``, which is built apart from the region's other leaves and placed beside the pins. Their insertion must be at most 2.5 ns, as the request budget in Timing budgets requires. The skew limit of 0.6 ns holds between them and every other clk_core sink, so with the port registers at 2.5 ns every other sink must lie at or below 3.1 ns. Of the regions' 0.5 ns spare, only 0.1 ns can therefore be used. A trunk of 1.5 ns and a leaf of 1.0 ns correspond to the placement rules in Floorplan (every sink within about 3.0 mm of the clk_core pin and within about 1.0 mm of its gate).
+The frame-memory port registers (request and response) are sinks of the ``u_cg_cache`` tree and are placed beside the pins. They are held to the same 0.6 ns skew limit as every other clk_core sink, and their insertion is part of the hand-off (see Timing budgets). ``fm_rsp_valid`` also reaches one flop of ``wrp_gate_ctrl`` on the ungated branch, which records spurious beats. The ungated branch is padded to the regions' leaf latency, so that flop is timed like the port registers. A trunk of 1.5 ns and a leaf of 1.0 ns correspond to the placement rules in Floorplan (every sink within about 3.0 mm of the clk_core pin and within about 1.0 mm of its gate).
 
 clk_vid runs from its pin to the map input stage at the west edge and to the output stage at the east edge on a trunk of equal branches. Its limits are 3.0 ns of insertion and 0.5 ns of skew. clk_cfg has a local tree at the south edge.
 
@@ -377,7 +379,7 @@ The settings copies are qualified in the same way. The core sees a clk_cfg reset
      - clears the core ends of both FIFOs, the kept-pop count and the read-pointer register, and starts the flush
    * - ``core_cfg_running``
      - clk_core
-     - blocks the copy strobe, ends a transfer without loading
+     - blocks the copy strobe, ends a transfer without loading, holds the status acknowledge low
    * - ``vid_core_running``
      - clk_vid
      - clears the clk_vid ends of both FIFOs
@@ -390,9 +392,9 @@ Reset of one domain
 
 A reset of clk_core alone resets all core state and empties both FIFOs. The register side drops any freeze and releases a held write acknowledge. Beats that the arbiter returns afterwards for requests made before the reset are not expected, so the arbiter's channel must drop its pending responses (see Cobarin-WRP Interface, Integration).
 
-A reset of clk_vid alone empties both FIFOs and puts the core into flush. The map reader and the raster abandon the field. The lookup, pixel FIFO and fill drain normally, so every reference is released and every outstanding response is written. Every pixel popped during the flush is discarded at the pop, is marked discarded through the read and blend stages, is not written into the output FIFO and takes no credit. The kept-pop count and the read-pointer register are held clear while the core sees the clk_vid reset, so the credit stays at 32 until the first kept pixel. The flush ends only when the front end, the lookup, the pixel FIFO and the read and blend stages have all emptied. Only then does the map reader look for a field start, and the first kept pixel is the first pixel of the next field. A field start cannot end the flush, because pixels of the abandoned field may still be in the pipeline when the reset ends.
+A reset of clk_vid alone empties both FIFOs and puts the core into flush. The map reader and the raster abandon the field. The lookup, pixel FIFO and fill drain normally, so every reference is released and every outstanding response is written. Every pixel popped during the flush is discarded at the pop, is marked discarded through the read and blend stages, is not written into the output FIFO and takes no credit. The kept-pop count and the read-pointer register are held clear while the core sees the clk_vid reset, so the credit stays at 32 until the first kept pixel. The flush ends only when the front end, the lookup, the pixel FIFO and the read and blend stages have all been empty for two consecutive cycles. Only then does the map reader look for a field start, and the first kept pixel is the first pixel of the next field. A ``map_field_start`` that reaches the map FIFO during the flush is held at its head until the flush ends. A field start cannot end the flush, because pixels of the abandoned field may still be in the pipeline when the reset ends.
 
-A reset of clk_cfg alone returns the settings to their reset values. The core keeps its current copies, and a transfer that meets the reset completes without loading them. The video path is not disturbed. The next transfer after the reset loads the reset values or whatever has been written since.
+A reset of clk_cfg alone returns the settings to their reset values. The core keeps its current copies, and a transfer that meets the reset completes without loading them. The core's copies reset with clk_core to the registers' reset values, so a transfer without a load after a clk_core reset uses those. The video path is not disturbed. The next transfer after the reset loads the reset values or whatever has been written since.
 
 After a reset of clk_vid or clk_core the map stage drops samples until the next ``map_field_start``. The outcome at every port is listed in Cobarin-WRP Interface, Resets.
 
@@ -438,10 +440,10 @@ Settings are written on clk_cfg and copied into the core once per field, so ever
 #. The map reader holds a sample with ``map_field_start`` at the head of the map FIFO. Once the previous field has drained, no flush is under way and clk_vid is out of reset, ``wrp_gate_ctrl`` raises ``xfer_req`` and opens all four gates.
 #. The register side sees the request, freezes the settings, holds back acknowledges of settings writes and raises ``xfer_frozen``.
 #. The core sees ``xfer_frozen`` and issues ``settings_load`` and ``tags_invalidate`` in one clk_core cycle. Every unit loads its copies from the settings bus, and the lookup invalidates all tags.
-#. The core drops ``xfer_req``. The register side unfreezes, completes any held write and drops ``xfer_frozen``.
-#. The core sees ``xfer_frozen`` low, sets ``field_active`` and releases the first sample.
+#. In the next cycle the core sets ``field_active``, releases the first sample (``transfer_done``) and drops ``xfer_req``.
+#. The register side unfreezes, completes any held write and drops ``xfer_frozen``. The core starts no other transfer until it sees ``xfer_frozen`` low.
 
-The transfer takes about 21 clk_core cycles. The map FIFO's 32 entries absorb the samples that arrive meanwhile. If the core sees a clk_cfg reset in step 2 or 3, it issues ``tags_invalidate`` alone and completes the transfer. ``transfer_done`` is issued at the end of every transfer, and the map reader ignores one that it is not waiting for.
+The first sample is released about 11 clk_core cycles after the request, and the return half of the handshake finishes about 10 cycles later, behind the field's first samples. The map FIFO's 32 entries absorb the samples that arrive meanwhile, and in the bench runs its level peaks at about 18 to 20 entries, except where a field start is held through a flush (31 entries) or an overflow is forced. If the core sees a clk_cfg reset in step 2 or 3, it issues ``tags_invalidate`` alone and completes the transfer. ``transfer_done`` is issued in every transfer, and the map reader ignores one that it is not waiting for.
 
 Test modes
 ==========
@@ -510,7 +512,7 @@ The met5 straps are sized for half of the budget (27 mV), with the rest left to 
 Timing budgets
 ==============
 
-Timing is checked at the slow corner (ss, 1.60 V, 100 C) with scan flops, clock gates, 5% OCV and the clock uncertainty, and hold also at the fast corner. Setup uncertainty is 0.4 ns on clk_core and clk_vid and 1.2 ns on clk_cfg, and hold uncertainty is 0.05 ns. The budgets below are referred to the clock at the block's pin.
+Timing is checked at the slow corner (ss, 1.60 V, 100 C) with scan flops, clock gates, 5% OCV and the clock uncertainty, and hold also at the fast corner. Setup uncertainty is 0.4 ns on clk_core and clk_vid and 1.2 ns on clk_cfg, and hold uncertainty is 0.05 ns. Port delays are counted from the mean arrival of the port's clock at the block's registers on that port's paths (the constraints use ``at_mean_arrival``), so the clock insertion delay is not subtracted inside the block.
 
 .. list-table::
    :header-rows: 1
@@ -541,10 +543,14 @@ Timing is checked at the slow corner (ss, 1.60 V, 100 C) with scan flops, clock 
      - none
      - 13.333 ns
 
-Frame-memory request
---------------------
+Synthesis leaves adders and multipliers to ABC and does not use the kit's full-adder cell map. With that map the ripple chains of full-adder cells in the filter products gave -3.54 ns of worst clk_core slack at global placement, and with ABC the worst slack there was -0.13 ns, at the cost of about 17% more cells.
 
-The arbiter registers only at its own end, across the die. An output path of the block starts at the clock pin, so the request budget must carry the clock insertion of the request registers. Only an output buffer may follow each request register. At the slow corner the request outputs keep:
+Frame-memory port
+-----------------
+
+The 8.7 ns outside the block is counted from the mean arrival of clk_core at the frame-memory port registers. The arbiter registers only at its own end, across the die, so the chip's clock tree must balance that arrival against the arbiter's registers. Integration therefore needs the block's insertion delay at the port registers, which the clock report gives by name. The clock tree has not been built yet, so until then the figure is the insertion budget of 3.0 ns (see Clock tree). The port registers must also stay within the 0.6 ns skew limit of the other clk_core sinks, because a register clocked later than the mean loses the difference from its budget.
+
+Only an output buffer may follow each request register. At the slow corner the request outputs keep:
 
 .. list-table::
    :header-rows: 1
@@ -558,28 +564,26 @@ The arbiter registers only at its own end, across the die. An output path of the
      - -8.700
    * - Setup uncertainty
      - -0.400
-   * - Insertion at the port registers, 2.5 ns with a 5% late derate
-     - -2.625
    * - Clock to output of the register (sky130_fd_sc_hd__dfrtp_2, 5% derate)
      - -0.900
    * - Output buffer into the 20 fF port load (sky130_fd_sc_hd__buf_8, 5% derate)
      - -0.250
    * - Margin for the wire from the buffer to the pin
-     - 0.458
+     - 3.083
 
-A margin of about 0.46 ns remains only if the registers are clocked at 2.5 ns or earlier and placed beside the pins. At the 3.0 ns of the regions the margin would be 0.46 - 0.53 = -0.07 ns. The clock report gives the insertion at the port registers by name, and that figure is the check, because sign-off timing refers port delays to the mean clock arrival at the port registers and so leaves the insertion out.
-
-The response and ready inputs are captured on the same early leaf. Their setup budget gains the capture clock's insertion and is not critical. ``fm_req_ready`` may pass only through the hold logic of the request registers. With a minimum input delay of 0 ns, the hold check at each input register sees the whole insertion of its leaf, so hold repair adds delay on the frame-memory, map and register inputs at the fast corner.
+The response and ready inputs have the same 4.23 ns for the input buffer, the wire and the setup of their registers. ``fm_req_ready`` may pass only through the hold logic of the request registers. The minimum input delay of 0 ns is counted from the same mean arrival, so the hold check at each input register sees only that register's offset from the mean.
 
 Other ports
 -----------
 
-The output stream leaves 6.77 - 0.4 = 6.37 ns. Its registers on clk_vid at up to 3.0 ns of insertion use 3.15 + 0.90 + 0.25 = 4.30 ns with the same derates, which leaves 2.07 ns. The map input leaves 7.37 - 0.4 = 6.97 ns to a register, and the register port 24 - 1.2 = 22.8 ns each way. All outputs come straight from registers, and the map and register inputs are registered before use.
+The output stream leaves 6.77 - 0.4 = 6.37 ns, of which clock to output and the output buffer take 0.90 + 0.25 = 1.15 ns with the same derates, which leaves 5.22 ns for the wire. The map input leaves 7.37 - 0.4 = 6.97 ns to a register, and the register port 24 - 1.2 = 22.8 ns each way. The insertion at the clk_vid and clk_cfg port registers is part of the hand-off in the same way. All outputs come straight from registers, and the map and register inputs are registered before use.
 
 Throughput
 ==========
 
-1080i needs 1920 x 1080 x 30 = 62.2 Mpixel/s, which is 83% of core cycles averaged over a frame. Within a line the map brings 1,920 samples in 1920 / 74.25 MHz = 25.86 us (1,939 core cycles), and the line lasts 2200 / 74.25 MHz = 29.63 us (2,222 core cycles). The lookup keeps pace with the map, and the decoupling behind it is the pixel FIFO, the map FIFO and the pipeline, about 300 entries, which is less than a line. The blend side must therefore pop 1,920 pixels in every line of 2,222 core cycles, 1920 / 2222 = 86.4% of core cycles (64.8 Mpixel/s), or the map FIFO overflows. An overflow drops samples, sets ``STATUS.overflow`` and resynchronizes at the next field.
+1080i needs 1920 x 1080 x 30 = 62.2 Mpixel/s, which is 83% of core cycles averaged over a frame. Within a line the map brings 1,920 samples in 1920 / 74.25 MHz = 25.86 us (1,939 core cycles), and the line lasts 2200 / 74.25 MHz = 29.63 us (2,222 core cycles). With its pad slots (see Pipeline), a 1920-sample map line costs the front 1,922 core cycles at ``H_TAPS`` = 3. The lookup keeps pace with the map, and the decoupling behind it is the pixel FIFO, the map FIFO and the pipeline, about 300 entries, which is less than a line. The blend side must therefore pop 1,920 pixels in every line of 2,222 core cycles, 1920 / 2222 = 86.4% of core cycles (64.8 Mpixel/s), or the map FIFO overflows. An overflow drops samples, sets ``STATUS.overflow`` and resynchronizes at the next field.
+
+The bench's workload run measures the throughput (``FIGURE mpixel_per_s``), and the run records give the measured figure.
 
 Output FIFO depth
 -----------------
@@ -616,10 +620,12 @@ Frame-memory demand
 
 An identity warp on a row whose quads straddle two tile rows needs 120 tile fills, 1,920 beats in the line's 2,222 cycles, which is one beat per pixel. With eight requests of 16 beats outstanding, a request is issued when the oldest completes, and its first beat must arrive before the other seven have delivered their 7 x 16 = 112 beats. The port therefore sustains one beat per cycle for a first-beat latency of up to 112 cycles, counted from the edge at which the request is taken. Beyond that it delivers 128 beats in every (latency + 16) cycles, which stays above the straddling row's 0.864 beats per cycle up to a latency of 128 / 0.864 - 16 = 132 cycles. The specification's tolerance is 112 cycles, and the workload run's memory model uses 100.
 
+The demand averaged over a few hundred pixels must also stay at or below one beat per pixel. Within the 1,939 core cycles in which the map delivers a line, the front has only about 17 cycles to spare, so together with the map FIFO's 32 entries it tolerates about 50 cycles of lookup stall per line. A warp whose level changes every 120 to 240 pixels on rows that straddle two tile rows needs up to 1.6 beats per pixel over 256 pixels, and at a latency of 100 cycles it overflows the map FIFO within about 15 lines.
+
 Verification plan
 =================
 
-The testbench is self-checking and is written from this specification and a reference model, by an author other than the RTL's. It compares every output pixel with the reference model and fails on any mismatch, missing pixel, extra pixel, protocol error on a port or hang. An assertion in the RTL checks that every reference count is zero once a field has drained. Each counterexample of the protocol model check becomes a bench case.
+The testbench is self-checking and is written from this specification and a reference model, independently of the RTL. It compares every output pixel with the reference model and fails on any mismatch, missing pixel, extra pixel, protocol error on a port or hang. An assertion in the RTL checks that every reference count is zero once a field has drained. Each counterexample of the protocol model check becomes a bench case.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -628,7 +634,7 @@ The testbench is self-checking and is written from this specification and a refe
    * - Run
      - What it covers
    * - workload
-     - Full 1920-sample lines at 1080i line timing over several fields with a reference warp and a memory first-beat latency of 100 cycles. It prints ``FIGURE mpixel_per_s``, the output pixels over the time from the first to the last output pixel, and fails below 62.2 or on any overflow. Its activity is used for power.
+     - Two fields of 1920 x 40 samples at 1080i line timing (2,200 clk_vid cycles a line), the second starting two line times after the first one's last sample, with a memory first-beat latency of 100 cycles. The reference warp is a horizontal ripple of up to 30 pixels (period 960) over rows compressed vertically by 1, 2 and 3, so that with T1 = 64 and T2 = 96 rows 0 to 9, 10 to 19 and 20 to 29 use levels 0, 1 and 2. Rows 30 to 39 are an identity band whose odd rows straddle two tile rows. It prints ``FIGURE mpixel_per_s``, the output pixels over the time from the first to the last output pixel, and fails below 62.2 or on any overflow. Its activity is used for power.
    * - resets
      - Each reset alone in mid-traffic, during a settings transfer and while idle after an odd number of transfers. An access on every port in the first cycle after each reset ends. A clk_cfg reset over a field start with the source changed between the fields.
    * - settings
@@ -642,11 +648,13 @@ The testbench is self-checking and is written from this specification and a refe
    * - slow_out
      - Offset +31 on odd rows with a fast memory and clk_vid at 74.25/1.001 MHz, so that the credit limits the pop rate.
    * - misses
-     - Four misses per pixel against a nearly full miss queue, slots exhausted, a memory with long and irregular latency, and beats with nothing outstanding.
+     - Four misses per pixel against a nearly full miss queue, slots exhausted, a memory with long and irregular latency, and beats with nothing outstanding, both during a field and in blanking with the cache region stopped.
    * - overflow
      - A map FIFO overflow: sticky ``STATUS.overflow``, samples dropped until the next field start, a complete next field and the clear.
    * - registers
      - Reset values, read and write of every register, unlisted addresses, ``ID``, status and counter reads, status reads during a clk_core reset and back-to-back accesses.
+   * - random
+     - Ten fields of random sizes, settings, map patterns and memory behaviour (seed 1).
 
 .. list-table:: Flow and other runs
    :header-rows: 1

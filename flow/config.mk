@@ -26,6 +26,9 @@ export SDC_FILE = $(FLOW_SDC)
 export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
 export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 1
+# adders and multipliers are left to abc, which meets 75 MHz where the kit's full-adder map does not
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
 export SYNTH_MEMORY_MAX_BITS = 4096
 
 # floorplan

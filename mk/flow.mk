@@ -9,42 +9,62 @@ SRAM_VIEWS := $(foreach macro,$(SRAM_MACROS),$(FLOW_WORK)/views/$(macro).lef $(F
 RTL := $(wildcard rtl/*.v)
 SETTINGS := flow/config.mk
 
+# a stage follows the content of its inputs, not their dates: each stamp is
+# rewritten only when the checksum of its files changes, so a fresh checkout
+# over a kept build folder redoes only the stages whose inputs differ
+STAMPS := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+.PHONY: FORCE
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha1sum $(STAGE_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+STAGE_INPUTS_views := flow/sram_views.tcl
+STAGE_INPUTS_synth := $(RTL) $(SETTINGS)
+STAGE_INPUTS_sdc := constraints/func.sdc flow/flow.sdc
+STAGE_INPUTS_floorplan := flow/floorplan.tcl flow/pins.tcl $(SETTINGS)
+STAGE_INPUTS_macros := flow/macros.tcl
+STAGE_INPUTS_tapcell := flow/tapcell.tcl
+STAGE_INPUTS_pdn := flow/pdn.tcl
+STAGE_INPUTS_place := flow/scan_chains.tcl
+STAGE_INPUTS_picture := flow/picture.tcl flow/picture.py
+
 .PHONY: views synth floorplan place early check-floorplan check-floorplan-case
 
 views: $(SRAM_VIEWS)
 
-$(SRAM_VIEWS) &: flow/sram_views.tcl
+$(SRAM_VIEWS) &: $(STAMPS)/views.sum
 	tclsh flow/sram_views.tcl $(FLOW_WORK)/views $(SRAM_MACROS)
 
 # synthesis; a change of constraints alone only rereads them
 synth: $(FLOW_RESULTS)/1_synth.odb
 
-$(FLOW_RESULTS)/1_2_yosys.v: $(RTL) $(SRAM_VIEWS) $(SETTINGS)
+$(FLOW_RESULTS)/1_2_yosys.v: $(STAMPS)/synth.sum $(SRAM_VIEWS)
 	$(ORFS) do-yosys-canonicalize do-yosys
 
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v constraints/func.sdc flow/flow.sdc
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(STAMPS)/sdc.sum
 	cp flow/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
 # floorplan, one database a step
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
-$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/floorplan.tcl flow/pins.tcl $(SETTINGS)
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(STAMPS)/floorplan.sum
 	$(ORFS) do-2_1_floorplan
 
-$(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb flow/macros.tcl
+$(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb $(STAMPS)/macros.sum
 	$(ORFS) do-2_2_floorplan_macro
 
-$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb flow/tapcell.tcl
+$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb $(STAMPS)/tapcell.sum
 	$(ORFS) do-2_3_floorplan_tapcell
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(STAMPS)/pdn.sum
 	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 # global placement
 place: $(FLOW_RESULTS)/3_3_place_gp.odb
 
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(wildcard flow/scan_chains.tcl)
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(STAMPS)/place.sum
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 early: $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -59,7 +79,7 @@ check-floorplan-case: $(FLOW_RESULTS)/3_3_place_gp.odb
 		openroad -no_init -no_splash -threads 4 -exit scripts/check_floorplan.tcl
 
 # layout picture of the placed design
-doc/figures/placed.png: $(FLOW_RESULTS)/3_3_place_gp.odb flow/picture.tcl flow/picture.py
+doc/figures/placed.png: $(FLOW_RESULTS)/3_3_place_gp.odb $(STAMPS)/picture.sum
 	mkdir -p $(dir $@) $(FLOW_WORK)/picture
 	PICTURE_ODB=$< PICTURE_SHAPES=$(FLOW_WORK)/picture/shapes.txt \
 		openroad -no_init -no_splash -exit flow/picture.tcl

@@ -1,5 +1,5 @@
 module cobarin_wrp #(
-    parameter H_TAPS = 5
+    parameter H_TAPS = 3
 ) (
     input          clk_core,
     input          clk_vid,
@@ -299,6 +299,7 @@ module cobarin_wrp #(
         .cache_read_busy     (cache_read_busy),
         .blend_busy          (blend_busy),
         .spurious_beat       (spurious_beat),
+        .fm_rsp_valid        (fm_rsp_valid),
         .fill_count          (fill_count),
         .out_field_written   (out_field_written),
         .settings_load       (settings_load),

@@ -26,6 +26,7 @@ module wrp_gate_ctrl (
     input             cache_read_busy,
     input             blend_busy,
     input             spurious_beat,
+    input             fm_rsp_valid,
     input      [31:0] fill_count,
     input             out_field_written,
     output reg        settings_load,
@@ -66,6 +67,8 @@ module wrp_gate_ctrl (
     reg  [1:0]  overflow_armed;
     reg         overflow_sticky;
     reg         spurious_sticky;
+    reg         beat_seen;
+    reg         cache_ran;
 
     // core reset
     wrp_reset_sync u_reset_sync_core (
@@ -138,7 +141,8 @@ module wrp_gate_ctrl (
     // activity
     wire pipe_busy = front_busy || lookup_busy || pixfifo_busy || cache_read_busy || blend_busy;
     wire read_busy = cache_read_busy || blend_busy;
-    wire transfer = (state != STATE_IDLE);
+    // The release state is left out, so that a bypassed field does not clock the map region.
+    wire transfer = (state == STATE_REQUEST) || (state == STATE_LOAD);
 
     // busy flags of neighbouring regions can dip for a cycle at a hand-off, so a drain must be seen
     // on two consecutive cycles
@@ -146,7 +150,7 @@ module wrp_gate_ctrl (
     wire all_quiet = pipe_quiet && !fill_busy && !fill_busy_last;
 
     wire transfer_start = (state == STATE_IDLE) && field_start_pending && !field_active && !flush && core_vid_running;
-    wire transfer_end = (state == STATE_RELEASE) && !frozen_sync;
+    wire sample_release = (state == STATE_LOAD);
     wire drained = field_active && field_end_seen && all_quiet;
 
     always @(posedge clk_core or negedge core_rst_n) begin
@@ -180,25 +184,22 @@ module wrp_gate_ctrl (
                 end
                 // tags are invalidated in every transfer, the copies only while clk_cfg runs
                 STATE_REQUEST: begin
-                    if (!core_cfg_running) begin
-                        state           <= STATE_RELEASE;
-                        xfer_req        <= 1'b0;
-                        tags_invalidate <= 1'b1;
-                    end else if (frozen_sync) begin
+                    if (!core_cfg_running || frozen_sync) begin
                         state           <= STATE_LOAD;
-                        settings_load   <= 1'b1;
+                        settings_load   <= core_cfg_running;
                         tags_invalidate <= 1'b1;
                     end
                 end
+                // The first sample is released once the copies are loaded and the handshake returns behind
+                // it, because the map FIFO cannot hold the samples of both clk_cfg crossings.
                 STATE_LOAD: begin
-                    state    <= STATE_RELEASE;
-                    xfer_req <= 1'b0;
+                    state         <= STATE_RELEASE;
+                    xfer_req      <= 1'b0;
+                    transfer_done <= 1'b1;
                 end
                 default: begin
-                    if (!frozen_sync) begin
-                        state         <= STATE_IDLE;
-                        transfer_done <= 1'b1;
-                    end
+                    if (!frozen_sync)
+                        state <= STATE_IDLE;
                 end
             endcase
         end
@@ -214,7 +215,7 @@ module wrp_gate_ctrl (
         end else begin
             field_drained <= drained;
 
-            if (transfer_end)
+            if (sample_release)
                 field_active <= 1'b1;
             else if (drained)
                 field_active <= 1'b0;
@@ -237,6 +238,23 @@ module wrp_gate_ctrl (
             flush <= !core_vid_running || (flush && !pipe_quiet);
     end
 
+    // spurious beats
+    // The fill checks only beats taken at cache region edges, so a beat at any other edge is recorded here.
+    // The fill's pulse counts only after a cache edge because it holds while the region is stopped, and the
+    // region runs again after a beat it took so that the beat is checked.
+    always @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            beat_seen <= 1'b0;
+            cache_ran <= 1'b0;
+        end else begin
+            beat_seen <= fm_rsp_valid;
+            cache_ran <= en_cache;
+        end
+    end
+
+    wire beat_held = beat_seen && cache_ran;
+    wire spurious_event = cache_ran ? spurious_beat : beat_seen;
+
     // sticky status
     wire stat_take = stat_req_sync && !stat_ack && core_cfg_running;
     wire overflow_event = overflow_armed[1] && core_vid_running && (overflow_toggle_sync != overflow_toggle_last);
@@ -251,7 +269,7 @@ module wrp_gate_ctrl (
             overflow_toggle_last <= overflow_toggle_sync;
             overflow_armed       <= {overflow_armed[0], core_vid_running};
             overflow_sticky      <= overflow_event || (overflow_sticky && !(stat_take && stat_clear[0]));
-            spurious_sticky      <= spurious_beat || (spurious_sticky && !(stat_take && stat_clear[1]));
+            spurious_sticky      <= spurious_event || (spurious_sticky && !(stat_take && stat_clear[1]));
         end
     end
 
@@ -283,7 +301,7 @@ module wrp_gate_ctrl (
         end else begin
             en_map    <= transfer || ((field_active || front_busy) && !bypass_active);
             en_lookup <= transfer || field_active || map_fifo_waking || front_busy || lookup_busy || flush;
-            en_cache  <= transfer || field_active || lookup_busy || pixfifo_busy || fill_busy || read_busy || flush;
+            en_cache  <= transfer || field_active || lookup_busy || pixfifo_busy || fill_busy || read_busy || flush || beat_held;
             en_out    <= transfer || field_active || pixfifo_busy || read_busy || flush;
         end
     end

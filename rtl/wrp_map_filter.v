@@ -42,6 +42,7 @@ module wrp_map_filter #(
     wire advance = !lookup_stall;
 
     integer tap;
+    integer term;
 
     // settings copies
     reg [8*H_TAPS-1:0] coef;
@@ -268,9 +269,9 @@ module wrp_map_filter #(
     always @* begin
         sum_x_next = 18'sd32;
         sum_y_next = 18'sd32;
-        for (tap = 0; tap < H_TAPS; tap = tap + 1) begin
-            sum_x_next = sum_x_next + {{2{product_x[16*tap+15]}}, product_x[16*tap +: 16]};
-            sum_y_next = sum_y_next + {{2{product_y[16*tap+15]}}, product_y[16*tap +: 16]};
+        for (term = 0; term < H_TAPS; term = term + 1) begin
+            sum_x_next = sum_x_next + {{2{product_x[16*term+15]}}, product_x[16*term +: 16]};
+            sum_y_next = sum_y_next + {{2{product_y[16*term+15]}}, product_y[16*term +: 16]};
         end
     end
 

@@ -24,6 +24,8 @@ module wrp_map_in (
     reg [5:0]  write_gray;
     reg        waiting;
     reg        overflow_flag;
+    reg [1:0]  sync_started;
+    reg        core_was_running;
 
     reg [17:0] storage [0:31];
 
@@ -55,9 +57,21 @@ module wrp_map_in (
         .q     (read_gray_sync)
     );
 
+    // A sample is taken only if the core was also running at the edge that registered it. In the first two
+    // edges after a clk_vid reset the synchronizer still shows its reset value, so that value is not used.
+    always @(posedge clk_vid or negedge vid_rst_n) begin
+        if (!vid_rst_n) begin
+            sync_started     <= 2'b00;
+            core_was_running <= 1'b0;
+        end else begin
+            sync_started     <= {sync_started[0], 1'b1};
+            core_was_running <= vid_core_running || !sync_started[1];
+        end
+    end
+
     // write side
     wire       full = (write_gray == {~read_gray_sync[5:4], read_gray_sync[3:0]});
-    wire       offered = in_valid && vid_core_running && (!waiting || in_field_start);
+    wire       offered = in_valid && vid_core_running && core_was_running && (!waiting || in_field_start);
     wire       accept = offered && !full;
     wire       overflow = offered && full;
     wire [5:0] write_pointer_next = write_pointer + 6'd1;

@@ -147,7 +147,7 @@ module wrp_map_read #(
     wire        abandon_idle = transfer_done && idle && !start_field;
     wire        abandon = abandon_open || abandon_idle;
 
-    assign head_consume = (issue && sample_slot) || (!running && head_valid && (flush || !head[17]));
+    assign head_consume = (issue && sample_slot) || (!running && head_valid && !flush && !head[17]);
 
     always @(posedge clk_lookup or negedge core_rst_n) begin
         if (!core_rst_n) begin
