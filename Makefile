@@ -1,10 +1,9 @@
-# cobarin_wrp: make ci runs what the continuous integration runs
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
 CONFIG := signoff/cobarin_wrp.toml
 
-.PHONY: all ci function early check-floorplan
+.PHONY: all ci function
 
 all: place
 
@@ -12,6 +11,6 @@ all: place
 -include model/model.mk
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j 6 --out build/signoff/function
 
-ci: function place early check-floorplan
+ci: function early check-floorplan check-floorplan-case gated-share gated-share-case

@@ -45,6 +45,7 @@ export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_chains.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/supply.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 
 # clock tree

@@ -195,3 +195,6 @@ foreach chain $plan {
     puts [format "scan chain %d: %s, %d flops" $index $clock [llength $members]]
     incr index
 }
+
+# buffers that timing-driven placement added join the supply nets
+global_connect

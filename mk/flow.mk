@@ -16,8 +16,7 @@ STAMPS := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 .PHONY: FORCE
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@sha1sum $(STAGE_INPUTS_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; sha1sum $(STAGE_INPUTS_$*) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 STAGE_INPUTS_views := flow/sram_views.tcl
 STAGE_INPUTS_synth := $(RTL) $(SETTINGS)
@@ -27,9 +26,10 @@ STAGE_INPUTS_macros := flow/macros.tcl
 STAGE_INPUTS_tapcell := flow/tapcell.tcl
 STAGE_INPUTS_pdn := flow/pdn.tcl
 STAGE_INPUTS_place := flow/scan_chains.tcl
+STAGE_INPUTS_resize := flow/supply.tcl
 STAGE_INPUTS_picture := flow/picture.tcl flow/picture.py
 
-.PHONY: views synth floorplan place early check-floorplan check-floorplan-case
+.PHONY: views synth floorplan place early check-floorplan check-floorplan-case gated-share gated-share-case
 
 views: $(SRAM_VIEWS)
 
@@ -61,26 +61,37 @@ $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.o
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(STAMPS)/pdn.sum
 	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
-# global placement
-place: $(FLOW_RESULTS)/3_3_place_gp.odb
+# global placement, then repair of slew, capacitance and fanout
+place: $(FLOW_RESULTS)/3_4_place_resized.odb
 
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(STAMPS)/place.sum
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-early: $(FLOW_RESULTS)/3_3_place_gp.odb
+$(FLOW_RESULTS)/3_4_place_resized.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(STAMPS)/resize.sum
+	$(ORFS) do-3_4_place_resized
+
+early: $(FLOW_RESULTS)/3_4_place_resized.odb
 	signoff run $(CONFIG) --early $<
 
-check-floorplan: $(FLOW_RESULTS)/3_3_place_gp.odb
+check-floorplan: $(FLOW_RESULTS)/3_4_place_resized.odb
 	CHECK_ODB=$< CHECK_CONFIG=$(SETTINGS) openroad -no_init -no_splash -threads 4 -exit scripts/check_floorplan.tcl
 
 # the check must fail on a floorplan that breaks the plan
-check-floorplan-case: $(FLOW_RESULTS)/3_3_place_gp.odb
+check-floorplan-case: $(FLOW_RESULTS)/3_4_place_resized.odb
 	! CHECK_ODB=$< CHECK_CONFIG=tests/cases/floorplan_bad_config.mk CHECK_EDIT=tests/cases/floorplan_bad.tcl \
 		openroad -no_init -no_splash -threads 4 -exit scripts/check_floorplan.tcl
 
 # layout picture of the placed design
-doc/figures/placed.png: $(FLOW_RESULTS)/3_3_place_gp.odb $(STAMPS)/picture.sum
+doc/figures/placed.png: $(FLOW_RESULTS)/3_4_place_resized.odb $(STAMPS)/picture.sum
 	mkdir -p $(dir $@) $(FLOW_WORK)/picture
 	PICTURE_ODB=$< PICTURE_SHAPES=$(FLOW_WORK)/picture/shapes.txt \
 		openroad -no_init -no_splash -exit flow/picture.tcl
 	klayout -zz -r flow/picture.py -rd shapes=$(FLOW_WORK)/picture/shapes.txt -rd png=$@
+
+# share of clk_core flops behind a regional gate (at least 85%)
+gated-share: $(FLOW_RESULTS)/3_4_place_resized.odb
+	GATED_ODB=$< openroad -no_init -no_splash -exit scripts/gated_share.tcl
+
+# the measurement must fail when a region's flops lose their gate
+gated-share-case: $(FLOW_RESULTS)/3_4_place_resized.odb
+	! GATED_ODB=$< GATED_EDIT=tests/cases/gated_share_bad.tcl openroad -no_init -no_splash -exit scripts/gated_share.tcl

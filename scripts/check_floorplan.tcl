@@ -322,6 +322,27 @@ foreach inst $macros {
     verdict [expr {$reached == 2}] macro_supply "[$inst getName] $reached of 2 supply pins on a net"
 }
 
+# every cell's supply pins on a supply net, every macro inside the core
+set floating {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+            lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+verdict [expr {![llength $floating]}] cell_supply "[llength $floating] supply pins off the grid [lrange $floating 0 2]"
+set core [$block getCoreArea]
+foreach inst $macros {
+    set box [$inst getBBox]
+    set inside [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}]
+    verdict $inside macro_inside "[$inst getName] within the core"
+}
+
 # scan: every flop is a scan flop, chains by clock once stitched
 proc clock_source {iterm} {
     for {set depth 0} {$depth < 64} {incr depth} {
@@ -386,6 +407,31 @@ proc has_port {net name} {
     return [expr {$name in [lmap bterm [$net getBTerms] {$bterm getName}]}]
 }
 
+# follow buffers from a net to the first net that reaches an SCD pin or scan_out
+proc next_link {net out depth} {
+    if {$depth == 0} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match *buf* [[$cell getMaster] getName]]} {
+            continue
+        }
+        set output [[$cell findITerm X] getNet]
+        if {$output eq "NULL"} {
+            continue
+        }
+        if {[net_load $output SCD] ne "" || [has_port $output $out]} {
+            return $output
+        }
+        set further [next_link $output $out [expr {$depth - 1}]]
+        if {$further ne ""} {
+            return $further
+        }
+    }
+    return ""
+}
+
 # a chain is traced from scan_in through the SCD pins, and through buffers that
 # lead to the next SCD pin or to scan_out
 set chains {}
@@ -409,16 +455,7 @@ for {set index 0} {$index < 8} {incr index} {
             set net [[$flop findITerm Q] getNet]
             continue
         }
-        set onward ""
-        foreach iterm [$net getITerms] {
-            set cell [$iterm getInst]
-            if {[$iterm isInputSignal] && [string match *buf* [[$cell getMaster] getName]]} {
-                set output [[$cell findITerm X] getNet]
-                if {$output ne "NULL" && ([net_load $output SCD] ne "" || [has_port $output $out])} {
-                    set onward $output
-                }
-            }
-        }
+        set onward [next_link $net $out 64]
         if {$onward eq ""} {
             break
         }

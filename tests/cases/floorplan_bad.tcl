@@ -1,5 +1,5 @@
 # a cache bank turned on its side, a line buffer pushed against the west core
-# edge and a map pin moved to the east edge
+# edge, a map pin moved to the east edge and one cell cut off its ground net
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     if {[regexp {u_cache_bank1[./]u_macro$} [$inst getName]]} {
@@ -14,3 +14,9 @@ foreach inst [$block getInsts] {
 set die [$block getDieArea]
 place_pin -pin_name map_valid -layer met3 -pin_size {1.0 0.3} \
     -location [list [expr {[$die xMax] / 1000.0}] 1000.34]
+set cell [lindex [$block getInsts] end]
+foreach iterm [$cell getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "GROUND"} {
+        $iterm disconnect
+    }
+}

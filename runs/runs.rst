@@ -1,0 +1,74 @@
+Runs
+====
+
+Each run was made from a clean build folder of the commit named, at four threads. Slack is at ss_100C_1v60 with 5% derates and the SDC's uncertainty, with placement parasitics and ideal clocks, from ``flow/report_place.tcl``. Hold is the worst hold slack at the same corner; the fast corner is read only after the clock tree. Overflow is from a global-routing probe where one was made. Area is the standard-cell area without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - clk_core WNS
+     - clk_core TNS
+     - clk_vid WNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - place 1
+     - 2aac05c
+     - global placement
+     - -3.541 ns
+     - -1779.8 ns
+     - -0.599 ns
+     - +0.390 ns
+     - 371 edges (probe)
+     - not run
+     - 0.464 mm2, 43,985 cells
+     - First placement
+   * - place 2a
+     - 2aac05c, ABC adders
+     - global placement
+     - -0.128 ns
+     - -0.903 ns
+     - +0.228 ns
+     - +0.391 ns
+     - not run
+     - not run
+     - 0.470 mm2, 51,386 cells
+     - Adder mapping
+   * - place 2b
+     - 2aac05c, ABC adders and Booth
+     - global placement
+     - -1.078 ns
+     - -1.078 ns
+     - +0.132 ns
+     - +0.393 ns
+     - not run
+     - not run
+     - 0.463 mm2, 49,827 cells
+     - Adder mapping
+   * - place 3
+     - 74114d6
+     - global placement
+     - +0.655 ns
+     - 0
+     - -1.083 ns
+     - +0.390 ns
+     - not run
+     - not run
+     - 0.449 mm2, 47,865 cells
+     - Filter taps and cell count
+   * - place 4
+     - see README
+     - global placement and repair_design
+     - +0.655 ns
+     - 0
+     - +1.570 ns
+     - +0.390 ns
+     - not run
+     - not run
+     - 0.466 mm2, 49,045 cells
+     - Filter taps and cell count

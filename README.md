@@ -1,0 +1,60 @@
+# Cobarin-WRP
+
+Cobarin-WRP is the displacement-map warp engine for one channel of a broadcast DVE processor. A second video, the displacement map, moves each output pixel's sampling point in a stored source picture. The block filters and scales the map, picks one of three prefiltered source levels, fetches 2x2 quads through a 32-tile cache from frame memory and blends luma, chroma and key. It is one flat sky130hd block, `cobarin_wrp`, with ten SRAM macros, a 75 MHz core clock, a 74.25 MHz video clock and a 25 MHz register clock, in modes `func` and `shift`.
+
+![Placed layout](doc/figures/placed.png)
+
+The picture shows the design after global placement and repair: the line buffers in the north-west, the cache banks in the north-east with the frame-memory pins at the middle of the north edge, the pixel FIFO macros below the cache banks, and the standard cells of the map filter, address unit, lookup and interpolator south of the line buffers. The supply pins (purple) line the west and east edges.
+
+**Status: not signed off.** The design is placed on its floorplan and meets setup at placement with ideal clocks. The clock trees, routing, GDS and the full sign-off run have not been made yet, so every layout, power, IR-drop, DRC, LVS and extracted-timing target below is open.
+
+## Targets and results
+
+Figures come from commit FIGURES_COMMIT unless a row says otherwise. Timing at placement is read at ss_100C_1v60 with 5% derates, the SDC's uncertainty, placement parasitics and ideal clocks, by `flow/report_place.tcl`.
+
+| Target | Specification | Measured | Run | Status |
+|---|---|---|---|---|
+| clk_core setup at placement | WNS at least -0.67 ns (5% of 13.333 ns) | +0.655 ns, TNS 0 | place 4 | met |
+| clk_vid setup at placement | WNS at least -0.67 ns | +1.570 ns | place 4 | met |
+| clk_cfg setup at placement | positive | +9.688 ns | place 4 | met |
+| Hold at placement (ideal clocks) | positive | +0.390 ns (clk_core), +0.631 ns (clk_vid), +0.602 ns (clk_cfg) | place 4 | met, tree not built |
+| Setup and hold after routing, both modes, ss and ff, 5% OCV | positive | not run | | open |
+| Throughput (`bench_mpixel_per_s`) | at least 62.2 Mpixel/s | 63.5 | bench workload run, signoff function group | met |
+| Utilization (cells, taps and macros over the core) | 45% | 44.2% | place 4 | met |
+| Outline | 1.4:1 | 3,183.7 x 2,273.9 um core, 1.400:1 | floorplan | met |
+| Gated clk_core flops | at least 85% | 97.1% (5,095 of 5,249) | place 4, `make gated-share` | met (structure) |
+| Insertion delay | clk_core at most 3.5 ns, clk_vid 3.0 ns | not run | | open |
+| Skew | clk_core at most 0.6 ns, clk_vid 0.5 ns | not run | | open |
+| Gate enable setup and hold | met at every gate | not run | | open |
+| Static IR drop | at most 3% per rail | not run | | open |
+| Signal and power layers | signals met1 to met4, power met4 and met5 | flow settings and grid as planned | floorplan check | met at placement |
+| Cell count | about 36,000 placed cells | 49,045 placed cells at `H_TAPS` = 3 | place 4 | over by 36% |
+| Bench on RTL | every run passes | 11 of 11 | signoff function group | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | MUTANTS | signoff function group | MUTANTS_STATUS |
+| Coverage | 90% of lines and branches | not run | | open |
+
+Run records are in `runs/`, with the table of runs in `runs/runs.rst`.
+
+## What is closed and what is open
+
+Closed: the specification, interface and review documents (`doc/`), the protocol model check of the cache slot protocol (`make model`), the RTL of every unit at full size, the self-checking testbench and reference model, constraints for both modes, and the flow through placement on the planned floorplan with scan flops, eight stitched chains and the four regional clock gates.
+
+Open: the clock trees (trunk, regional gates and leaf balancing), routing, GDS, the hand-off views, the full sign-off run in both modes at every corner, coverage, gate-level simulation, the scan shift simulation and the four-state reset simulation. The design exceeds the planned cell count. The detailed-placement step of the stock flow did not finish within 16 minutes on an earlier placement, and its cause is not yet known.
+
+## Building and testing
+
+The test command, which continuous integration runs, is
+
+    make -j3 ci
+
+It runs `signoff run signoff/cobarin_wrp.toml --only lock,design,bench,mutants`, synthesis, floorplan, global placement and repair, `signoff run --early` on the placed database, the floorplan check (`scripts/check_floorplan.tcl`) and the gated-flop share (`scripts/gated_share.tcl`), each with its bad case from `tests/cases/`, on which it must fail. Other targets:
+
+| Target | What it does |
+|---|---|
+| `make synth`, `make floorplan`, `make place` | the flow's stages, each saving a database under `build/flow/`; a stage is redone when the checksum of its inputs changes |
+| `make model` | the two Murphi models (`model/`), outside CI; `make model-faults` shows each broken copy fail |
+| `make doc/figures/placed.png` | the layout picture |
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS from a whole run is signed off, and the project writes no check of its own that duplicates it. It also needs OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, Verilator, KLayout, Tcl, the sky130A PDK in `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros), and for `make model` the Debian package rumur with a C compiler.
