@@ -62,7 +62,7 @@ Each run was made from a clean build folder of the commit named, at four threads
      - 0.449 mm2, 47,865 cells
      - Filter taps and cell count
    * - place 4
-     - see README
+     - ca651e0
      - global placement and repair_design
      - +0.655 ns
      - 0

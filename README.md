@@ -10,7 +10,7 @@ The picture shows the design after global placement and repair: the line buffers
 
 ## Targets and results
 
-Figures come from commit FIGURES_COMMIT unless a row says otherwise. Timing at placement is read at ss_100C_1v60 with 5% derates, the SDC's uncertainty, placement parasitics and ideal clocks, by `flow/report_place.tcl`.
+Figures come from commit ca651e0 unless a row says otherwise. Timing at placement is read at ss_100C_1v60 with 5% derates, the SDC's uncertainty, placement parasitics and ideal clocks, by `flow/report_place.tcl`.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
