@@ -470,12 +470,12 @@ Eight scan chains are stitched by location: six on clk_core of equal length, one
 Floorplan
 =========
 
-Utilization counts standard cells, taps and macros over the core area. The macros cover 8 x 683.1 x 416.54 um = 2.276 mm2 for the eight 512x32 macros and 2 x 479.78 x 397.5 um = 0.381 mm2 for the two 256x32 macros, 2.658 mm2 in all. With about 0.40 mm2 of standard cells, 45% utilization needs (2.658 + 0.40) / 0.45 = 6.80 mm2 of core. At 1.4:1 (width to height) the core is sqrt(6.80 / 1.4) = 2.203 mm high and 3.084 mm wide. The cell area is an estimate, and the outline is corrected from the cell area at the first placement.
+Utilization counts standard cells, taps and macros over the core area. The macros cover 8 x 683.1 x 416.54 um = 2.276 mm2 for the eight 512x32 macros and 2 x 479.78 x 397.5 um = 0.381 mm2 for the two 256x32 macros, 2.658 mm2 in all. With about 0.40 mm2 of standard cells, 45% utilization needs (2.658 + 0.40) / 0.45 = 6.80 mm2 of core. At 1.4:1 (width to height) the core is sqrt(6.80 / 1.4) = 2.203 mm high and 3.084 mm wide. The placement at H_TAPS = 3 gave 0.466 mm2 of standard cells after repair and 0.075 mm2 of taps. The core was set to 3,183.7 x 2,273.9 um (7.24 mm2, 1.400:1), which the placed design fills to 44.2% with 49,045 cells after repair. The die adds a 40 um margin on each side, 3,263.7 x 2,355.5 um.
 
 The data flows from west to east, and the frame-memory port sits at the middle of the north edge beside the clk_core pin.
 
 * Cache banks form a 2x2 group next to the frame-memory pins, with the fill unit and the port registers between the pins and the group. The banks are R0 (lower left), MY (lower right), MX (upper left) and R180 (upper right), so that ``dout1`` faces a horizontal read channel between the rows and most of ``addr1`` faces the vertical channel. That channel holds the bank address and data registers. Fill writes reach the upper pair from the north and the lower pair from the south.
-* Line buffers form a 2x2 group in the same orientations west of the cache group, with the map filter in its read channel and the map input stage and pins at the west edge. Each group is at least 2 x 683.1 + 60 = 1,426 um wide. Side by side, with 40 um channels at the edges and 60 um between them, the two groups would take 2 x 1,426 + 60 + 80 = 2,992 um of the 3,084 um width and leave no room for the interpolator. The line-buffer group therefore stands lower than the cache group and as far north as that allows.
+* Line buffers form a 2x2 group in the same orientations west of the cache group, with the map filter in its read channel and the map input stage and pins at the west edge. Each group is at least 2 x 683.1 + 60 = 1,426 um wide. Side by side, with 40 um channels at the edges and 60 um between them, the two groups would take 2 x 1,426 + 60 + 80 = 2,992 um of the 3,184 um width and leave little room for the interpolator. The line-buffer group therefore stands lower than the cache group and as far north as that allows.
 * The pixel FIFO macros stand south of the cache group, with ``dout1`` towards the read channel and ``din0`` towards the lookup.
 * The map reader, address unit and lookup are south of the cache group. The interpolator sits between the read channel and the east edge, and the output stage at the east edge beside the output pins. The registers and test pins are at the south edge.
 
@@ -507,7 +507,7 @@ The grid has met1 rails, vertical met4 straps and horizontal met5 straps. Over e
 
 The specification allows a static drop of 3% per rail, which is 54 mV at 1.80 V. This is the block's own share, and the chip grid's drop up to the strap ends is outside it. Each SRAM macro is assumed to draw 6 mW, so the ten macros draw 60 mW, or 33 mA per rail. The standard cells add the power of the workload run's activity.
 
-The met5 straps are sized for half of the budget (27 mV), with the rest left to met4, the rails and the vias. A load drawn at the middle of straps fed from both ends sees I*R/4, where R is the end-to-end resistance 0.0285 ohm/sq x 3,084 um / total width. Each milliampere drawn at the middle therefore needs 0.0285 x 3,084 / (4 x 27) = 0.81 um of met5 width per rail, which is 27 um for the macros alone. The strap width is set from the measured power once the workload run has given the activity.
+The met5 straps are sized for half of the budget (27 mV), with the rest left to met4, the rails and the vias. A load drawn at the middle of straps fed from both ends sees I*R/4, where R is the end-to-end resistance 0.0285 ohm/sq x 3,184 um / total width. Each milliampere drawn at the middle therefore needs 0.0285 x 3,184 / (4 x 27) = 0.84 um of met5 width per rail, which is 28 um for the macros alone. The strap width is set from the measured power once the workload run has given the activity.
 
 Timing budgets
 ==============
