@@ -1,7 +1,8 @@
 FLOW_WORK ?= build/flow
 FLOW_VARIANT ?= base
 FLOW_RESULTS := $(FLOW_WORK)/results/sky130hd/cobarin_wrp/$(FLOW_VARIANT)
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# the flow's step targets carry no order of their own, so they run one at a time
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=$(FLOW_VARIANT)
 
 SRAM_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
