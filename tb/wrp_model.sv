@@ -103,7 +103,7 @@ package wrp_model_pkg;
                                r < 4 ? -1 - int'(noise[5:3]) : 1 + int'(noise[5:3]));
             end
             MAP_ODD_ROWS:
-                return offsets(r % 2 == 1 ? 31 : 0, 0);
+                return offsets(r % 2 == 1 ? (variant == 0 ? 31 : -31) : 0, 0);
             MAP_SCATTER: begin
                 // quads on tile corners (x0 = 31 mod 32, y0 odd on rows 4g+1), constant over four rows
                 noise = hash3(seed, x, r / 4);

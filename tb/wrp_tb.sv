@@ -1264,6 +1264,18 @@ module wrp_tb;
                     end
                 endcase
             end
+
+        // the widest map line, which fills both line buffers of a row slot, with rows that differ near its end
+        // level 0 throughout keeps the demand at one beat per pixel
+        settings = small_settings(2);
+        settings.map_width = 2047;
+        settings.map_height = 4;
+        settings.src_width = 2047;
+        settings.src_height = 16;
+        settings.threshold1 = 65535;
+        settings.threshold2 = 65535;
+        write_settings(settings);
+        run_field(make_field(MAP_ODD_ROWS, 1, 11), 2400, 400.0);
         check_idle_status("after the corner fields");
     endtask
 
@@ -1344,6 +1356,38 @@ module wrp_tb;
         core_cycles(20);
         expect_spurious = 1;
         check_idle_status("after a beat with nothing outstanding between fields");
+
+        // one beat with nothing outstanding at each core cycle around the end of a field, so that one of them
+        // meets the last edge of the cache region before it stops
+        cfg_write(REG_STATUS, 32'h2);
+        expect_spurious = 0;
+        settings.map_width = 16;
+        settings.map_height = 2;
+        write_settings(settings);
+        memory_latency = 4;
+        memory_ready_percent = 100;
+        memory_gap_percent = 0;
+        for (int offset = 0; offset < 24; offset++) begin
+            field = make_field(MAP_ZERO, 0, 1);
+            fork
+                send_field(field, 40);
+                begin
+                    while (field.pixels_seen < field.pixel_count() - 8)
+                        @(posedge clk_core);
+                    core_cycles(offset);
+                    memory_inject_beat = 1;
+                end
+            join
+            wait_field(field, 100.0);
+            if (memory_inject_beat)
+                fail("bench: the beat at the end of a field was not sent");
+            expect_spurious = 1;
+            check_idle_status($sformatf("after a beat %0d core cycles behind the eighth pixel from the end of a field",
+                                        offset));
+            cfg_write(REG_STATUS, 32'h2);
+            expect_spurious = 0;
+        end
+        check_idle_status("after the beats at the ends of fields");
     endtask
 
     task automatic test_overflow();
@@ -1408,6 +1452,7 @@ module wrp_tb;
     endtask
 
     task automatic test_resets();
+        int reset_points [6][2] = '{'{2, 30}, '{3, 67}, '{3, 70}, '{3, 73}, '{7, 80}, '{7, 92}};
         wrp_settings settings;
         wrp_field field;
         wrp_field next;
@@ -1511,6 +1556,22 @@ module wrp_tb;
             end
         join
         wait_field(field, 100.0);
+
+        // clk_core in the middle of a line, at three points around the end of the next line, which cover its
+        // pad slots, and twice in the last output row, which follows the field's last map line
+        // every field brings a new picture at the same addresses, so a tile left valid would give stale pixels
+        foreach (reset_points[index]) begin
+            field = make_field(MAP_SMOOTH, 0, 40 + index);
+            fork
+                send_field(field, 96);
+                begin
+                    wait_map_position(field, reset_points[index][0], reset_points[index][1]);
+                    @(posedge clk_core);
+                    pulse_core_reset(10);
+                end
+            join
+            wait_field(field, 100.0);
+        end
         run_field(make_field(MAP_SMOOTH, 0, 14), 96);
         check_idle_status("after the clk_core resets");
 
