@@ -636,19 +636,19 @@ The testbench is self-checking and is written from this specification and a refe
    * - workload
      - Two fields of 1920 x 40 samples at 1080i line timing (2,200 clk_vid cycles a line), the second starting two line times after the first one's last sample, with a memory first-beat latency of 100 cycles. The reference warp is a horizontal ripple of up to 30 pixels (period 960) over rows compressed vertically by 1, 2 and 3, so that with T1 = 64 and T2 = 96 rows 0 to 9, 10 to 19 and 20 to 29 use levels 0, 1 and 2. Rows 30 to 39 are an identity band whose odd rows straddle two tile rows. It prints ``FIGURE mpixel_per_s``, the output pixels over the time from the first to the last output pixel, and fails below 62.2 or on any overflow. Its activity is used for power.
    * - resets
-     - Each reset alone in mid-traffic, during a settings transfer and while idle after an odd number of transfers. An access on every port in the first cycle after each reset ends. A clk_cfg reset over a field start with the source changed between the fields.
+     - Each reset alone in mid-traffic, during a settings transfer and while idle after an odd number of transfers. An access on every port in the first cycle after each reset ends. A clk_cfg reset over a field start with the source changed between the fields. clk_core resets at six points of a field (mid-line, around the pad slots after a line and in the last output row), each followed by a field with a new source picture.
    * - settings
      - Thresholds, coefficients, gain, sizes and base addresses written in blanking take effect from the next field's first pixel. A settings write during a transfer is held and applies to the following field. A source picture changed in every field is fetched again.
    * - bypass
      - Bypass on at one field and off two fields later, with output in every field and no overflow.
    * - corners
-     - Quads at the four corners of each level, clamped positions and fractions of 16.
+     - Quads at the four corners of each level, clamped positions and fractions of 16, and a field of the widest map line (2,047 samples) whose odd rows differ at the line's end.
    * - vid_reset
      - A clk_vid reset in mid-line with misses outstanding. Nothing is output until the next field, whose first pixel is the first output, and the credit is 32 at that pixel. The reset also ends just before a field start while the flush is still under way.
    * - slow_out
      - Offset +31 on odd rows with a fast memory and clk_vid at 74.25/1.001 MHz, so that the credit limits the pop rate.
    * - misses
-     - Four misses per pixel against a nearly full miss queue, slots exhausted, a memory with long and irregular latency, and beats with nothing outstanding, both during a field and in blanking with the cache region stopped.
+     - Four misses per pixel against a nearly full miss queue, slots exhausted, a memory with long and irregular latency, and beats with nothing outstanding, both during a field, at 24 offsets around its end and in blanking with the cache region stopped.
    * - overflow
      - A map FIFO overflow: sticky ``STATUS.overflow``, samples dropped until the next field start, a complete next field and the clear.
    * - registers

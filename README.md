@@ -30,7 +30,7 @@ Figures come from commit ca651e0 unless a row says otherwise. Timing at placemen
 | Signal and power layers | signals met1 to met4, power met4 and met5 | flow settings and grid as planned | floorplan check | met at placement |
 | Cell count | about 36,000 placed cells | 49,045 placed cells at `H_TAPS` = 3 | place 4 | over by 36% |
 | Bench on RTL | every run passes | 11 of 11 | signoff function group | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | MUTANTS | signoff function group | MUTANTS_STATUS |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, and 19 of 20 | signoff function group, commit 6e00f02 | met |
 | Coverage | 90% of lines and branches | not run | | open |
 
 Run records are in `runs/`, with the table of runs in `runs/runs.rst`.
