@@ -11,6 +11,6 @@ all: place
 -include model/model.mk
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j 6 --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
 
 ci: function early check-floorplan check-floorplan-case gated-share gated-share-case

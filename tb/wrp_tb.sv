@@ -870,6 +870,27 @@ module wrp_tb;
         #500;
         checker_on = 1;
         cfg_monitor_on = 1;
+
+        // test_mode passes the reset pins straight to the flops, so every port stays in reset while they are low
+        // and beats leave no record; the pins are released with test_mode high, which keeps the domains running
+        if (test_name == "registers") begin
+            test_mode = 1;
+            @(negedge clk_cfg);
+            cfg_req = 1;
+            cfg_we = 0;
+            cfg_addr = REG_ID;
+            repeat (6) begin
+                @(posedge clk_core);
+                #1.0;
+                next_rsp_valid = 1;
+                next_rsp_data = {4{32'h1234abcd}};
+                @(posedge clk_cfg);
+                if (cfg_ack || cfg_rdata != 0 || fm_req_valid || out_valid || out_data != 0)
+                    fail("a port left reset while test_mode is high and its reset pin is low");
+            end
+            @(negedge clk_cfg);
+            cfg_req = 0;
+        end
         #307.1;
         rst_cfg_n = 1;
         cfg_release_cycle = cfg_cycle;
@@ -878,6 +899,7 @@ module wrp_tb;
         #97.3;
         rst_vid_n = 1;
         cfg_cycles(8);
+        test_mode = 0;
 
         registers = new(5);
         cfg_read(REG_ID, id);
@@ -1024,6 +1046,20 @@ module wrp_tb;
             fail("no tile requests in a field");
         run_field(make_field(MAP_SMOOTH, 0, 4), 96);
         cfg_expect(REG_FIELD_COUNT, 2, "after two fields");
+
+        // status accesses back to back, each one behind the return of the previous handshake
+        cfg_access(0, REG_FIELD_COUNT, 0, 1, result, latency, done);
+        if (!done || result != 2)
+            fail($sformatf("FIELD_COUNT read chained behind a status read returns %h", result));
+        cfg_access(0, REG_FILL_COUNT, 0, 1, result, latency, done);
+        if (!done || result != 32'(requests_taken))
+            fail($sformatf("FILL_COUNT read chained behind a status read returns %h", result));
+        cfg_access(1, REG_STATUS, 3, 1, result, latency, done);
+        if (!done)
+            fail("STATUS clear chained behind a status read not acknowledged");
+        cfg_access(0, REG_STATUS, 0, 0, result, latency, done);
+        if (!done || result != 0)
+            fail($sformatf("STATUS read chained behind a STATUS clear returns %h", result));
 
         // status reads at a clk_core reset: in flight, while it is held, and at the first edge after it
         fork
