@@ -31,7 +31,9 @@ Figures come from commit ca651e0 unless a row says otherwise. Timing at placemen
 | Cell count | about 36,000 placed cells | 49,045 placed cells at `H_TAPS` = 3 | place 4 | over by 36% |
 | Bench on RTL | every run passes | 11 of 11 | signoff function group | met |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, and 19 of 20 | signoff function group, commit 6e00f02 | met |
-| Coverage | 90% of lines and branches | not run | | open |
+| Coverage | 90% of lines and branches | 100% of lines (1,367), 100% of branches (497) | signoff function group, commit d409fbc | met |
+| Scan shift through every chain | pattern out after each chain's length | 8 chains, 2,901 bits, pass | `make scan-sim` on place 4 | met |
+| No control output unknown after reset | four-state simulation | 9,159 checks, no X or Z | `make xcheck` | met |
 
 Run records are in `runs/`, with the table of runs in `runs/runs.rst`.
 
@@ -39,7 +41,7 @@ Run records are in `runs/`, with the table of runs in `runs/runs.rst`.
 
 Closed: the specification, interface and review documents (`doc/`), the protocol model check of the cache slot protocol (`make model`), the RTL of every unit at full size, the self-checking testbench and reference model, constraints for both modes, and the flow through placement on the planned floorplan with scan flops, eight stitched chains and the four regional clock gates.
 
-Open: the clock trees (trunk, regional gates and leaf balancing), routing, GDS, the hand-off views, the full sign-off run in both modes at every corner, coverage, gate-level simulation, the scan shift simulation and the four-state reset simulation. The design exceeds the planned cell count. The detailed-placement step of the stock flow did not finish within 16 minutes on an earlier placement, and its cause is not yet known.
+Open: the planned clock structure (trunk, regional gates at their regions' centres, SRAM clock pins joined after the tree, leaf balancing), routing, GDS, the hand-off views and the full sign-off run in both modes at every corner. A whole sign-off run without a routed database (build of commit d409fbc) passes lock, design, size, bench, coverage, mutants and goals, and every check that needs the final database stands in `signoff/pending`. The design exceeds the planned cell count. First back-end probes (runs/back_*.rst) show the stock clock tree at 4.67 to 6.09 ns of clk_core insertion against 3.5 ns, and global-routing overflow at the north edges of the lower macros, which the macros' vertical grid causes.
 
 ## Building and testing
 
@@ -47,12 +49,13 @@ The test command, which continuous integration runs, is
 
     make -j3 ci
 
-It runs `signoff run signoff/cobarin_wrp.toml --only lock,design,bench,mutants`, synthesis, floorplan, global placement and repair, `signoff run --early` on the placed database, the floorplan check (`scripts/check_floorplan.tcl`) and the gated-flop share (`scripts/gated_share.tcl`), each with its bad case from `tests/cases/`, on which it must fail. Other targets:
+It runs `signoff run signoff/cobarin_wrp.toml --only lock,design,bench,coverage,mutants`, synthesis, floorplan, global placement and repair, `signoff run --early` on the placed database, the floorplan check (`scripts/check_floorplan.tcl`) and the gated-flop share (`scripts/gated_share.tcl`), each with its bad case from `tests/cases/`, on which it must fail. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place` | the flow's stages, each saving a database under `build/flow/`; a stage is redone when the checksum of its inputs changes |
 | `make model` | the two Murphi models (`model/`), outside CI; `make model-faults` shows each broken copy fail |
+| `make scan-sim`, `make xcheck` | scan shift simulation of the placed netlist, four-state reset simulation of the RTL; the `-case` targets show each fail on its bad input |
 | `make doc/figures/placed.png` | the layout picture |
 
 ## Tools
