@@ -72,3 +72,14 @@ Each run was made from a clean build folder of the commit named, at four threads
      - not run
      - 0.466 mm2, 49,045 cells
      - Filter taps and cell count
+   * - sign-off 1
+     - a4c39a9
+     - whole sign-off run, placement only
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - 43,794 synthesized cells
+     - Whole sign-off run before routing

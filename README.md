@@ -41,7 +41,7 @@ Run records are in `runs/`, with the table of runs in `runs/runs.rst`.
 
 Closed: the specification, interface and review documents (`doc/`), the protocol model check of the cache slot protocol (`make model`), the RTL of every unit at full size, the self-checking testbench and reference model, constraints for both modes, and the flow through placement on the planned floorplan with scan flops, eight stitched chains and the four regional clock gates.
 
-Open: the planned clock structure (trunk, regional gates at their regions' centres, SRAM clock pins joined after the tree, leaf balancing), routing, GDS, the hand-off views and the full sign-off run in both modes at every corner. A whole sign-off run without a routed database (build of commit d409fbc) passes lock, design, size, bench, coverage, mutants and goals, and every check that needs the final database stands in `signoff/pending`. The design exceeds the planned cell count. First back-end probes (runs/back_*.rst) show the stock clock tree at 4.67 to 6.09 ns of clk_core insertion against 3.5 ns, and global-routing overflow at the north edges of the lower macros, which the macros' vertical grid causes.
+Open: the planned clock structure (trunk, regional gates at their regions' centres, SRAM clock pins joined after the tree, leaf balancing), routing, GDS, the hand-off views and the full sign-off run in both modes at every corner. A whole sign-off run without a routed database (commit a4c39a9, runs/signoff_1.rst) gives SIGNOFF OPEN: it passes lock, design, size, bench, coverage, mutants and goals, and every check that needs the final database stands in `signoff/pending`. The design exceeds the planned cell count. First back-end probes (runs/back_*.rst) show the stock clock tree at 4.67 to 6.09 ns of clk_core insertion against 3.5 ns, and global-routing overflow at the north edges of the lower macros, which the macros' vertical grid causes.
 
 ## Building and testing
 
