@@ -1,7 +1,7 @@
 Detailed placement
 ==================
 
-The stock detailed placement step was run on the placed and repaired database of the base variant (about 49,000 movable cells, 60,031 tap cells and ten SRAMs). It printed its displacement window and then ran for 16 minutes without another line, until it was stopped::
+The stock detailed placement step was run on an earlier placed and repaired database of the base variant (44,987 movable cells, 60,031 tap cells and ten SRAMs). It printed its displacement window and then ran for 16 minutes without another line, until it was stopped::
 
     [INFO DPL-0005] Max displacement: +/- 500 sites horizontally, +/- 100 rows vertically.
     Command terminated by signal 15
@@ -21,12 +21,12 @@ The placement hook now makes the partial blockages soft before each legalization
      - Legalization
      - Failures
      - Largest move
-   * - first placement
+   * - earlier placement
      - partial, as written
      - stopped after 16 min
      - not reached
      - not reached
-   * - first placement
+   * - earlier placement
      - soft
      - 2 s
      - 0 of 44,987

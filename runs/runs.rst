@@ -83,3 +83,58 @@ Each run was made from a clean build folder of the commit named, at four threads
      - not run
      - 43,794 synthesized cells
      - Whole sign-off run before routing
+   * - back 1
+     - ca651e0 and the padding hook
+     - detailed placement
+     - +0.619 ns
+     - 0
+     - not read
+     - +0.390 ns
+     - not run
+     - not run
+     - 0.466 mm2, 49,045 cells
+     - Detailed placement
+   * - back 2
+     - ca651e0, stock clock tree
+     - clock tree
+     - -0.026 ns (propagated)
+     - -0.026 ns
+     - not read
+     - ss +0.295 ns, ff +0.037 ns
+     - not run
+     - not run
+     - 0.498 mm2, 50,904 cells
+     - Stock clock tree
+   * - back 3
+     - ca651e0, stock clock tree
+     - global route, failed (GRT-0116)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 49
+     - not run
+     - 0.498 mm2, 50,904 cells
+     - Global routing at the macro edges
+   * - back 4
+     - ca651e0, regional leaves
+     - clock tree
+     - +0.066 ns (propagated)
+     - 0
+     - not read
+     - ss +0.478 ns, ff +0.100 ns
+     - not run
+     - not run
+     - 0.483 mm2, 49,930 cells
+     - Clock tree with regional leaves
+   * - back 5
+     - ca651e0, regional leaves
+     - global route, failed at incremental route (GRT-0232)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 41
+     - not run
+     - 0.483 mm2, 49,930 cells
+     - Global routing with congestion allowed

@@ -41,7 +41,7 @@ Run records are in `runs/`, with the table of runs in `runs/runs.rst`.
 
 Closed: the specification, interface and review documents (`doc/`), the protocol model check of the cache slot protocol (`make model`), the RTL of every unit at full size, the self-checking testbench and reference model, constraints for both modes, and the flow through placement on the planned floorplan with scan flops, eight stitched chains and the four regional clock gates.
 
-Open: the planned clock structure (trunk, regional gates at their regions' centres, SRAM clock pins joined after the tree, leaf balancing), routing, GDS, the hand-off views and the full sign-off run in both modes at every corner. A whole sign-off run without a routed database (commit a4c39a9, runs/signoff_1.rst) gives SIGNOFF OPEN: it passes lock, design, size, bench, coverage, mutants and goals, and every check that needs the final database stands in `signoff/pending`. The design exceeds the planned cell count. First back-end probes (runs/back_*.rst) show the stock clock tree at 4.67 to 6.09 ns of clk_core insertion against 3.5 ns, and global-routing overflow at the north edges of the lower macros, which the macros' vertical grid causes.
+Open: the planned clock structure (trunk, regional gates at their regions' centres, SRAM clock pins joined after the tree, leaf balancing), routing, GDS, the hand-off views and the full sign-off run in both modes at every corner. A whole sign-off run without a routed database (commit a4c39a9, runs/signoff_1.rst) gives SIGNOFF OPEN: it passes lock, design, size, bench, coverage, mutants and goals, and every check that needs the final database stands in `signoff/pending`. The design exceeds the planned cell count. First back-end runs (runs/back_*.rst, `mk/back.mk`) legalize the placement once the channel blockages are soft, and build a clock tree with the SRAM clock pins joined to their regions' leaves: clk_core insertion 4.12 to 5.30 ns (1.19 ns spread) against 3.5 and 0.6 ns, clk_vid 2.98 to 3.22 ns (0.23 ns) against 3.0 and 0.5 ns, setup and hold met with propagated clocks at placement parasitics. The regions are larger than the plan's 1.0 mm around each gate, and the planned trunk is not built yet. Global routing overflows (41 gcells) in the row along the north edges of the lower macros, whose output pins reach below that row with a top edge 0.8 um above the 6.9 um gcell grid; a probe with the edges 2.0 um above the grid routed with no overflow, and the floorplan change is the next step.
 
 ## Building and testing
 
