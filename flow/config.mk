@@ -48,16 +48,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_chains.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/supply.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 
-# clock tree
-export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
-export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
-export HOLD_SLACK_MARGIN = 0.1
-
-# routing
-export MIN_ROUTING_LAYER = met1
-export MAX_ROUTING_LAYER = met4
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna.tcl
+# clock tree and routing, apart so that a change there redoes only the back end
+include $(FLOW_DIR)/config_back.mk
 
 export NUM_CORES = 4

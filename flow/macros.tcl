@@ -27,10 +27,11 @@ proc snap_x {x} {
     return [expr {ceil($x / 0.46 - 1e-6) * 0.46}]
 }
 
-# the top edge lies 0.8 um above a multiple of the 6.9 um global-routing cell,
-# so that the pins along it fall in cells that the router can reach
+# the top edge lies 2.0 um above a multiple of the 6.9 um global-routing cell:
+# the output pins along it then reach no further than the gcell row of the
+# edge, which the router can leave (runs/back_5.rst; 0.8 um overflowed there)
 proc snap_top {top} {
-    return [expr {floor(($top - 0.8) / 6.9) * 6.9 + 0.8}]
+    return [expr {floor(($top - 2.0) / 6.9) * 6.9 + 2.0}]
 }
 
 proc put_macro {inst x top orient} {

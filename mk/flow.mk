@@ -29,6 +29,10 @@ STAGE_INPUTS_pdn := flow/pdn.tcl
 STAGE_INPUTS_place := flow/scan_chains.tcl
 STAGE_INPUTS_resize := flow/supply.tcl
 STAGE_INPUTS_picture := flow/picture.tcl flow/picture.py
+STAGE_INPUTS_dplace := flow/padding.tcl
+STAGE_INPUTS_cts := flow/clock.tcl flow/cts.tcl flow/config_back.mk
+STAGE_INPUTS_grt := flow/route.tcl flow/antenna.tcl flow/config_back.mk
+STAGE_INPUTS_droute := flow/config_back.mk
 
 .PHONY: views synth floorplan place early check-floorplan check-floorplan-case gated-share gated-share-case
 
@@ -74,11 +78,12 @@ $(FLOW_RESULTS)/3_4_place_resized.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(STAMPS
 early: $(FLOW_RESULTS)/3_4_place_resized.odb
 	signoff run $(CONFIG) --early $<
 
-check-floorplan: $(FLOW_RESULTS)/3_4_place_resized.odb
+CHECK_SOURCE ?= $(FLOW_RESULTS)/3_4_place_resized.odb
+check-floorplan: $(CHECK_SOURCE)
 	CHECK_ODB=$< CHECK_CONFIG=$(SETTINGS) openroad -no_init -no_splash -threads 4 -exit scripts/check_floorplan.tcl
 
 # the check must fail on a floorplan that breaks the plan
-check-floorplan-case: $(FLOW_RESULTS)/3_4_place_resized.odb
+check-floorplan-case: $(CHECK_SOURCE)
 	! CHECK_ODB=$< CHECK_CONFIG=tests/cases/floorplan_bad_config.mk CHECK_EDIT=tests/cases/floorplan_bad.tcl \
 		openroad -no_init -no_splash -threads 4 -exit scripts/check_floorplan.tcl
 
@@ -96,3 +101,45 @@ gated-share: $(FLOW_RESULTS)/3_4_place_resized.odb
 # the measurement must fail when a region's flops lose their gate
 gated-share-case: $(FLOW_RESULTS)/3_4_place_resized.odb
 	! GATED_ODB=$< GATED_EDIT=tests/cases/gated_share_bad.tcl openroad -no_init -no_splash -exit scripts/gated_share.tcl
+
+# back end, at eight threads: detailed placement, clock tree, global and
+# detailed routing, fill and the final database
+BACK_ORFS = $(ORFS) NUM_CORES=8 SKIP_REPORT_METRICS=1
+
+.PHONY: dplace cts grt route final gds
+
+dplace: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.odb
+gds: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_4_place_resized.odb $(STAMPS)/dplace.sum
+	$(BACK_ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/cts.sum $(STAMPS)/sdc.sum
+	$(BACK_ORFS) do-4_1_cts do-4_cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMPS)/grt.sum
+	$(BACK_ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/droute.sum
+	$(BACK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
+	$(BACK_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(BACK_ORFS) do-gds
+
+# feed points of the drop analysis, from the floorplan's edge pins; the
+# committed copy must match the floorplan
+SOURCES := signoff/cobarin_wrp.sources.toml
+.PHONY: power-sources check-power-sources
+power-sources: $(FLOW_RESULTS)/2_floorplan.odb
+	SOURCES_ODB=$< SOURCES_TOML=$(SOURCES) openroad -no_init -no_splash -exit scripts/power_sources.tcl
+
+check-power-sources: $(FLOW_RESULTS)/2_floorplan.odb
+	SOURCES_ODB=$< SOURCES_TOML=$(FLOW_WORK)/sources.toml openroad -no_init -no_splash -exit scripts/power_sources.tcl
+	cmp $(FLOW_WORK)/sources.toml $(SOURCES)

@@ -7,20 +7,21 @@ SIM_MODELS := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v $(wil
 ICARUS := iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=\#1
 
 SCAN_WORK := build/scan
+SCAN_SOURCE ?= $(FLOW_RESULTS)/3_4_place_resized.odb
 SCAN_NETLIST = SCAN_ODB=$< SCAN_DIR=$(1) SCAN_EDIT=$(2) openroad -no_init -no_splash -threads 4 -exit scripts/scan_netlist.tcl
 SCAN_COMPILE = $(ICARUS) -s scan_tb -o $(1)/scan_tb.vvp tests/scan_tb.sv $(1)/netlist.v $(SIM_MODELS)
 SCAN_RUN = timeout 1200 vvp -n $(1)/scan_tb.vvp $$(cat $(1)/chains.args) | tee $(1)/shift.log
 
 .PHONY: scan-sim scan-sim-case xcheck xcheck-case
 
-# shift through every chain of the placed netlist
-scan-sim: $(FLOW_RESULTS)/3_4_place_resized.odb
+# shift through every chain of the placed netlist, or of SCAN_SOURCE
+scan-sim: $(SCAN_SOURCE)
 	$(call SCAN_NETLIST,$(SCAN_WORK),)
 	$(call SCAN_COMPILE,$(SCAN_WORK))
 	set -o pipefail; $(call SCAN_RUN,$(SCAN_WORK)) && grep -q "^SCAN SHIFT PASS" $(SCAN_WORK)/shift.log
 
 # the shift must fail on a chain that is one flop short
-scan-sim-case: $(FLOW_RESULTS)/3_4_place_resized.odb
+scan-sim-case: $(SCAN_SOURCE)
 	$(call SCAN_NETLIST,$(SCAN_WORK)/case,tests/cases/scan_break.tcl)
 	$(call SCAN_COMPILE,$(SCAN_WORK)/case)
 	set -o pipefail; ! $(call SCAN_RUN,$(SCAN_WORK)/case)

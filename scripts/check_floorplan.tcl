@@ -68,9 +68,9 @@ foreach inst $macros {
     verdict [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] macro_fixed \
         "[$inst getName] [$inst getPlacementStatus]"
     set top [um [[$inst getBBox] yMax]]
-    set offset [expr {fmod($top - 0.8, 6.9)}]
+    set offset [expr {fmod($top - 2.0, 6.9)}]
     verdict [expr {$offset < 0.005 || $offset > 6.895}] macro_grid \
-        [format "%s top edge %.3f um, %.3f above 6.9k + 0.8" [$inst getName] $top $offset]
+        [format "%s top edge %.3f um, %.3f above 6.9k + 2.0" [$inst getName] $top $offset]
 }
 
 # planned groups: R0 lower left, MY lower right, MX upper left, R180 upper right
@@ -243,13 +243,20 @@ verdict [expr {[tcl::mathfunc::min {*}$fm_x] >= $third && [tcl::mathfunc::max {*
 
 # routing layers: signals met1 to met4, power met4 and met5 over the met1 rails
 set settings [dict create]
-set channel [open $::env(CHECK_CONFIG)]
-foreach line [split [read $channel] "\n"] {
-    if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value]} {
-        dict set settings $key $value
+# the settings file and those it includes from its own folder
+set files [list $::env(CHECK_CONFIG)]
+while {[llength $files]} {
+    set files [lassign $files file]
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value]} {
+            dict set settings $key $value
+        } elseif {[regexp {^\s*include\s+\$\(FLOW_DIR\)/(\S+)\s*$} $line -> name]} {
+            lappend files [file join [file dirname $file] $name]
+        }
     }
+    close $channel
 }
-close $channel
 foreach {key wanted} {MIN_ROUTING_LAYER met1 MAX_ROUTING_LAYER met4} {
     set value [expr {[dict exists $settings $key] ? [dict get $settings $key] : "unset"}]
     verdict [expr {$value eq $wanted}] routing_layers "$key = $value (plan $wanted)"

@@ -1,4 +1,4 @@
-include = "signoff/cobarin_wrp.limits.toml"
+include = ["signoff/cobarin_wrp.limits.toml", "signoff/cobarin_wrp.sources.toml"]
 design = "design.json"
 
 [files]
