@@ -472,6 +472,8 @@ Floorplan
 
 Utilization counts standard cells, taps and macros over the core area. The macros cover 8 x 683.1 x 416.54 um = 2.276 mm2 for the eight 512x32 macros and 2 x 479.78 x 397.5 um = 0.381 mm2 for the two 256x32 macros, 2.658 mm2 in all. With about 0.40 mm2 of standard cells, 45% utilization needs (2.658 + 0.40) / 0.45 = 6.80 mm2 of core. At 1.4:1 (width to height) the core is sqrt(6.80 / 1.4) = 2.203 mm high and 3.084 mm wide. The placement at H_TAPS = 3 gave 0.466 mm2 of standard cells after repair and 0.075 mm2 of taps. The core was set to 3,183.7 x 2,273.9 um (7.24 mm2, 1.400:1), which the placed design fills to 44.2% with 49,045 cells after repair. The die adds a 40 um margin on each side, 3,263.7 x 2,355.5 um.
 
+At RTL freeze the outline is derived again from the cell area of the first routed pass, read at global routing: 0.475 mm2 of logic cells, 0.015 mm2 of clock buffers and gates, 0.011 mm2 of antenna diodes and 0.075 mm2 of taps, with the 2.658 mm2 of macros 3.234 mm2 in all (the final database adds 235 antenna diodes, 588 um2). At 45% that needs (3.234 / 0.45) = 7.19 mm2 of core, 3,172 x 2,266 um at 1.4:1, within 0.7% of the core in use (7.24 mm2, 44.7%). The core and die therefore stay as they are, and the outline goal is a die area of 3,263.7 x 2,355.52 um = 7,687,711 um2.
+
 The data flows from west to east, and the frame-memory port sits at the middle of the north edge beside the clk_core pin.
 
 * Cache banks form a 2x2 group next to the frame-memory pins, with the fill unit and the port registers between the pins and the group. The banks are R0 (lower left), MY (lower right), MX (upper left) and R180 (upper right), so that ``dout1`` faces a horizontal read channel between the rows and most of ``addr1`` faces the vertical channel. That channel holds the bank address and data registers. Fill writes reach the upper pair from the north and the lower pair from the south.

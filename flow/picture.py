@@ -11,6 +11,7 @@ styles = {
     "macro_pin": ("#c00000", "#c00000", 0),
     "supply_pin": ("#7030a0", "#7030a0", 0),
     "pin": ("#00a050", "#00a050", 0),
+    "clock": ("#ff8000", "#ff8000", 0),
 }
 
 layout = db.Layout()
@@ -25,7 +26,7 @@ with open(shapes) as source:
             for start in (x1, x2 - 20000):
                 top.shapes(layers[kind]).insert(db.Box(start, y1 - 2000, start + 20000, y2 + 2000))
             continue
-        if kind in ("pin", "macro_pin"):
+        if kind in ("pin", "macro_pin", "clock"):
             x1, y1, x2, y2 = x1 - 5000, y1 - 5000, x2 + 5000, y2 + 5000
         top.shapes(layers[kind]).insert(db.Box(x1, y1, x2, y2))
 

@@ -7,6 +7,7 @@ proc box {out kind rect} {
     puts $out "$kind [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]"
 }
 
+set clock_cells {}
 box $out die [$block getDieArea]
 box $out core [$block getCoreArea]
 foreach blockage [$block getBlockages] {
@@ -22,18 +23,23 @@ foreach inst [$block getInsts] {
                 box $out macro_pin [$iterm getBBox]
             }
         }
-    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+    } elseif {[$master getType] eq "CORE_WELLTAP" || [$master isFiller]} {
         continue
+    } elseif {[regexp {clkbuf|clkinv|clkdly|sdlclkp} [$master getName]]} {
+        lappend clock_cells [$inst getBBox]
     } elseif {[$inst isPlaced]} {
         box $out cell [$inst getBBox]
     }
 }
 foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
-        set kind [expr {[[$bterm getNet] getSigType] eq "SIGNAL" ? "pin" : "supply_pin"}]
+        set kind [expr {[[$bterm getNet] getSigType] in {POWER GROUND} ? "supply_pin" : "pin"}]
         foreach shape [$bpin getBoxes] {
             box $out $kind $shape
         }
     }
+}
+foreach rect $clock_cells {
+    box $out clock $rect
 }
 close $out

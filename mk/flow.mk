@@ -87,12 +87,14 @@ check-floorplan-case: $(CHECK_SOURCE)
 	! CHECK_ODB=$< CHECK_CONFIG=tests/cases/floorplan_bad_config.mk CHECK_EDIT=tests/cases/floorplan_bad.tcl \
 		openroad -no_init -no_splash -threads 4 -exit scripts/check_floorplan.tcl
 
-# layout picture of the placed design
+# layout pictures of the placed and the final design
 doc/figures/placed.png: $(FLOW_RESULTS)/3_4_place_resized.odb $(STAMPS)/picture.sum
+doc/figures/routed.png: $(FLOW_RESULTS)/6_final.odb $(STAMPS)/picture.sum
+doc/figures/placed.png doc/figures/routed.png:
 	mkdir -p $(dir $@) $(FLOW_WORK)/picture
-	PICTURE_ODB=$< PICTURE_SHAPES=$(FLOW_WORK)/picture/shapes.txt \
+	PICTURE_ODB=$< PICTURE_SHAPES=$(FLOW_WORK)/picture/$(basename $(@F)).txt \
 		openroad -no_init -no_splash -exit flow/picture.tcl
-	klayout -zz -r flow/picture.py -rd shapes=$(FLOW_WORK)/picture/shapes.txt -rd png=$@
+	klayout -zz -r flow/picture.py -rd shapes=$(FLOW_WORK)/picture/$(basename $(@F)).txt -rd png=$@
 
 # share of clk_core flops behind a regional gate (at least 85%)
 gated-share: $(FLOW_RESULTS)/3_4_place_resized.odb
@@ -127,8 +129,11 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMPS)/grt.sum
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/droute.sum
 	$(BACK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
-	$(BACK_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb
+	$(BACK_ORFS) do-6_1_fill do-6_1_fill.sdc
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_1_fill.odb
+	$(BACK_ORFS) do-6_final.sdc do-6_report
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(BACK_ORFS) do-gds

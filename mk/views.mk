@@ -19,9 +19,9 @@ VIEWS_CLEAN = || { rm -f $@; exit 1; }
 
 views_spef_for = $(if $(filter placement,$(VIEWS_PARASITICS)),,$(HANDOFF)/cobarin_wrp_$(1).spef)
 
-.PHONY: handoff handoff-gds handoff-lef handoff-netlist handoff-spef handoff-liberty handoff-sdc
+.PHONY: handoff handoff-gds handoff-lef handoff-netlist handoff-spef handoff-liberty handoff-sdc handoff-clock
 
-handoff: handoff-gds handoff-lef handoff-netlist handoff-spef handoff-liberty handoff-sdc
+handoff: handoff-gds handoff-lef handoff-netlist handoff-spef handoff-liberty handoff-sdc handoff-clock
 
 handoff-gds: $(HANDOFF)/cobarin_wrp.gds
 handoff-lef: $(HANDOFF)/cobarin_wrp.lef
@@ -29,6 +29,7 @@ handoff-netlist: $(HANDOFF)/cobarin_wrp.v
 handoff-spef: $(foreach corner,$(VIEWS_CORNERS),$(HANDOFF)/cobarin_wrp_$(corner).spef)
 handoff-liberty: $(foreach corner,$(VIEWS_CORNERS),$(HANDOFF)/cobarin_wrp_$(corner).lib)
 handoff-sdc: $(HANDOFF)/cobarin_wrp_func.sdc $(HANDOFF)/cobarin_wrp_shift.sdc
+handoff-clock: $(HANDOFF)/clock_report.txt
 
 $(HANDOFF)/cobarin_wrp.gds: $(VIEWS_GDS)
 	mkdir -p $(@D)
@@ -79,3 +80,10 @@ $(HANDOFF)/cobarin_wrp_%.sdc: constraints/%.sdc $(VIEWS_ODB) scripts/views_sdc.t
 	VIEWS_SLOW_SPEF=$(call views_spef_for,ss_100C_1v60) VIEWS_FAST_SPEF=$(call views_spef_for,ff_n40C_1v95) \
 	VIEWS_CLOCK_TREE=$(VIEWS_CLOCK_TREE) \
 		$(VIEWS_OPENROAD) scripts/views_sdc.tcl $(VIEWS_CLEAN)
+
+# clock report at the slow corner; a missed target stays in the report, but a
+# report that could not measure fails
+$(HANDOFF)/clock_report.txt: $(VIEWS_ODB) $(HANDOFF)/cobarin_wrp_ss_100C_1v60.spef scripts/clock_report.tcl
+	CLOCK_ODB=$< CLOCK_SPEF=$(HANDOFF)/cobarin_wrp_ss_100C_1v60.spef CLOCK_REPORT=$@ CLOCK_VIEWS=$(FLOW_WORK)/views \
+		openroad -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl \
+		|| { test -s $@ && ! grep -q "not measured\|^error:" $@; } || { rm -f $@; exit 1; }

@@ -1,10 +1,14 @@
 include = ["signoff/cobarin_wrp.limits.toml", "signoff/cobarin_wrp.sources.toml"]
 design = "design.json"
 
+# the flow variant to judge; base is the one that make builds
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/sky130hd/cobarin_wrp/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/cobarin_wrp/base/6_final.odb"
-gds = "build/flow/results/sky130hd/cobarin_wrp/base/6_final.gds"
+synth = "build/flow/results/sky130hd/cobarin_wrp/$variant/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/cobarin_wrp/$variant/6_final.odb"
+gds = "build/flow/results/sky130hd/cobarin_wrp/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -25,6 +29,16 @@ model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[allow]]
+what = "constant_output"
+names = ["fm_req_addr[0]", "fm_req_addr[1]", "fm_req_addr[2]", "fm_req_addr[3]", "fm_req_addr[4]", "fm_req_addr[5]", "fm_req_addr[6]", "fm_req_addr[7]"]
+reason = "a request names a whole tile of 16 words of 128 bits, so the byte address is a multiple of 256 (interface, frame-memory port)"
+
+[[allow]]
+what = "unread_input"
+names = ["map_line_start"]
+reason = "the map reader takes line positions from MAP_SIZE, and the pin stays in the interface for the map source's framing (specification, map reader)"
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr0", "*u_macro/addr1", "*u_macro/wmask0"]
