@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run was made from a clean build folder of the commit named, at four threads. Slack is at ss_100C_1v60 with 5% derates and the SDC's uncertainty, with placement parasitics and ideal clocks, from ``flow/report_place.tcl``. Hold is the worst hold slack at the same corner; the fast corner is read only after the clock tree. Overflow is from a global-routing probe where one was made. Area is the standard-cell area without taps and fill.
+Each run was made from a clean build folder of the commit named, at four threads up to placement and eight after it. Up to placement, slack is at ss_100C_1v60 with 5% derates and the SDC's uncertainty, with placement parasitics and ideal clocks, from ``flow/report_place.tcl``, and hold is the worst hold slack at the same corner. After the clock tree, slack is the flow's own over both corners with propagated clocks, and for a routed design the sign-off run's on extracted parasitics. Overflow is from a global-routing probe where one was made. Area is the standard-cell area without taps and fill.
 
 .. list-table::
    :header-rows: 1
@@ -138,3 +138,69 @@ Each run was made from a clean build folder of the commit named, at four threads
      - not run
      - 0.483 mm2, 49,930 cells
      - Global routing with congestion allowed
+   * - place 5
+     - cefae4a
+     - global placement and repair_design, macro tops 2.0 um above the gcell grid
+     - +0.492 ns
+     - 0
+     - +1.365 ns
+     - +0.386 ns
+     - not run
+     - not run
+     - 0.465 mm2, 48,957 cells
+     - First routed pass
+   * - route 1, clock tree
+     - cefae4a
+     - clock tree, regional leaves of 30 sinks in 100 um
+     - +0.188 ns (propagated, both corners)
+     - 0
+     - not read
+     - met with a 0.1 ns margin
+     - not run
+     - not run
+     - 0.483 mm2, 49,880 cells
+     - First routed pass; Clock tree experiments
+   * - route 1, global route
+     - cefae4a
+     - global route and repair
+     - +0.009 ns (both corners)
+     - 0
+     - not read
+     - met after 32 buffers
+     - 0
+     - not run
+     - 0.501 mm2, 54,493 cells
+     - First routed pass
+   * - route 1, final
+     - cefae4a
+     - detailed route, fillers, GDS
+     - sign-off 2
+     - sign-off 2
+     - sign-off 2
+     - sign-off 2
+     - 0
+     - 0 router violations
+     - 0.502 mm2, 54,728 cells
+     - First routed pass
+   * - route 2
+     - cefae4a, clusters of 16 in 60 um, SRAM leaf buffers
+     - GDS (variant pass2, not kept)
+     - -0.282 ns (sign-off)
+     - -3.684 ns
+     - not read
+     - ff -0.030 ns (sign-off)
+     - 0
+     - 0 router violations
+     - not read
+     - Clock tree experiments
+   * - eco 1
+     - 05ccabc
+     - repair on extracted parasitics, stopped in the detailed router
+     - +0.046 ns before rerouting
+     - not read
+     - not read
+     - not read
+     - not run
+     - not reached
+     - not read
+     - Repair on extracted parasitics
