@@ -265,7 +265,7 @@ foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
         foreach shape [$bpin getBoxes] {
             set layer [[$shape getTechLayer] getName]
-            if {[[$bterm getNet] getSigType] eq "SIGNAL"} {
+            if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
                 dict lappend pin_layers signal $layer
             } else {
                 dict lappend pin_layers supply $layer
@@ -414,14 +414,15 @@ proc has_port {net name} {
     return [expr {$name in [lmap bterm [$net getBTerms] {$bterm getName}]}]
 }
 
-# follow buffers from a net to the first net that reaches an SCD pin or scan_out
+# follow buffers and delay cells from a net to the first net that reaches an
+# SCD pin or scan_out
 proc next_link {net out depth} {
     if {$depth == 0} {
         return ""
     }
     foreach iterm [$net getITerms] {
         set cell [$iterm getInst]
-        if {![$iterm isInputSignal] || ![string match *buf* [[$cell getMaster] getName]]} {
+        if {![$iterm isInputSignal] || ![regexp {buf|dlygate|dlymetal} [[$cell getMaster] getName]]} {
             continue
         }
         set output [[$cell findITerm X] getNet]
