@@ -204,3 +204,25 @@ Each run was made from a clean build folder of the commit named, at four threads
      - not reached
      - not read
      - Repair on extracted parasitics
+   * - signoff 2
+     - 05ccabc
+     - whole sign-off run of route 1, ``make signoff``
+     - -0.218 ns (func, ss_100C_1v60, extracted)
+     - -2.412 ns
+     - not read
+     - -0.013 ns (ff_n40C_1v95)
+     - 0
+     - no marker (KLayout deck), LVS clean
+     - 0.502 mm2
+     - First routed pass
+   * - record 1
+     - 2862e83
+     - ``signoff run --record`` of the checks that give the main figures, on the database of signoff 2
+     - -0.218 ns
+     - -2.412 ns
+     - not read
+     - -0.013 ns
+     - 0
+     - not run
+     - 0.502 mm2
+     - First routed pass

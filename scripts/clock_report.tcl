@@ -192,19 +192,11 @@ stop_on_problems
 
 # parasitics
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-set routed 0
-foreach net [$block getNets] {
-    if {[llength [$net getGuides]]} {
-        set routed 1
-        break
-    }
-}
+# without a SPEF the wires are estimated from placement, which also holds for
+# the cells that an edit adds to a routed database
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     read_spef $::env(CLOCK_SPEF)
     set parasitics "read from [file tail $::env(CLOCK_SPEF)]"
-} elseif {$routed} {
-    estimate_parasitics -global_routing
-    set parasitics "estimated from global routing"
 } else {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
