@@ -77,3 +77,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_mpixel_per_s"
 min = 62.2
+
+# Outline at 45% utilization and 1.4:1, derived from the cell area of the first
+# routed pass: core 3,183.7 x 2,273.9 um with a 40 um margin on each side
+[[goal]]
+figure = "die_area_um2"
+max = 7690000
