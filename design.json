@@ -39,7 +39,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=registers", "+test=settings", "+test=bypass", "+test=corners",
-                 "+test=slow_out", "+test=misses", "+test=overflow", "+test=resets", "+test=vid_reset",
+                 "+test=slow_out", "+test=misses", "+test=overflow", "+test=map_lines", "+test=resets", "+test=vid_reset",
                  "+test=random +seed=1"]
   },
   "spec": "doc/spec.rst",

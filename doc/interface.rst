@@ -352,6 +352,27 @@ Each line carries ``MAP_SIZE`` width samples and each field ``MAP_SIZE`` height 
 
 The block is specified for map timing of up to 1,920 samples in each line of 2,200 clk_vid cycles. Between a field's last sample and the next field's first sample, the map must leave at least two line times (4,400 clk_vid cycles), because the block forms the field's last output line after the last map line and must drain before it copies the next field's settings. The 1080i vertical blanking meets this.
 
+The block aligns every line on ``map_line_start``, so a line of the wrong length disturbs only itself. A line is short when the next line's first sample arrives before the line has ``MAP_SIZE`` width samples, and long when it carries more.
+
+.. list-table:: Lines of the wrong length
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Line
+     - Outcome
+   * - Short, and not the last line of its field
+     - The line is completed by repeating its last sample up to the width.
+   * - Long
+     - The samples beyond the width are dropped.
+   * - Short, and the last line of its field
+     - It cannot be told from a late line until the next ``map_field_start`` arrives, which abandons the field. The output of that field is undefined.
+   * - First sample without ``map_line_start``
+     - The line is dropped up to the next ``map_line_start``, so the field has a line too few.
+
+Cobarin-WRP Specification, Arithmetic then applies to the line as completed or shortened, and every other line and the next field are output exactly as if all lines had been of the right length. The repeated sample continues the line as the horizontal filter does at the end of every line, whereas zero offsets would leave a step in the warp and in the footprint at the point where the line broke off.
+
+A short line is completed at one sample per clk_core cycle while the next line's samples collect in the map FIFO. With the specified map timing a line may be short by up to 20 samples, less one for each cycle in which the lookup stalls the front end meanwhile. A line that is short by more can overflow the map FIFO, and the overflow rule below then applies.
+
 Samples are dropped in these cases:
 
 * before the first ``map_field_start`` after a reset of clk_vid or clk_core,
@@ -359,7 +380,7 @@ Samples are dropped in these cases:
 
 The output of a field in which an overflow occurred is incomplete, and the pixels that are output are the first pixels of its raster in order. The next field is complete.
 
-A field whose lines or line count differ from ``MAP_SIZE`` gives undefined output, but the block does not hang, and the next complete field is correct.
+A field with too few or too many lines gives undefined output, as does a field whose last line is short, but the block does not hang, and the next complete field is correct.
 
 Output stream
 =============

@@ -53,6 +53,7 @@ type
     bank: array[slot_t] of array[word_t] of key_t;
     ready_set: slot_t;
 
+    skid: pixel_t;
     compare: pixel_t;
     allocate: pixel_t;
     fifo: array[0..FIFO_DEPTH-1] of pixel_t;
@@ -69,7 +70,6 @@ type
     credit: 0..OUT_DEPTH;
     credit_return: 0..1;
     in_seq: seq_t;
-    out_seq: seq_t;
   end;
 
 var
@@ -79,6 +79,13 @@ procedure clear_pixel(var p: pixel_t);
 begin
   undefine p;
   p.valid := false;
+end;
+
+procedure renumber(var p: pixel_t);
+begin
+  if p.valid then
+    p.seq := (p.seq + SEQ - 1) % SEQ;
+  end;
 end;
 
 function uses(var p: pixel_t; s: slot_t): boolean;
@@ -303,7 +310,7 @@ begin
   if c0 != 0 & new_slot(m, 0, c0, c1) = SLOTS then return false; end;
   if c1 != 0 & new_slot(m, 1, c0, c1) = SLOTS then return false; end;
   if !choice_legal(m, c0, c1) then return false; end;
-  return k0 = KEYS | !m.compare.valid | !stalled(m, c0, c1);
+  return k0 = KEYS | !m.skid.valid;
 end;
 
 procedure step(var m: machine_t; k0: 0..KEYS; k1: 0..KEYS; request_ready: boolean;
@@ -317,6 +324,8 @@ var inc: array[slot_t] of count_t;
 var dec: array[slot_t] of count_t;
 var next_allocate: pixel_t;
 var pushed: pixel_t;
+var offered: pixel_t;
+var released: boolean;
 var hit: 0..SLOTS;
 var slot: 0..SLOTS;
 var tags: tags_t;
@@ -327,6 +336,7 @@ begin
   end;
   stall := m.compare.valid & stalled(m, c0, c1);
   pop := head_ready(m) & m.credit > 0;
+  released := false;
 
   -- ownership of the slots given out in this cycle
   for l: lane_t do
@@ -354,10 +364,10 @@ begin
         dec[m.release.lane[l].slot] := dec[m.release.lane[l].slot] + 1;
       end;
     end;
-    assert m.release.seq = m.out_seq "pixel out of order";
+    assert m.release.seq = 0 "pixel out of order";
     assert m.out_count < OUT_DEPTH "output fifo overflow";
     m.out_count := m.out_count + 1;
-    m.out_seq := (m.out_seq + 1) % SEQ;
+    released := true;
   end;
 
   -- fill beat, one word into every bank
@@ -483,25 +493,48 @@ begin
     m.ref[s] := m.ref[s] + inc[s] - dec[s];
   end;
 
-  -- next pixel into the compare register
+  -- the front sees the stall one cycle late, so a pixel offered in the first stalled cycle waits in
+  -- the skid register and enters the compare stage ahead of the next one
   m.allocate := next_allocate;
-  if !m.compare.valid | !stall then
-    clear_pixel(m.compare);
-    if k0 != KEYS then
-      m.compare.valid := true;
-      m.compare.seq := m.in_seq;
-      m.in_seq := (m.in_seq + 1) % SEQ;
-      m.compare.lane[0].key := k0;
-      if k1 != KEYS then
-        m.compare.lane[1].key := k1;
-      end;
+  clear_pixel(offered);
+  if k0 != KEYS then
+    assert !m.skid.valid "pixel offered while the skid register is full";
+    offered.valid := true;
+    offered.seq := m.in_seq;
+    m.in_seq := (m.in_seq + 1) % SEQ;
+    offered.lane[0].key := k0;
+    if k1 != KEYS then
+      offered.lane[1].key := k1;
     end;
+  end;
+  if !m.compare.valid | !stall then
+    if m.skid.valid then
+      m.compare := m.skid;
+      clear_pixel(m.skid);
+    else
+      m.compare := offered;
+    end;
+  elsif !m.skid.valid then
+    m.skid := offered;
+  end;
+
+  -- sequence numbers count from the next pixel to leave, so that states differ only in order
+  if released then
+    renumber(m.skid);
+    renumber(m.compare);
+    renumber(m.allocate);
+    for i: 0..FIFO_DEPTH-1 do
+      renumber(m.fifo[i]);
+    end;
+    renumber(m.read);
+    renumber(m.release);
+    m.in_seq := (m.in_seq + SEQ - 1) % SEQ;
   end;
 end;
 
 function empty(var m: machine_t): boolean;
 begin
-  return !m.compare.valid & !m.allocate.valid & m.fifo_count = 0 & !m.read.valid
+  return !m.skid.valid & !m.compare.valid & !m.allocate.valid & m.fifo_count = 0 & !m.read.valid
     & !m.release.valid & m.out_count = 0 & m.miss_count = 0 & m.pending_count = 0;
 end;
 
@@ -550,6 +583,7 @@ begin
   for s: slot_t do
     m.ref[s] := 0;
   end;
+  clear_pixel(m.skid);
   clear_pixel(m.compare);
   clear_pixel(m.allocate);
   for i: 0..FIFO_DEPTH-1 do
@@ -564,7 +598,6 @@ begin
   m.credit := OUT_DEPTH;
   m.credit_return := 0;
   m.in_seq := 0;
-  m.out_seq := 0;
 end;
 
 startstate "reset"
@@ -585,6 +618,9 @@ ruleset k0: 0..KEYS; k1: 0..KEYS; request_ready: boolean; response_valid: boolea
     step(st, k0, k1, request_ready, response_valid, output_read, c0, c1);
   end;
 end;
+
+invariant "skid register full only while the compare stage holds a pixel"
+  !st.skid.valid | st.compare.valid;
 
 invariant "one slot per tile"
   forall a: slot_t do forall b: slot_t do

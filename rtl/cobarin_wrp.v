@@ -459,6 +459,7 @@ module cobarin_wrp #(
         .core_rst_n      (core_rst_n),
         .tags_invalidate (tags_invalidate),
         .field_drained   (field_drained),
+        .front_clear     (front_clear),
         .pix_valid       (pix_valid),
         .pix_level       (pix_level),
         .pix_x0          (pix_x0),

@@ -3,6 +3,7 @@ module wrp_lookup (
     input             core_rst_n,
     input             tags_invalidate,
     input             field_drained,
+    input             front_clear,
     input             pix_valid,
     input      [1:0]  pix_level,
     input      [10:0] pix_x0,
@@ -55,6 +56,18 @@ module wrp_lookup (
             count_ones = {2'd0, bits[0]} + {2'd0, bits[1]} + {2'd0, bits[2]} + {2'd0, bits[3]};
         end
     endfunction
+
+    // input skid register
+    reg        skid_valid;
+    reg [1:0]  skid_level;
+    reg [10:0] skid_x0;
+    reg [10:0] skid_y0;
+    reg [4:0]  skid_fx;
+    reg [4:0]  skid_fy;
+    reg        skid_odd;
+    reg        skid_line_start;
+    reg        skid_field_start;
+    reg        skid_field_end;
 
     // compare register
     reg        compare_valid;
@@ -371,7 +384,44 @@ module wrp_lookup (
     wire       stall = compare_valid & (slots_short | queue_short | fifo_short);
 
     assign advance = compare_valid & ~stall;
-    assign lookup_stall = stall;
+
+    // The front stalls on the skid register, one cycle late, so that no path from the compare and allocate
+    // stages leaves the lookup. The pixel handed over in the first stalled cycle waits in the skid register.
+    wire        in_valid = skid_valid | pix_valid;
+    wire [1:0]  in_level = skid_valid ? skid_level : pix_level;
+    wire [10:0] in_x0 = skid_valid ? skid_x0 : pix_x0;
+    wire [10:0] in_y0 = skid_valid ? skid_y0 : pix_y0;
+    wire [4:0]  in_fx = skid_valid ? skid_fx : pix_fx;
+    wire [4:0]  in_fy = skid_valid ? skid_fy : pix_fy;
+    wire        in_odd = skid_valid ? skid_odd : pix_odd;
+    wire        in_line_start = skid_valid ? skid_line_start : pix_line_start;
+    wire        in_field_start = skid_valid ? skid_field_start : pix_field_start;
+    wire        in_field_end = skid_valid ? skid_field_end : pix_field_end;
+
+    // a front clear drops the skid pixel, as it drops the address unit's output
+    always @(posedge clk_lookup or negedge core_rst_n) begin
+        if (!core_rst_n)
+            skid_valid <= 1'b0;
+        else
+            skid_valid <= stall && in_valid && !front_clear;
+    end
+
+    // skid fields, qualified by skid_valid
+    always @(posedge clk_lookup) begin
+        if (stall && !skid_valid) begin
+            skid_level       <= pix_level;
+            skid_x0          <= pix_x0;
+            skid_y0          <= pix_y0;
+            skid_fx          <= pix_fx;
+            skid_fy          <= pix_fy;
+            skid_odd         <= pix_odd;
+            skid_line_start  <= pix_line_start;
+            skid_field_start <= pix_field_start;
+            skid_field_end   <= pix_field_end;
+        end
+    end
+
+    assign lookup_stall = skid_valid;
 
     always @(posedge clk_lookup or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -385,17 +435,17 @@ module wrp_lookup (
             compare_cross_y <= 1'b0;
             compare_side <= 20'd0;
         end else if (!stall) begin
-            compare_valid <= pix_valid;
-            if (pix_valid) begin
-                compare_level <= pix_level;
-                compare_tile_x <= pix_x0[10:5];
-                compare_tile_x_next <= pix_x0[10:5] + 6'd1;
-                compare_tile_y <= pix_y0[10:1];
-                compare_tile_y_next <= pix_y0[10:1] + 10'd1;
-                compare_cross_x <= &pix_x0[4:0];
-                compare_cross_y <= pix_y0[0];
-                compare_side <= {pix_field_end, pix_field_start, pix_line_start, pix_odd, pix_fy, pix_fx,
-                                 pix_y0[0], pix_x0[4:0]};
+            compare_valid <= in_valid;
+            if (in_valid) begin
+                compare_level <= in_level;
+                compare_tile_x <= in_x0[10:5];
+                compare_tile_x_next <= in_x0[10:5] + 6'd1;
+                compare_tile_y <= in_y0[10:1];
+                compare_tile_y_next <= in_y0[10:1] + 10'd1;
+                compare_cross_x <= &in_x0[4:0];
+                compare_cross_y <= in_y0[0];
+                compare_side <= {in_field_end, in_field_start, in_line_start, in_odd, in_fy, in_fx,
+                                 in_y0[0], in_x0[4:0]};
             end
         end
     end

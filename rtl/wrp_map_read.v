@@ -132,9 +132,17 @@ module wrp_map_read #(
 
     wire        idle = !running && !tail_wait;
     wire        head_start = head_valid && head[17];
+    wire        head_line = head_valid && head[16] && !head[17];
     wire        sample_slot = row_store && (column < {1'b0, copy_width});
     wire        early_start = sample_slot && head_start && !field_first;
-    wire        slot_ready = !sample_slot || (head_valid && !early_start);
+
+    // A line start before the line is full completes the line with pad samples, and a head that is not a line
+    // start where one is due is dropped, so a short or long map line disturbs only itself.
+    wire        line_fill = sample_slot && (column != 12'd0) && head_line;
+    wire        start_due = !row_store || !sample_slot || (column == 12'd0);
+    wire        stray = running && !flush && head_valid && !head[16] && !head[17] && start_due;
+    wire        slot_ready = !sample_slot || (head_valid && !early_start && !stray);
+    wire        idle_drop = !running && head_valid && !flush && !head[17];
     wire        issue = running && advance && !flush && slot_ready;
     wire        line_end = (column == line_end_slot);
     wire        tail_end = issue && line_end && !row_store;
@@ -147,7 +155,7 @@ module wrp_map_read #(
     wire        abandon_idle = transfer_done && idle && !start_field;
     wire        abandon = abandon_open || abandon_idle;
 
-    assign head_consume = (issue && sample_slot) || (!running && head_valid && !flush && !head[17]);
+    assign head_consume = (issue && sample_slot && !line_fill) || stray || idle_drop;
 
     always @(posedge clk_lookup or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -231,7 +239,7 @@ module wrp_map_read #(
             if (issue) begin
                 slot_sample       <= head[15:0];
                 slot_line_first   <= (column == 12'd0);
-                slot_pad          <= (column >= {1'b0, copy_width});
+                slot_pad          <= (column >= {1'b0, copy_width}) || line_fill;
                 slot_column_valid <= (column >= HALF) && !line_end;
                 slot_column       <= column_offset;
                 slot_column_last  <= (column == last_column_slot);

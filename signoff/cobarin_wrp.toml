@@ -35,11 +35,6 @@ what = "constant_output"
 names = ["fm_req_addr[0]", "fm_req_addr[1]", "fm_req_addr[2]", "fm_req_addr[3]", "fm_req_addr[4]", "fm_req_addr[5]", "fm_req_addr[6]", "fm_req_addr[7]"]
 reason = "a request names a whole tile of 16 words of 128 bits, so the byte address is a multiple of 256 (interface, frame-memory port)"
 
-[[allow]]
-what = "unread_input"
-names = ["map_line_start"]
-reason = "the map reader takes line positions from MAP_SIZE, and the pin stays in the interface for the map source's framing (specification, map reader)"
-
 [[timing.macro_pin]]
 name = ["*u_macro/addr0", "*u_macro/addr1", "*u_macro/wmask0"]
 reason = "the kit's Liberty limits these inputs to 0.04 ns, below the output slew of any cell in the library, and its tables end there; they are held to the SDC's limit"

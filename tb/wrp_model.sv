@@ -274,6 +274,9 @@ package wrp_model_pkg;
         realtime first_time;
         realtime last_time;
 
+        // samples sent on each map line whose length differs from the map width
+        int line_samples [int];
+
         // horizontally filtered map rows, three kept
         int row_tag [3];
         int row_x [3][MAX_WIDTH];
@@ -303,8 +306,21 @@ package wrp_model_pkg;
             return settings.map_width * settings.map_height;
         endfunction
 
-        function bit [15:0] sample(int x, int r);
+        function int line_length(int r);
+            if (line_samples.exists(r))
+                return line_samples[r];
+            return settings.map_width;
+        endfunction
+
+        function bit [15:0] sent_sample(int x, int r);
             return map_sample(pattern, variant, seed, x, r);
+        endfunction
+
+        // a short line is completed with its last sample, and a long line's samples beyond the width are dropped
+        function bit [15:0] sample(int x, int r);
+            if (x >= line_length(r))
+                return sent_sample(line_length(r) - 1, r);
+            return sent_sample(x, r);
         endfunction
 
         function int filter_row(int r);

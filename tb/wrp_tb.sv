@@ -288,34 +288,32 @@ module wrp_tb;
     // one process sends every field, so that the sending code exists once
     wrp_field map_command_field;
     int map_command_period = 0;
-    int map_command_short_row = 0;
     int map_commands_issued = 0;
     int map_commands_completed = 0;
 
     initial forever begin
         wait (map_commands_issued != map_commands_completed);
-        map_perform(map_command_field, map_command_period, map_command_short_row);
+        map_perform(map_command_field, map_command_period);
         map_commands_completed++;
     end
 
     // short_row, when not negative, is a line of the field sent with half its samples
     task automatic send_field(wrp_field field, int line_period, int short_row = -1);
+        if (short_row >= 0)
+            field.line_samples[short_row] = field.settings.map_width / 2;
         map_command_field = field;
         map_command_period = line_period;
-        map_command_short_row = short_row;
         map_commands_issued++;
         wait (map_commands_completed == map_commands_issued);
     endtask
 
-    task automatic map_perform(wrp_field field, int line_period, int short_row);
+    task automatic map_perform(wrp_field field, int line_period);
         bit [31:0] noise;
-        int width;
         int height;
         int samples;
-        width = field.settings.map_width;
         height = field.settings.map_height;
         for (int row = 0; row < height; row++) begin
-            samples = row == short_row ? width / 2 : width;
+            samples = field.line_length(row);
             for (int column = 0; column < line_period; column++) begin
                 @(negedge clk_vid);
                 map_field_number = field.number;
@@ -325,7 +323,7 @@ module wrp_tb;
                     map_valid = 1;
                     map_line_start = column == 0;
                     map_field_start = column == 0 && row == 0;
-                    map_data = field.sample(column, row);
+                    map_data = field.sent_sample(column, row);
                     if (column == 0 && row == 0) begin
                         sent_fields.push_back(field);
                         if (sent_fields.size() > 4)
@@ -1437,7 +1435,7 @@ module wrp_tb;
         settings.map_height = 16;
         write_settings(settings);
 
-        // a field with a short line, which has no defined output, then a complete one
+        // a field with a line short by half, which overflows the map FIFO while it is completed, then a complete one
         field = make_field(MAP_ZERO, 0, 4);
         field.undefined = 1;
         send_field(field, 96, 3);
@@ -1485,6 +1483,70 @@ module wrp_tb;
         check_idle_status("after clearing the overflow bit");
         run_field(make_field(MAP_SMOOTH, 0, 3), 96);
         check_idle_status("after a field that fits");
+    endtask
+
+    task automatic test_map_lines();
+        int lengths [6][2] = '{'{2, 44}, '{4, 88}, '{6, 56}, '{7, 65}, '{9, 60}, '{11, 94}};
+        bit [31:0] status;
+        wrp_settings settings;
+        wrp_field field;
+        wrp_field clean;
+        wrp_field next;
+        bit differs;
+        memory_latency = 40;
+        memory_ready_percent = 100;
+        settings = small_settings(1);
+        settings.map_height = 12;
+        settings.src_width = 192;
+        write_settings(settings);
+
+        // short lines, one by the 20 samples that the map FIFO must absorb, and long lines, the last one long
+        field = make_field(MAP_RAMP, 3, 1);
+        foreach (lengths[index])
+            field.line_samples[lengths[index][0]] = lengths[index][1];
+
+        // every completed line must change its output row, or the case proves nothing
+        clean = new(settings, 0, MAP_RAMP, 3, 1, field.picture);
+        foreach (lengths[index])
+            if (lengths[index][1] < settings.map_width) begin
+                differs = 0;
+                for (int x = 0; x < settings.map_width; x++)
+                    if (field.expected(x, lengths[index][0]) != clean.expected(x, lengths[index][0]))
+                        differs = 1;
+                if (!differs)
+                    fail($sformatf("bench: completing map line %0d does not change its output", lengths[index][0]));
+            end
+        run_field(field, 96);
+        run_field(make_field(MAP_SMOOTH, 0, 2), 96);
+        check_idle_status("after short and long map lines");
+
+        // a line short by more than the map FIFO absorbs overflows it while it is completed
+        field = make_field(MAP_RAMP, 3, 3);
+        field.line_samples[3] = 1;
+        field.may_truncate = 1;
+        send_field(field, 96);
+        vid_cycles(200);
+        cfg_read(REG_STATUS, status);
+        if (status[0] != 1'b1)
+            fail($sformatf("STATUS reads %h after a line short by 63 samples", status));
+        next = make_field(MAP_SMOOTH, 0, 4);
+        next.picture = field.picture;
+        run_field(next, 96);
+        cfg_write(REG_STATUS, 1);
+
+        // a short last line is seen only at the next field start, which abandons its field
+        field = make_field(MAP_RAMP, 3, 5);
+        field.line_samples[settings.map_height - 1] = 20;
+        field.undefined = 1;
+        send_field(field, 96);
+        vid_cycles(200);
+        next = make_field(MAP_SMOOTH, 0, 6);
+        next.picture = field.picture;
+        if (next.expected(0, 0) == field.expected(0, 0))
+            fail("bench: the fields around the short last line start with one value");
+        run_field(next, 96);
+        run_field(make_field(MAP_SMOOTH, 0, 7), 96);
+        check_idle_status("after a short last map line");
     endtask
 
     task automatic test_resets();
@@ -1876,6 +1938,7 @@ module wrp_tb;
             "slow_out":  test_slow_out();
             "misses":    test_misses();
             "overflow":  test_overflow();
+            "map_lines": test_map_lines();
             "resets":    test_resets();
             "vid_reset": test_vid_reset();
             "random":    test_random();
