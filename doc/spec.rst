@@ -94,7 +94,9 @@ SRAMs, clock gates and synchronizers are used only through the wrappers ``wrp_sr
 
 ``H_TAPS`` (odd, 3 to 7) sets the horizontal filter, and the block uses 3, the default of ``cobarin_wrp``. At ``H_TAPS`` = 5 the netlist stood at 51,386 cells after global placement, against the budget of 36,000, and each tap costs about 940 to 1,300 cells instead of the budgeted 750. Of the allowed values, 3 is therefore the one nearest the budget, and the cell count still stays above 36,000 with it.
 
-The map reader follows every map line with (``H_TAPS``-1)/2 + 1 pad slots, in which nothing is popped from the map FIFO. The filter uses them to replicate the last sample and to close the last horizontal difference, and they keep the line-buffer writes of one row at least three edges ahead of the reads of the next. After a field's last map line the front runs one more row of the same length, which forms the last output row. The map reader takes line and field positions from ``MAP_SIZE``, and ``map_line_start`` is carried in the map FIFO but not used. A ``MAP_SIZE`` width or height of 0 is loaded as 1, so that every field still ends with a last pixel.
+The map reader follows every map line with (``H_TAPS``-1)/2 + 1 pad slots, in which nothing is popped from the map FIFO. The filter uses them to replicate the last sample and to close the last horizontal difference, and they keep the line-buffer writes of one row at least three edges ahead of the reads of the next. After a field's last map line the front runs one more row of the same length, which forms the last output row.
+
+The map reader counts columns and rows from ``MAP_SIZE`` and checks every line against the line-start bit that the map FIFO carries with each sample. A line start at the head of the FIFO in a sample slot other than column 0 turns that slot and the rest of the line's sample slots into pad slots, which the filter fills by replicating the last sample, and waits at the head for column 0. A head sample without a line start at column 0, in a pad slot or in the last output row belongs to a long line, and it is popped and dropped at one per cycle. A field start at a sample slot other than the field's first abandons the field. The completed slots pop nothing, so the next line's samples collect in the 32-entry map FIFO for as many core cycles as the line lacks samples. Up to 8 entries go to samples that arrive while the line start crosses to the core and while the write side waits to see the read pointer move again, and (``H_TAPS``-1)/2 + 1 go to the line's own pad slots. That leaves room for a shortfall of 20 samples at ``H_TAPS`` = 7 and 22 at the built value of 3. A ``MAP_SIZE`` width or height of 0 is loaded as 1, so that every field still ends with a last pixel.
 
 The quad read runs from the sampling-address register at the end of the pixel FIFO's prefetch stage to the bank address registers (cycle 1), through the SRAM, whose data follows the falling edge (cycle 2), to the bank data registers (cycle 3). It must not exceed four cycles, because the pixel FIFO and the output credit are sized for it. The interpolator takes three cycles from the bank data registers to its blend register, and the output FIFO is written at the following edge.
 
@@ -234,7 +236,7 @@ The cache has 32 slots. Slot s holds one tile, and pixel (x, y) of it is in bank
 Lookup
 ------
 
-The lookup accepts one pixel per cycle and compares up to four distinct keys against the 32 tags, which are held in flops with valid bits, reference counts and ready bits. A pixel moves from the compare stage, which is the lookup's input register, to the allocate stage, and is written into the pixel FIFO at the end of the allocate cycle. Only the compare stage stalls.
+The lookup accepts one pixel per cycle and compares up to four distinct keys against the 32 tags, which are held in flops with valid bits, reference counts and ready bits. A pixel moves from the compare stage to the allocate stage, and is written into the pixel FIFO at the end of the allocate cycle. Only the compare stage stalls. A one-entry skid register in front of the compare stage takes the pixel that arrives in the first cycle of a stall (see below).
 
 A pixel takes the references of its hits only when it leaves the compare stage, and a stalled pixel takes none. The RTL adds these references to the counts at the end of the allocate cycle and keeps the hit slots out of the free set until then, which gives the same free set and the same stalls in every cycle. Misses, up to four, are allocated in the allocate stage from slots whose registered reference count is zero, never from a slot that the same pixel hits. At the end of that cycle each allocation writes the tag, clears the ready bit, puts the slot and key into the miss queue and takes the pixel's reference on the new slot. The next pixel's compare sees the tags as the allocate stage writes them, so a key that is being allocated hits its new slot and the old tag of a slot being reallocated no longer matches. Reference changes of one cycle add up, so a slot can gain two references (its allocation and a forwarded hit) and lose one in the same cycle. A tag that is being filled counts as a hit, and its pixels wait on the ready bit.
 
@@ -246,12 +248,139 @@ The lookup stalls the whole front end (map reader, map filter and address unit) 
 
 Releases, pops and requests of the same cycle are not counted. The lookup sees pixel FIFO and miss-queue pops one cycle late, which can only make it stall longer. The cases that fail under any other reading of these rules are given in Protocol model check.
 
+The stall is decided late in the cycle from the compare and allocate stages, so it does not drive the front's enables directly. The front stalls on ``lookup_stall``, the valid flop of a one-entry skid register at the lookup's input, and so sees each stall one cycle late. In the first stalled cycle the address unit still hands over its output pixel, which the skid register keeps, and the front then holds while the skid register is full. In the cycle in which the stall ends, the compare stage takes the skid pixel, and the front moves again in the next cycle. The compare stage therefore takes every pixel in the same cycle as it would with a stall that reached the front at once, or earlier where no pixel arrived in the first stalled cycle, because the front keeps moving until one arrives. A front clear (``front_clear``) drops the skid pixel together with the address unit's output. The skid register costs 39 flops and a 38-bit multiplexer at the compare stage's input, and no throughput.
+
 Every settings transfer invalidates all 32 tags with the one-cycle strobe ``tags_invalidate``, after the previous field has drained and before the field's first sample is released. The strobe is issued in every transfer, also in one that completes without loading the copies during a clk_cfg reset. A source picture that changes in every field is therefore fetched again in each field.
 
 Pixel FIFO and fill
 -------------------
 
 Every pixel passes through the pixel FIFO, which keeps the output in raster order behind misses. The head is popped when all its slots are ready and the output credit is nonzero. A pixel popped during a flush is discarded and needs no credit (see Resets and crossings). It still waits for its ready bits, so that no slot is reallocated while its fill is outstanding, and it issues no bank reads. The popped pixel's references are released in the cycle after its bank reads are issued, so a slot is never refilled under a pending read.
+
+The fill unit takes keys from the miss queue and issues one tile request for each, with at most eight outstanding. ``fm_req_ready`` reaches only the request's valid flop and a taken flag, so ``fm_req_valid`` is low for at least one cycle after each request is taken. A request every second cycle is far above the demand of one tile in 16 beats. Beats return in request order and are written into the banks as they arrive. The slot's ready bit is set in the cycle after the last beat's write. Because a slot is read only once it is ready and refilled only when no reference remains, a fill write and a quad read never meet on one word. They can use ports 0 and 1 of one bank in the same cycle on different words.
+
+Output credit
+-------------
+
+The credit is the free space of the output FIFO as the core sees it. The pixel FIFO keeps a 6-bit count of kept pops, and the output stage returns the FIFO's read pointer through a three-stage Gray synchronizer and one register (``out_read_count``). The head is popped only if (kept pops - ``out_read_count``) mod 64 is less than 32. Pixels in the read and blend stages are therefore counted against the credit, and the output FIFO cannot overflow even though the core, at up to 75 Mpixel/s, is faster than an output drained at 74.25 Mpixel/s or 74.25/1.001 Mpixel/s.
+
+Clocks and clock gating
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 22 34
+
+   * - Clock
+     - Period
+     - Pin
+     - Use
+   * - clk_core
+     - 13.333 ns (75 MHz)
+     - north edge, middle
+     - map filter to interpolator, cache, frame-memory port
+   * - clk_vid
+     - 13.468 ns (74.25 MHz; 74.25/1.001 MHz is slower)
+     - south edge, middle
+     - map input and output stream
+   * - clk_cfg
+     - 40 ns (25 MHz)
+     - south edge, beside the register port
+     - register port and settings
+
+The three clocks are asynchronous to each other. In mode ``shift`` every clock runs at 50 ns (20 MHz).
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Gate
+     - Gated clock
+     - Contents
+   * - ``u_cg_map``
+     - clk_map
+     - ``wrp_map_filter`` with ``u_line_buf0`` to ``u_line_buf3``
+   * - ``u_cg_lookup``
+     - clk_lookup
+     - ``wrp_map_read``, ``wrp_addr``, ``wrp_lookup``, write side of the pixel FIFO
+   * - ``u_cg_cache``
+     - clk_cache
+     - read side of the pixel FIFO with ``u_pixel_fifo0`` and ``u_pixel_fifo1``, ``wrp_fill``, ``wrp_cache`` with ``u_cache_bank0`` to ``u_cache_bank3``, frame-memory port registers
+   * - ``u_cg_out``
+     - clk_out
+     - ``wrp_interp``, write side of ``wrp_out``
+   * - none
+     - clk_core
+     - ``wrp_gate_ctrl``
+
+Each gate is a ``wrp_clock_gate`` whose enable comes from a flop in ``wrp_gate_ctrl``. A region's clock must run in the cycle after its first valid input, so its enable is set in the cycle before. An enable stays set while its region holds work or while another region can send it an event. The enables are:
+
+::
+
+   en_map    = transfer | ((field_active | front_busy) & ~bypass_active)
+   en_lookup = transfer | field_active | map FIFO not empty | front_busy | lookup_busy | flush
+   en_cache  = transfer | field_active | lookup_busy | pixfifo_busy | fill_busy | read_busy | flush | beat_held
+   en_out    = transfer | field_active | pixfifo_busy | read_busy | flush
+
+``transfer`` covers the request and copy states of a settings transfer, from ``xfer_req`` to the copy strobe, so all four gates are open while the copies load. While the handshake returns after the copy, the field's own terms hold the gates, so that a bypassed field does not clock the map region. ``field_active`` is set in the cycle after the copy strobe and cleared when the field has drained. The lookup region wakes one cycle early from the second stage of the map FIFO's write-pointer synchronizer. The lookup region stays on while the pixel FIFO holds a pixel or a reference release is in flight, and the cache region while any request is queued or outstanding. Every region stops once a field has drained.
+
+The frame-memory response registers are in the cache region, so a beat that arrives while the region is stopped would not be seen. ``fm_rsp_valid`` therefore also reaches one flop in ``wrp_gate_ctrl`` on the ungated branch, and a beat taken at an edge that did not clock the cache region sets ``STATUS.spurious_beat`` from that flop. After an edge that did clock the region, the fill unit's check is used. ``beat_held`` (a beat seen at an edge that clocked the cache region) keeps the region on for one more edge, so that a beat taken at its last edge is handled before the region stops.
+
+The register file is on clk_cfg and the core's copies of the settings sit inside the regions, so only ``wrp_gate_ctrl`` is on the ungated branch. The specification's limit is 85% of clk_core flops behind a gate, and the share is measured on the netlist.
+
+Clock tree
+----------
+
+clk_core and clk_vid are built by the flow's own script before the tree builder runs, and the tree builder serves clk_cfg alone. The first routed pass used the tree builder for every clock. Its regions spread over up to 1.75 x 1.63 mm around a single gate each, so the leaf trees below the gates took 2.6 to 2.9 ns, and the port's wire to the tree's first buffer and the hub that fed the gates added about 1.5 ns. It gave 3.70 to 5.06 ns of clk_core insertion and 1.36 ns of skew on extracted parasitics.
+
+Each regional gate is therefore built as copies of its ``sdlclkp`` cell, all driven from the gate's own enable flop and ``test_mode``. The region's registers are split by location into clusters of about 40, and each cluster gets a copy at its middle. Below the copy, one clkbuf_16 drives each sub-cluster of about 20 registers. Each SRAM clock pin gets a copy of its own beside the pin. The copies of a gate open and close at the same edge, because they share the enable flop, so the enable timing, the test bypass and the gated share are those of the single gate. The ungated registers of ``wrp_gate_ctrl`` are clustered in the same way behind clkbuf_16 buffers that stand in place of the copies. clk_vid has no gate, and its registers get the same two buffer levels.
+
+A trunk of equal depth runs from each clock pin to these leaves. The leaves are split by location into four groups at the clk_core pin, each group into three, and each of those into three again (two and three for clk_vid). A branch buffer stands where its parent's wire ends and drives one wire to the middle of its own group, so that no stage drives more than one long wire. The last trunk level stands at the middle of the leaves that it drives. A wire longer than 2.5 mm gets a repeater.
+
+The leaves are then balanced by measured latency at the slow corner. The latest leaf sets the target. Where every leaf below a trunk buffer is early, delay cells (clkdlybuf4s15 to clkdlybuf4s50) go ahead of that buffer once, and the rest of each leaf's shortfall is added ahead of the leaf, until every leaf's mean arrival is within 0.25 ns of the target.
+
+.. list-table:: clk_core insertion budget to the latest leaf at the slow corner
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Stage
+     - Wire (mm)
+     - ns
+   * - Pin to the branch buffer at the pin
+     - 0.03
+     - 0.1
+   * - Branch at the pin, to its group
+     - 1.2 to 1.6
+     - 0.6
+   * - Group branch, to its subgroup
+     - 0.4 to 0.8
+     - 0.6
+   * - Last trunk level, to its copies
+     - 0.3 to 0.6
+     - 0.6
+   * - Gate copy
+     - short
+     - 0.4
+   * - Leaf buffer, about 20 registers
+     - 0.15
+     - 0.5
+   * - Insertion
+     -
+     - 2.8 to 3.2
+   * - Spare against the 3.5 ns limit
+     -
+     - 0.3
+
+The figures come from the tree built on the placed design with the flow's correlated wire estimates (runs/clock_2.rst). The far leaves lie about 2.7 mm (Manhattan) from the clk_core pin, in the east of the die, and every clk_core sink is within about 0.3 mm of its copy. Balancing brings the spread between leaves to about 0.25 ns, which leaves 0.35 ns of the 0.6 ns skew limit for the spread of registers within a leaf and for the difference between estimated and extracted wires.
+
+The frame-memory port registers are sinks of ``u_cg_cache`` copies placed beside them, balanced like every other leaf, and their insertion is part of the hand-off (see Timing budgets). ``fm_rsp_valid`` also reaches one flop of ``wrp_gate_ctrl`` on the ungated branch, which records spurious beats, and that flop is balanced with the rest.
+
+clk_vid runs from its pin at the middle of the south edge to the map input stage at the west edge and the output stage at the east edge. Its limits are 3.0 ns of insertion and 0.5 ns of skew. clk_cfg has a tree from the tree builder at the south edge.
+
+Resets and crossings). It still waits for its ready bits, so that no slot is reallocated while its fill is outstanding, and it issues no bank reads. The popped pixel's references are released in the cycle after its bank reads are issued, so a slot is never refilled under a pending read.
 
 The fill unit takes keys from the miss queue and issues one tile request for each, with at most eight outstanding. ``fm_req_ready`` reaches only the request's valid flop and a taken flag, so ``fm_req_valid`` is low for at least one cycle after each request is taken. A request every second cycle is far above the demand of one tile in 16 beats. Beats return in request order and are written into the banks as they arrive. The slot's ready bit is set in the cycle after the last beat's write. Because a slot is read only once it is ready and refilled only when no reference remains, a fill write and a quad read never meet on one word. They can use ports 0 and 1 of one bank in the same cycle on different words.
 
@@ -483,7 +612,9 @@ The data flows from west to east, and the frame-memory port sits at the middle o
 
 The macros have pins on all four edges (``csb0``, ``web0`` and ``clk0`` on met3, the rest on met4). Every macro edge keeps a routing channel of at least 40 um, no pin edge faces the core boundary, macros stand at least 60 um apart where pins face each other, and only R0, MX, MY and R180 are used.
 
-Every clk_core sink is kept within about 3.0 mm (Manhattan) of the clk_core pin, and every region's sinks within about 1.0 mm of its gate. The south corners lie 1.54 + 2.20 = 3.74 mm from the pin, so they take no clk_core sinks. The white space that 45% leaves falls mainly there and along the south edge.
+The logic is placed at a target density of 65%, against 50% in the first routed pass, so that it packs beside the macros it serves and under the macro groups. In the first pass it spread over about 2.0 x 0.75 mm south of the macros at under 40% local density, with its far registers 2.6 mm from the clk_core pin. At 70% the placed logic covers about 1.4 x 0.55 mm there. A local density of 65% before the clock tree and repair leaves about 73% after them, near the 68 to 74% at which met1 to met4 still route. The white space that 45% leaves falls along the south edge and in the south corners, which lie 1.54 + 2.20 = 3.74 mm from the clk_core pin and take no clk_core sinks. Every clk_core sink lies within about 2.8 mm (Manhattan) of the clk_core pin, and within about 0.3 mm of its gate copy (see Clock tree).
+
+Every SRAM input pin is driven from within 50 um of it, by a buffer at the pin where its driver stands further away, and every SRAM output pin drives one short net: a lone register load is moved to the pin, and any other far load is reached through a buffer at the pin. Without this, the read-address and read-data nets ran to distant drivers and gave the slowest edges (1.25 ns on a cache bank's ``addr1``) and the only capacitance misses (a ``dout1`` pin driving 29.8 fF against 27.56) of the first routed pass.
 
 .. list-table:: Pins
    :header-rows: 1

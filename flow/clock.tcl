@@ -1,22 +1,9 @@
 source $::env(FLOW_DIR)/padding.tcl
 
-# sram clock pins off the clock
-# the tree builder would drive the SRAMs from macro trees of their own, padded
-# with delay buffers to the registers' latency, so their clock pins are taken off
-# here and joined to the leaves of their region's tree after it is built
-set ::sram_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    foreach pin {clk0 clk1} {
-        set iterm [$inst findITerm $pin]
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            continue
-        }
-        lappend ::sram_clock_pins [list [$inst getName] $pin [$net getName]]
-        $iterm disconnect
-    }
-}
-puts "sram clock pins taken off: [llength $::sram_clock_pins]"
+# SRAM pins driven from beside them, ahead of the tree so that moved
+# registers are clustered where they stand
+source $::env(FLOW_DIR)/macro_pins.tcl
+
+# clk_core and clk_vid get their trunks and leaves by script; the tree
+# builder, limited to clk_cfg by CTS_ARGS, leaves them as they are
+source $::env(FLOW_DIR)/clock_trunk.tcl

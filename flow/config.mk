@@ -19,6 +19,9 @@ export SLOW_LIB_FILES = $(STDCELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(S
 export FAST_LIB_FILES = $(STDCELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
 export CORNERS = slow fast
 
+# wire estimates correlated with sign-off's extraction (runs/rc_1.rst)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
+
 # synthesis
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
 export FLOW_SDC = $(FLOW_DIR)/flow.sdc
@@ -40,7 +43,7 @@ export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # placement
-export PLACE_DENSITY = 0.50
+export PLACE_DENSITY = 0.65
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1

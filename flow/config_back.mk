@@ -1,8 +1,10 @@
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/clock.tcl
-export CTS_CLUSTER_SIZE = 30
-export CTS_CLUSTER_DIAMETER = 100
+# clk_core and clk_vid are built by flow/clock_trunk.tcl, so the tree builder
+# serves clk_cfg alone
+export CTS_ARGS = -clk_nets clk_cfg -sink_clustering_enable -sink_clustering_size 30 \
+	-sink_clustering_max_diameter 100
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 

@@ -5,7 +5,7 @@ foreach lib [glob $::env(REPORT_VIEWS)/*.lib] {
 }
 read_db $::env(REPORT_ODB)
 read_sdc $::env(REPORT_SDC)
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+source [file dirname [info script]]/rc.tcl
 estimate_parasitics -placement
 
 # by clock

@@ -8,7 +8,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 SRAM_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_VIEWS := $(foreach macro,$(SRAM_MACROS),$(FLOW_WORK)/views/$(macro).lef $(FLOW_WORK)/views/$(macro)_TT_1p8V_25C.lib)
 RTL := $(wildcard rtl/*.v)
-SETTINGS := flow/config.mk
+SETTINGS := flow/config.mk flow/rc.tcl
 
 # a stage follows the content of its inputs, not their dates: each stamp is
 # rewritten only when the checksum of its files changes, so a fresh checkout
@@ -30,7 +30,7 @@ STAGE_INPUTS_place := flow/scan_chains.tcl
 STAGE_INPUTS_resize := flow/supply.tcl
 STAGE_INPUTS_picture := flow/picture.tcl flow/picture.py
 STAGE_INPUTS_dplace := flow/padding.tcl
-STAGE_INPUTS_cts := flow/clock.tcl flow/cts.tcl flow/config_back.mk
+STAGE_INPUTS_cts := flow/clock.tcl flow/macro_pins.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/cts.tcl flow/config_back.mk
 STAGE_INPUTS_grt := flow/route.tcl flow/antenna.tcl flow/config_back.mk
 STAGE_INPUTS_droute := flow/config_back.mk
 

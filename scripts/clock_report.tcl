@@ -106,9 +106,11 @@ proc walk {net clock region} {
                 lappend ::problems "$name/$pin ($cell) on clock net [$net getName]"
             }
         } elseif {[string match *dlclkp* $cell]} {
-            if {$clock eq "clk_core" && $region eq "ungated" && $pin eq "CLK" && [dict exists $::gate_regions $name]} {
-                set gated [dict get $::gate_regions $name]
-                dict set ::gates $gated $name/$pin
+            # a regional gate is built as copies named after it with a number
+            set original [regsub {_\d+$} $name {}]
+            if {$clock eq "clk_core" && $region eq "ungated" && $pin eq "CLK" && [dict exists $::gate_regions $original]} {
+                set gated [dict get $::gate_regions $original]
+                dict lappend ::gates $gated $name/$pin
                 dict set ::repeaters "$clock $gated" 0
                 set out [[$inst findITerm GCLK] getNet]
                 if {$out eq "NULL"} {
@@ -191,7 +193,7 @@ dict for {root count} $repeaters {
 stop_on_problems
 
 # parasitics
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+source $project/flow/rc.tcl
 # without a SPEF the wires are estimated from placement, which also holds for
 # the cells that an edit adds to a routed database
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
@@ -261,7 +263,7 @@ foreach sink $sinks {
     lassign $sink name clock
     dict set arrival $name [insertion $name $clock]
 }
-foreach gate [dict values $gates] {
+foreach gate [concat {*}[dict values $gates]] {
     dict set arrival $gate [insertion $gate clk_core]
 }
 stop_on_problems
@@ -269,6 +271,7 @@ stop_on_problems
 say "parasitics $parasitics"
 say "corner ss_100C_1v60 standard cells, SRAM views 1p8V 25C only, so SRAM figures are estimates"
 say "insertion is the latest rising arrival at the clock pin in ns, propagated, with the constraints' late derate"
+say "gate is the latest arrival at the clock pin of any copy of the regional gate"
 say ""
 
 # clk_core by region
@@ -292,7 +295,10 @@ foreach region {map lookup cache out ungated all} {
     lassign [spread $flops] flop_count flop_min flop_mean flop_max
     lassign [spread $srams] sram_count sram_min sram_mean sram_max
     lassign [spread [concat $flops $srams]] count minimum mean maximum
-    set gate_arrival [expr {$region in {ungated all} ? "-" : [dict get $arrival [dict get $gates $region]]}]
+    set gate_arrival "-"
+    if {$region ni {ungated all}} {
+        set gate_arrival [tcl::mathfunc::max {*}[lmap gate [dict get $gates $region] {dict get $arrival $gate}]]
+    }
     say [format $row $region [figure $gate_arrival] \
         $flop_count [figure $flop_min] [figure $flop_mean] [figure $flop_max] \
         $sram_count [figure $sram_min] [figure $sram_mean] [figure $sram_max] [figure [expr {$maximum - $minimum}]]]

@@ -1,0 +1,279 @@
+# clk_core and clk_vid trees, built by script ahead of the tree builder
+# each regional gate is split into copies that share its clock, enable and test
+# inputs, one for every cluster of its registers and one beside every SRAM clock
+# pin, and each copy drives a leaf buffer for every small cluster below it;
+# ungated registers get a buffer in place of the gate, and a trunk of equal
+# depth runs from the pin to the copies and those buffers
+set block [ord::get_db_block]
+set db [ord::get_db]
+set leaf_sinks [expr {[info exists ::env(CLOCK_LEAF_SINKS)] ? $::env(CLOCK_LEAF_SINKS) : 40}]
+set core_fanouts [expr {[info exists ::env(CLOCK_CORE_FANOUTS)] ? $::env(CLOCK_CORE_FANOUTS) : {4 4 3}}]
+set vid_fanouts [expr {[info exists ::env(CLOCK_VID_FANOUTS)] ? $::env(CLOCK_VID_FANOUTS) : {2 3}}]
+set ::trunk_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+set ::leaf_master [$db findMaster [expr {[info exists ::env(CLOCK_LEAF_BUFFER)] ? $::env(CLOCK_LEAF_BUFFER) : "sky130_fd_sc_hd__clkbuf_16"}]]
+set ::leaf_flops [expr {[info exists ::env(CLOCK_LEAF_FLOPS)] ? $::env(CLOCK_LEAF_FLOPS) : 16}]
+set ::repeat_length [expr {[info exists ::env(CLOCK_REPEAT_LENGTH)] ? $::env(CLOCK_REPEAT_LENGTH) : 2500.0}]
+
+proc term_point {term} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$term getAvgXY] found x y
+    if {!$found} {
+        set box [[$term getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc place_at {inst point} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set master [$inst getMaster]
+    lassign $point x y
+    $inst setLocation [expr {int($x * $dbu) - [$master getWidth] / 2}] [expr {int($y * $dbu) - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+
+proc new_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+# k-means on manhattan distance, centres at the members' medians
+proc clusters {points count} {
+    set ordered [lsort -real -index 0 $points]
+    set step [expr {double([llength $points]) / $count}]
+    set centres {}
+    for {set i 0} {$i < $count} {incr i} {
+        lappend centres [lindex $ordered [expr {int(($i + 0.5) * $step)}]]
+    }
+    for {set round 0} {$round < 30} {incr round} {
+        set members [lrepeat $count {}]
+        set index 0
+        foreach point $points {
+            lassign $point x y
+            set best 0
+            set best_distance ""
+            set centre_index 0
+            foreach centre $centres {
+                set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+                if {$best_distance eq "" || $distance < $best_distance} {
+                    set best $centre_index
+                    set best_distance $distance
+                }
+                incr centre_index
+            }
+            lset members $best [concat [lindex $members $best] $index]
+            incr index
+        }
+        set next {}
+        for {set i 0} {$i < $count} {incr i} {
+            set group [lindex $members $i]
+            if {![llength $group]} {
+                lappend next [lindex $centres $i]
+                continue
+            }
+            set xs [lsort -real [lmap member $group {lindex $points $member 0}]]
+            set ys [lsort -real [lmap member $group {lindex $points $member 1}]]
+            set middle [expr {[llength $group] / 2}]
+            lappend next [list [lindex $xs $middle] [lindex $ys $middle]]
+        }
+        if {$next eq $centres} {
+            break
+        }
+        set centres $next
+    }
+    set result {}
+    for {set i 0} {$i < $count} {incr i} {
+        if {[llength [lindex $members $i]]} {
+            lappend result [list [lindex $centres $i] [lindex $members $i]]
+        }
+    }
+    return $result
+}
+
+# register clusters of about size registers; clusters much larger than that are
+# halved, so that no leaf drives a heavy net
+proc register_clusters {terms size} {
+    set points [lmap term $terms {term_point $term}]
+    set groups [clusters $points [expr {max(1, int(ceil([llength $terms] / double($size))))}]]
+    set balanced {}
+    while {[llength $groups]} {
+        set groups [lassign $groups cluster]
+        set group [lindex $cluster 1]
+        if {[llength $group] <= 1.4 * $size} {
+            lappend balanced [list [lindex $cluster 0] [lmap member $group {lindex $terms $member}]]
+            continue
+        }
+        foreach half [clusters [lmap member $group {lindex $points $member}] 2] {
+            lassign $half centre members
+            lappend groups [list $centre [lmap member $members {lindex $group $member}]]
+        }
+    }
+    return $balanced
+}
+
+proc move_sinks {terms net} {
+    foreach term $terms {
+        $term disconnect
+        $term connect $net
+    }
+}
+
+# trunk of equal depth
+# a branch buffer stands where its parent's wire ends and drives one wire to
+# the middle of its own group, with repeaters on wires longer than
+# repeat_length; the last level stands at the middle of the leaves that it
+# drives, so that every stage sees a light load
+proc trunk {terms fanouts source_net source_point prefix} {
+    if {![llength $fanouts]} {
+        foreach term $terms {
+            $term connect $source_net
+        }
+        return
+    }
+    set index 0
+    foreach cluster [clusters [lmap term $terms {term_point $term}] [expr {min([lindex $fanouts 0], [llength $terms])}]] {
+        lassign $cluster centre group
+        set name ${prefix}_$index
+        set net $source_net
+        lassign $source_point x0 y0
+        lassign $centre x1 y1
+        set last [expr {[llength $fanouts] == 1}]
+        set repeaters [expr {$last ? 0 : int((abs($x1 - $x0) + abs($y1 - $y0)) / $::repeat_length)}]
+        for {set step 0} {$step <= $repeaters} {incr step} {
+            set cell [odb::dbInst_create [ord::get_db_block] $::trunk_master [expr {$step ? "${name}_r$step" : $name}]]
+            [$cell findITerm A] connect $net
+            set net [new_net [$cell getName]_net]
+            [$cell findITerm X] connect $net
+            set share [expr {$last ? 1.0 : double($step) / ($repeaters + 1)}]
+            place_at $cell [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
+        }
+        trunk [lmap member $group {lindex $terms $member}] [lrange $fanouts 1 end] $net $centre $name
+        incr index
+    }
+}
+
+# the trunk starts 30 um inside the core from the pin
+proc pin_point {port} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set box [$port getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    if {[$box yMin] > [[$block getDieArea] yMax] / 2} {
+        set y [expr {[$box yMin] / double($dbu) - 30.0}]
+    } else {
+        set y [expr {[$box yMax] / double($dbu) + 30.0}]
+    }
+    return [list $x $y]
+}
+
+# leaf buffers for the ungated sinks of a clock
+# leaf buffers on a net, one for each small cluster of its registers
+proc leaf_tree {terms net} {
+    set index 0
+    foreach cluster [register_clusters $terms $::leaf_flops] {
+        lassign $cluster centre group
+        set cell [odb::dbInst_create [ord::get_db_block] $::leaf_master clkbuf_[$net getName]_leaf$index]
+        [$cell findITerm A] connect $net
+        set leaf_net [new_net [$net getName]_leaf$index]
+        [$cell findITerm X] connect $leaf_net
+        move_sinks $group $leaf_net
+        place_at $cell $centre
+        incr index
+    }
+}
+
+# a buffer in place of a gate for each cluster of ungated registers
+proc leaf_buffers {terms size prefix} {
+    set inputs {}
+    set index 0
+    foreach cluster [register_clusters $terms $size] {
+        lassign $cluster centre group
+        set cell [odb::dbInst_create [ord::get_db_block] $::leaf_master clkbuf_${prefix}_$index]
+        set net [new_net clk_${prefix}_$index]
+        [$cell findITerm X] connect $net
+        move_sinks $group $net
+        leaf_tree $group $net
+        place_at $cell $centre
+        lappend inputs [$cell findITerm A]
+        incr index
+    }
+    puts [format "%-20s %5d sinks, %3d leaf buffers" $prefix [llength $terms] $index]
+    return $inputs
+}
+
+# clk_core
+set port [$block findBTerm clk_core]
+set port_net [$port getNet]
+set gates {}
+set ungated {}
+foreach term [$port_net getITerms] {
+    if {[string match *sdlclkp* [[[$term getInst] getMaster] getName]]} {
+        lappend gates [$term getInst]
+    } else {
+        lappend ungated $term
+    }
+}
+
+set leaves {}
+foreach gate $gates {
+    set clock_net [[$gate findITerm GCLK] getNet]
+    set registers {}
+    set groups {}
+    foreach term [$clock_net getITerms] {
+        if {[$term getInst] eq $gate} {
+            continue
+        }
+        if {[[[$term getInst] getMaster] isBlock]} {
+            lappend groups [list [term_point $term] [list $term] macro]
+        } else {
+            lappend registers $term
+        }
+    }
+    set groups [concat [register_clusters $registers $leaf_sinks] $groups]
+
+    # the first group keeps the gate and its net, and every register group
+    # gets a leaf buffer after its copy
+    set copy 0
+    foreach group $groups {
+        lassign $group centre terms kind
+        if {$copy == 0} {
+            set cell $gate
+            set net $clock_net
+        } else {
+            set cell [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$copy"]
+            foreach pin {GATE SCE} {
+                [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [new_net "[$clock_net getName]_$copy"]
+            [$cell findITerm GCLK] connect $net
+            move_sinks $terms $net
+        }
+        if {[[$cell findITerm CLK] getNet] ne "NULL"} {
+            [$cell findITerm CLK] disconnect
+        }
+        place_at $cell $centre
+        lappend leaves [$cell findITerm CLK]
+        if {$kind ne "macro"} {
+            leaf_tree $terms $net
+        }
+        incr copy
+    }
+    puts [format "%-20s %5d registers, %2d SRAM clock pins, %3d copies" [$gate getName] [llength $registers] \
+        [llength [lsearch -all -glob $groups {* macro}]] $copy]
+}
+lappend leaves {*}[leaf_buffers $ungated $leaf_sinks core_ungated]
+trunk $leaves $core_fanouts $port_net [pin_point $port] clk_core_trunk
+puts "clk_core trunk: [llength $leaves] leaves, fanouts $core_fanouts from the pin"
+
+# clk_vid
+set port [$block findBTerm clk_vid]
+set port_net [$port getNet]
+set sinks {}
+foreach term [$port_net getITerms] {
+    lappend sinks $term
+}
+set leaves [leaf_buffers $sinks $leaf_sinks vid]
+trunk $leaves $vid_fanouts $port_net [pin_point $port] clk_vid_trunk
+puts "clk_vid trunk: [llength $leaves] leaves, fanouts $vid_fanouts from the pin"
