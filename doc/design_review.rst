@@ -95,3 +95,124 @@ The plan of Cobarin-WRP was checked for faults before design work, against the r
      - Bench run vid_reset (reset ending just before a field start).
 
 The bench runs named above pass on the RTL. The clock tree, routing and sign-off runs have not been made yet.
+
+Review of the first routed pass
+===============================
+
+The first routed pass (route 1, sign-off run "signoff 2") was read for faults in its README, run records, routed picture, macro script, constraints and RTL. Nothing was run for this review. The rows below give each finding with its fix and the run or test that shows the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The clock regions are too large for the insertion and skew limits. The cache region ran from the frame-memory port registers at the north edge to the pixel FIFO 1.6 mm south, each 2x2 group's four ``clk0`` pins lay at its outer corners about 1.1 mm from its middle, the logic spread over about 2.0 x 0.75 mm, and the trunk's hub drove 0.66 pF. clk_core insertion was 3.70 to 5.06 ns and skew 1.36 ns.
+     - serious
+     - Each regional gate is split into copies beside clusters of its registers and beside every SRAM clock pin, with a scripted trunk of equal depth, leaf buffers and balancing by measured latency; the logic is placed at 65% density.
+     - runs/clock_2.rst and the clock report of the second routed pass (runs/back_7.rst).
+   * - P2
+     - ``lookup_stall`` from the lookup's allocate stage reached every ``advance`` enable of the map filter, the address unit and the lookup in one cycle. It was the worst setup path of signoff 2 (-0.218 ns, 24 endpoints).
+     - serious
+     - The front stalls on the valid flop of a one-entry skid register at the lookup's input, which takes the pixel already in flight.
+     - Bench (63.5 Mpixel/s), mutants, the pipeline model, and setup in the second routed pass.
+   * - P3
+     - The flow repaired on wire estimates faster than sign-off's extraction, so 834 slew pins, 3 capacitance pins and the setup miss appeared only on extracted maximum RC.
+     - serious
+     - The flow's layer and wire RC follow a fit to sign-off's extraction at each corner (``flow/rc.tcl``).
+     - runs/rc_1.rst, and the slew, capacitance and setup results of the second routed pass.
+   * - P4
+     - Long nets at macro pins: a cache bank's ``addr1`` saw 1.25 ns of slew and a ``dout1`` pin drove 29.8 fF against 27.56.
+     - moderate
+     - Every SRAM input is driven from within 50 um, and every output drives one short net (``flow/macro_pins.tcl``).
+     - Electrical check of the second routed pass.
+   * - P5
+     - 812 of 6,147 clock pins exceed 150 ps at the typical corner, and an unbuffered stretch of the clk_vid trunk gave 1.23 ns at the slow corner.
+     - moderate
+     - Leaf buffers drive about 16 registers within 200 um, and trunk wires over 1.5 mm get repeaters.
+     - runs/clock_2.rst (0 pins over at placement), clocks check of the second routed pass.
+   * - P6
+     - No post-route ECO stage works: the detailed router stopped with an assertion in ``GuideProcessor::genGuides`` after an incremental global route.
+     - serious
+     - A scripted ECO stage run by make on the routed database (runs/eco_2.rst).
+     - runs/eco_2.rst.
+   * - P7
+     - ``map_line_start`` is read by nothing, and the interface does not say what a map line shorter or longer than ``MAP_SIZE`` does.
+     - moderate
+     - The map reader realigns on the line start: a short line is completed by repeating its last sample and a long line's extra samples are dropped. Cobarin-WRP Interface states the rule and its 20-sample limit.
+     - Bench run map_lines, which fails on the old map reader.
+   * - P8
+     - Hold at the scan inputs: ``scan_in[3]`` to a scan-data pin misses by 0.013 ns at ff_n40C_1v95 with minimum RC.
+     - minor
+     - The flow's fast-corner estimates use minimum RC, and hold is repaired with a 0.1 ns margin.
+     - Hold at the fast corner in the second routed pass.
+   * - P9
+     - The whole ``make signoff`` had not run from an empty build folder.
+     - moderate
+     - A clean-checkout run is part of the closure.
+     - The README names the run.
+
+Review of the revised clock plan
+================================
+
+The revised floorplan and clock plan (Cobarin-WRP Specification, Clock tree and Floorplan) was reviewed before the second routed pass against the requirements alone. The reviewer worked the budgets through the Liberty tables and measured trial trees built by the flow's scripts on placed databases. It found the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The specification held the revised clock section and, after a broken fragment, the old one, which disagreed on the budget (2.8 to 3.2 ns against 3.0 ns), the distance rules and how leaves are balanced.
+     - serious
+     - The old section and the fragment are removed.
+     - The specification as committed.
+   * - C2
+     - The floorplan text said that the line-buffer group stands lower than the cache group. Built that way, ``u_line_buf0`` ``clk0`` lies 3.44 mm from the clk_core pin and the pixel FIFO cannot stand under the cache group.
+     - serious
+     - The text was wrong: the groups stand side by side, the line-buffer group 48 um higher. The macros' positions are given as a table from the placed database, and the distances are taken from it (farthest SRAM clock pin 2.76 mm).
+     - Floorplan table, runs/back_7.rst.
+   * - C3
+     - Trial trees had clk_vid trunk pins at 0.76 to 1.20 ns against the 0.75 ns slew limit, because a first-level clk_vid net drove buffers on both sides of the die and wires ran to 2.5 mm unrepeated.
+     - moderate
+     - clk_vid splits first by side of the die, and wires over 1.5 mm get repeaters.
+     - runs/clock_2.rst, electrical check of the second routed pass.
+   * - C4
+     - Copy and leaf clusters were limited by count only. Leaf nets spanned up to 574 x 122 um, with 49 register clock pins over 150 ps at the typical corner, and a copy with about 48 registers drove 0.238 pF with a 1.07 ns edge.
+     - moderate
+     - Copy clusters span at most 400 um and leaf clusters 200 um (half perimeter).
+     - runs/clock_2.rst (0 pins over 150 ps at placement), clocks check of the second routed pass.
+   * - C5
+     - The budget table left out the 5% late derate, the repeater stage and the copy's real delay, so its 0.3 ns of spare was 0.14 ns on the trial.
+     - moderate
+     - The table is restated with the derate and every stage, and the plan says that it does not meet the limit with margin.
+     - Clock report of the second routed pass.
+   * - C6
+     - The gate-enable budget and the frame-memory port figure still came from the old plan.
+     - minor
+     - Both are restated for the gate copies and the mean arrival.
+     - Timing budgets.
+   * - C7
+     - The plan held the port registers only to the 0.6 ns skew limit, while sign-off holds them within 2% of the period (0.27 ns) of the mean arrival.
+     - minor
+     - The plan states sign-off's limit and the port registers' measured offsets.
+     - Clocks check of the second routed pass.
+   * - C8
+     - The plan and the scripts disagreed on the trunk fanouts, the cluster size, the delay cells and the placement density.
+     - minor
+     - The scripts' settings are those of the plan (fanouts 4, 4 and 3, clusters of 40 and 16, density 65%), and the plan names the clkbuf_2 cells.
+     - ``flow/clock_trunk.tcl``, ``flow/config.mk``.
+   * - C9
+     - The floorplan text gave the wrong metal for some SRAM pins, put the bank data registers in the wrong channel and gave an area for the placed logic larger than all the logic.
+     - minor
+     - Corrected from the SRAM LEFs and the placed database.
+     - Floorplan.
+

@@ -56,10 +56,10 @@ and a last beat, each writing one word, because the beats between them behave li
      - 2
      - 2
      - 2
-     - 585,697
-     - 149 s
+     - 507,955
+     - 231 s
 
-Both runs found no error. Times are for four threads, with the verifier compiled by ``cc -O2 -mcx16``.
+Both runs found no error. Times are for four threads, with the verifier compiled by ``cc -O2 -mcx16``. The pipeline model was run again after the lookup stall was registered, on a busy machine, and its time is near the five-minute limit.
 
 Each model checks the following.
 
@@ -100,8 +100,10 @@ Rules of the specification
 
 The models fix the following rules, which the lookup and fill RTL must follow.
 
-1. The compare stage is the lookup's input register. A pixel moves from compare to allocate and is written
-   into the pixel FIFO at the end of the allocate cycle. Only the compare stage stalls.
+1. A pixel enters the compare stage from the address unit or from the one-entry skid register in front of
+   it, which holds the pixel that arrives in the first cycle of a stall, because the front sees the stall
+   one cycle late. A pixel moves from compare to allocate and is written into the pixel FIFO at the end of
+   the allocate cycle. Only the compare stage stalls.
 2. A pixel takes the references for its hits at the end of the compare cycle in which it leaves the
    compare stage. A stalled pixel takes no reference and is compared again in every cycle.
 3. In the allocate stage each missing tile gets a different slot whose registered reference count is zero.

@@ -336,13 +336,13 @@ Clock tree
 
 clk_core and clk_vid are built by the flow's own script before the tree builder runs, and the tree builder serves clk_cfg alone. The first routed pass used the tree builder for every clock. Its regions spread over up to 1.75 x 1.63 mm around a single gate each, so the leaf trees below the gates took 2.6 to 2.9 ns, and the port's wire to the tree's first buffer and the hub that fed the gates added about 1.5 ns. It gave 3.70 to 5.06 ns of clk_core insertion and 1.36 ns of skew on extracted parasitics.
 
-Each regional gate is therefore built as copies of its ``sdlclkp`` cell, all driven from the gate's own enable flop and ``test_mode``. The region's registers are split by location into clusters of about 40, and each cluster gets a copy at its middle. Below the copy, one clkbuf_16 drives each sub-cluster of about 20 registers. Each SRAM clock pin gets a copy of its own beside the pin. The copies of a gate open and close at the same edge, because they share the enable flop, so the enable timing, the test bypass and the gated share are those of the single gate. The ungated registers of ``wrp_gate_ctrl`` are clustered in the same way behind clkbuf_16 buffers that stand in place of the copies. clk_vid has no gate, and its registers get the same two buffer levels.
+Each regional gate is therefore built as copies of its ``sdlclkp`` cell, all driven from the gate's own enable flop and ``test_mode``. The region's registers are split by location into clusters of about 40 that span at most 400 um (half perimeter), and each cluster gets a copy at its middle. Below the copy, one clkbuf_16 drives each sub-cluster of about 16 registers spanning at most 200 um, which keeps the register clock pins under the 150 ps slew limit at the typical corner. Each SRAM clock pin gets a copy of its own beside the pin. The copies of a gate open and close at the same edge, because they share the enable flop, so the enable timing, the test bypass and the gated share are those of the single gate. The ungated registers of ``wrp_gate_ctrl`` are clustered in the same way behind clkbuf_16 buffers that stand in place of the copies. clk_vid has no gate, and its registers get the same two buffer levels.
 
-A trunk of equal depth runs from each clock pin to these leaves. The leaves are split by location into four groups at the clk_core pin, each group into three, and each of those into three again (two and three for clk_vid). A branch buffer stands where its parent's wire ends and drives one wire to the middle of its own group, so that no stage drives more than one long wire. The last trunk level stands at the middle of the leaves that it drives. A wire longer than 2.5 mm gets a repeater.
+A trunk of equal depth runs from each clock pin to these leaves. At the clk_core pin the leaves are split by location into four groups, each group into four and each of those into three. clk_vid splits first into the west and east halves of the die and then into three. A branch buffer stands where its parent's wire ends and drives one wire to the middle of its own group, so that no stage drives more than one long wire. The last trunk level stands at the middle of the leaves that it drives. Every wire longer than 1.5 mm gets repeaters, because a clkbuf_16 driving a longer one gives an edge near the 0.75 ns slew limit at the slow corner.
 
-The leaves are then balanced by measured latency at the slow corner. The latest leaf sets the target. Where every leaf below a trunk buffer is early, delay cells (clkdlybuf4s15 to clkdlybuf4s50) go ahead of that buffer once, and the rest of each leaf's shortfall is added ahead of the leaf, until every leaf's mean arrival is within 0.25 ns of the target.
+The leaves are then balanced by measured latency at the slow corner. The latest leaf of the first measurement sets the target. Where every leaf below a trunk buffer is early, delay cells (clkdlybuf4s50, clkdlybuf4s25, clkdlybuf4s15 and clkbuf_2 for the remainder) go ahead of that buffer once, and the rest of each leaf's shortfall is added ahead of the leaf. Up to four rounds correct the delay cells' estimates, until every leaf's mean arrival is within 0.25 ns of the target.
 
-.. list-table:: clk_core insertion budget to the latest leaf at the slow corner
+.. list-table:: clk_core insertion to the latest register at the slow corner, with the 5% late derate, placement estimates
    :header-rows: 1
    :widths: 50 25 25
 
@@ -352,135 +352,36 @@ The leaves are then balanced by measured latency at the slow corner. The latest 
    * - Pin to the branch buffer at the pin
      - 0.03
      - 0.1
-   * - Branch at the pin, to its group
-     - 1.2 to 1.6
-     - 0.6
+   * - Branch at the pin, to the first repeater
+     - 1.2 to 1.5
+     - 0.5
+   * - Repeater, to its group
+     - 0.8 to 1.2
+     - 0.75
    * - Group branch, to its subgroup
      - 0.4 to 0.8
-     - 0.6
+     - 0.55
    * - Last trunk level, to its copies
      - 0.3 to 0.6
-     - 0.6
-   * - Gate copy
-     - short
-     - 0.4
-   * - Leaf buffer, about 20 registers
-     - 0.15
-     - 0.5
+     - 0.55
+   * - Gate copy, to its leaf buffers
+     - 0.1 to 0.4
+     - 0.5 to 0.8
+   * - Leaf buffer, about 16 registers
+     - 0.1
+     - 0.45
    * - Insertion
      -
-     - 2.8 to 3.2
-   * - Spare against the 3.5 ns limit
+     - 3.4 to 3.8
+   * - Limit
      -
-     - 0.3
+     - 3.5
 
-The figures come from the tree built on the placed design with the flow's correlated wire estimates (runs/clock_2.rst). The far leaves lie about 2.7 mm (Manhattan) from the clk_core pin, in the east of the die, and every clk_core sink is within about 0.3 mm of its copy. Balancing brings the spread between leaves to about 0.25 ns, which leaves 0.35 ns of the 0.6 ns skew limit for the spread of registers within a leaf and for the difference between estimated and extracted wires.
+The figures come from the trees built on placed databases with the flow's correlated wire estimates (runs/clock_2.rst) and from the clock tree stage of the second routed pass (runs/back_7.rst), where the latest register was at 3.86 ns. The budget does not meet the 3.5 ns limit with margin. The far leaves lie 2.3 to 2.8 mm (Manhattan) from the clk_core pin, at the east end of the cache group, under the pixel FIFO and at the south-west corner of the line-buffer group, and on this floorplan every path to them needs six or seven stages of 0.45 to 0.8 ns. Trees with shorter paths (no span limits on the clusters) reached 3.37 ns on a placement at 70% density but left 38 register clock pins over the typical-corner slew limit. Balancing brings the spread between leaves to about 0.25 to 0.3 ns, which leaves about 0.3 ns of the 0.6 ns skew limit for the difference between estimated and extracted wires.
 
-The frame-memory port registers are sinks of ``u_cg_cache`` copies placed beside them, balanced like every other leaf, and their insertion is part of the hand-off (see Timing budgets). ``fm_rsp_valid`` also reaches one flop of ``wrp_gate_ctrl`` on the ungated branch, which records spurious beats, and that flop is balanced with the rest.
+The frame-memory port registers are sinks of ``u_cg_cache`` copies placed beside them and are balanced like every other leaf. Sign-off holds them within 2% of the clk_core period (0.27 ns) of the mean arrival of all clk_core registers, which the constraints use as the port budgets' reference, and at the clock tree stage they lie 0.12 ns before to 0.07 ns after it. ``fm_rsp_valid`` also reaches one flop of ``wrp_gate_ctrl`` on the ungated branch, which records spurious beats, and that flop is balanced with the rest.
 
 clk_vid runs from its pin at the middle of the south edge to the map input stage at the west edge and the output stage at the east edge. Its limits are 3.0 ns of insertion and 0.5 ns of skew. clk_cfg has a tree from the tree builder at the south edge.
-
-Resets and crossings). It still waits for its ready bits, so that no slot is reallocated while its fill is outstanding, and it issues no bank reads. The popped pixel's references are released in the cycle after its bank reads are issued, so a slot is never refilled under a pending read.
-
-The fill unit takes keys from the miss queue and issues one tile request for each, with at most eight outstanding. ``fm_req_ready`` reaches only the request's valid flop and a taken flag, so ``fm_req_valid`` is low for at least one cycle after each request is taken. A request every second cycle is far above the demand of one tile in 16 beats. Beats return in request order and are written into the banks as they arrive. The slot's ready bit is set in the cycle after the last beat's write. Because a slot is read only once it is ready and refilled only when no reference remains, a fill write and a quad read never meet on one word. They can use ports 0 and 1 of one bank in the same cycle on different words.
-
-Output credit
--------------
-
-The credit is the free space of the output FIFO as the core sees it. The pixel FIFO keeps a 6-bit count of kept pops, and the output stage returns the FIFO's read pointer through a three-stage Gray synchronizer and one register (``out_read_count``). The head is popped only if (kept pops - ``out_read_count``) mod 64 is less than 32. Pixels in the read and blend stages are therefore counted against the credit, and the output FIFO cannot overflow even though the core, at up to 75 Mpixel/s, is faster than an output drained at 74.25 Mpixel/s or 74.25/1.001 Mpixel/s.
-
-Clocks and clock gating
-=======================
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 30 22 34
-
-   * - Clock
-     - Period
-     - Pin
-     - Use
-   * - clk_core
-     - 13.333 ns (75 MHz)
-     - north edge, middle
-     - map filter to interpolator, cache, frame-memory port
-   * - clk_vid
-     - 13.468 ns (74.25 MHz; 74.25/1.001 MHz is slower)
-     - south edge, middle
-     - map input and output stream
-   * - clk_cfg
-     - 40 ns (25 MHz)
-     - south edge, beside the register port
-     - register port and settings
-
-The three clocks are asynchronous to each other. In mode ``shift`` every clock runs at 50 ns (20 MHz).
-
-Regions
--------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 18 64
-
-   * - Gate
-     - Gated clock
-     - Contents
-   * - ``u_cg_map``
-     - clk_map
-     - ``wrp_map_filter`` with ``u_line_buf0`` to ``u_line_buf3``
-   * - ``u_cg_lookup``
-     - clk_lookup
-     - ``wrp_map_read``, ``wrp_addr``, ``wrp_lookup``, write side of the pixel FIFO
-   * - ``u_cg_cache``
-     - clk_cache
-     - read side of the pixel FIFO with ``u_pixel_fifo0`` and ``u_pixel_fifo1``, ``wrp_fill``, ``wrp_cache`` with ``u_cache_bank0`` to ``u_cache_bank3``, frame-memory port registers
-   * - ``u_cg_out``
-     - clk_out
-     - ``wrp_interp``, write side of ``wrp_out``
-   * - none
-     - clk_core
-     - ``wrp_gate_ctrl``
-
-Each gate is a ``wrp_clock_gate`` whose enable comes from a flop in ``wrp_gate_ctrl``. A region's clock must run in the cycle after its first valid input, so its enable is set in the cycle before. An enable stays set while its region holds work or while another region can send it an event. The enables are:
-
-::
-
-   en_map    = transfer | ((field_active | front_busy) & ~bypass_active)
-   en_lookup = transfer | field_active | map FIFO not empty | front_busy | lookup_busy | flush
-   en_cache  = transfer | field_active | lookup_busy | pixfifo_busy | fill_busy | read_busy | flush | beat_held
-   en_out    = transfer | field_active | pixfifo_busy | read_busy | flush
-
-``transfer`` covers the request and copy states of a settings transfer, from ``xfer_req`` to the copy strobe, so all four gates are open while the copies load. While the handshake returns after the copy, the field's own terms hold the gates, so that a bypassed field does not clock the map region. ``field_active`` is set in the cycle after the copy strobe and cleared when the field has drained. The lookup region wakes one cycle early from the second stage of the map FIFO's write-pointer synchronizer. The lookup region stays on while the pixel FIFO holds a pixel or a reference release is in flight, and the cache region while any request is queued or outstanding. Every region stops once a field has drained.
-
-The frame-memory response registers are in the cache region, so a beat that arrives while the region is stopped would not be seen. ``fm_rsp_valid`` therefore also reaches one flop in ``wrp_gate_ctrl`` on the ungated branch, and a beat taken at an edge that did not clock the cache region sets ``STATUS.spurious_beat`` from that flop. After an edge that did clock the region, the fill unit's check is used. ``beat_held`` (a beat seen at an edge that clocked the cache region) keeps the region on for one more edge, so that a beat taken at its last edge is handled before the region stops.
-
-The register file is on clk_cfg and the core's copies of the settings sit inside the regions, so only ``wrp_gate_ctrl`` is on the ungated branch. The specification's limit is 85% of clk_core flops behind a gate, and the share is measured on the netlist.
-
-Clock tree
-----------
-
-clk_core runs from its pin through a placed trunk to the four gates, each near the middle of its region, and to the ungated branch. The trunk buffers and gates are placed by script, and the trunk runs on met3 and met4 with double width and double spacing. The tree builder makes each region's leaf tree below its gate. The SRAM clock pins are taken off the clock before the tree is built and joined to their region's tree afterwards, because the tree builder would otherwise drive them from a separate macro tree. Balancing is done at the leaves. Once the leaf trees exist, each trunk branch is padded to the target less its gate and its measured leaf latency, and the ungated branch is padded to the same leaf latency.
-
-.. list-table:: clk_core insertion budget at the slow corner
-   :header-rows: 1
-   :widths: 70 30
-
-   * - Part
-     - ns
-   * - Trunk, pin to gate
-     - 1.5
-   * - Gate
-     - 0.5
-   * - Leaf tree
-     - 1.0
-   * - Insertion
-     - 3.0
-   * - Spare against the 3.5 ns limit
-     - 0.5
-
-The frame-memory port registers (request and response) are sinks of the ``u_cg_cache`` tree and are placed beside the pins. They are held to the same 0.6 ns skew limit as every other clk_core sink, and their insertion is part of the hand-off (see Timing budgets). ``fm_rsp_valid`` also reaches one flop of ``wrp_gate_ctrl`` on the ungated branch, which records spurious beats. The ungated branch is padded to the regions' leaf latency, so that flop is timed like the port registers. A trunk of 1.5 ns and a leaf of 1.0 ns correspond to the placement rules in Floorplan (every sink within about 3.0 mm of the clk_core pin and within about 1.0 mm of its gate).
-
-clk_vid runs from its pin to the map input stage at the west edge and to the output stage at the east edge on a trunk of equal branches. Its limits are 3.0 ns of insertion and 0.5 ns of skew. clk_cfg has a local tree at the south edge.
 
 Resets and crossings
 ====================
@@ -605,14 +506,67 @@ At RTL freeze the outline is derived again from the cell area of the first route
 
 The data flows from west to east, and the frame-memory port sits at the middle of the north edge beside the clk_core pin.
 
-* Cache banks form a 2x2 group next to the frame-memory pins, with the fill unit and the port registers between the pins and the group. The banks are R0 (lower left), MY (lower right), MX (upper left) and R180 (upper right), so that ``dout1`` faces a horizontal read channel between the rows and most of ``addr1`` faces the vertical channel. That channel holds the bank address and data registers. Fill writes reach the upper pair from the north and the lower pair from the south.
-* Line buffers form a 2x2 group in the same orientations west of the cache group, with the map filter in its read channel and the map input stage and pins at the west edge. Each group is at least 2 x 683.1 + 60 = 1,426 um wide. Side by side, with 40 um channels at the edges and 60 um between them, the two groups would take 2 x 1,426 + 60 + 80 = 2,992 um of the 3,184 um width and leave little room for the interpolator. The line-buffer group therefore stands lower than the cache group and as far north as that allows.
-* The pixel FIFO macros stand south of the cache group, with ``dout1`` towards the read channel and ``din0`` towards the lookup.
-* The map reader, address unit and lookup are south of the cache group. The interpolator sits between the read channel and the east edge, and the output stage at the east edge beside the output pins. The registers and test pins are at the south edge.
+* Cache banks form a 2x2 group next to the frame-memory pins, with the fill unit and the port registers between the pins and the group. The banks are R0 (lower left), MY (lower right), MX (upper left) and R180 (upper right), so that ``dout1`` faces the horizontal read channel between the rows and most of ``addr1`` faces the vertical channel. The placer puts the bank address and read-data registers in the two channels, and the rule below reaches any pin whose driver or load it puts further away. Fill writes reach the upper pair from the north and the lower pair from the south.
+* Line buffers form a 2x2 group in the same orientations west of the cache group, with the map filter in its read channel and the map input stage and pins at the west edge. Each group is 2 x 683.1 + 70 to 80 = 1,436 to 1,446 um wide, and the two stand side by side with a 100 um channel between them, which carries the map filter's output south and the line buffers' write ports. The line-buffer group's top edge is 56 um below the core's, and the cache group's 105 um, so that the fill unit and port registers fit between the cache group and the frame-memory pins.
+* The pixel FIFO macros stand 100 um south of the cache group and centred under it, with ``dout1`` towards the read channel and ``din0`` towards the lookup, and a 60 um channel between them.
+* The map reader, address unit and lookup are south of the line-buffer group and west of the pixel FIFO. The interpolator sits south of the cache group and east of the pixel FIFO, and the output stage at the east edge beside the output pins. The registers and test pins are at the south edge.
 
-The macros have pins on all four edges (``csb0``, ``web0`` and ``clk0`` on met3, the rest on met4). Every macro edge keeps a routing channel of at least 40 um, no pin edge faces the core boundary, macros stand at least 60 um apart where pins face each other, and only R0, MX, MY and R180 are used.
+Each macro's top edge lies 2.0 um above a multiple of the 6.9 um global-routing cell (runs/back_5.rst). The macros are placed at these positions (um, lower left and upper right corners, from the placed database):
 
-The logic is placed at a target density of 65%, against 50% in the first routed pass, so that it packs beside the macros it serves and under the macro groups. In the first pass it spread over about 2.0 x 0.75 mm south of the macros at under 40% local density, with its far registers 2.6 mm from the clk_core pin. At 70% the placed logic covers about 1.4 x 0.55 mm there. A local density of 65% before the clock tree and repair leaves about 73% after them, near the 68 to 74% at which met1 to met4 still route. The white space that 45% leaves falls along the south edge and in the south corners, which lie 1.54 + 2.20 = 3.74 mm from the clk_core pin and take no clk_core sinks. Every clk_core sink lies within about 2.8 mm (Manhattan) of the clk_core pin, and within about 0.3 mm of its gate copy (see Clock tree).
+.. list-table:: Macros
+   :header-rows: 1
+   :widths: 34 10 28 28
+
+   * - Macro
+     - Orientation
+     - Lower left
+     - Upper right
+   * - ``u_line_buf0``
+     - R0
+     - 90.16, 1,351.86
+     - 773.26, 1,768.40
+   * - ``u_line_buf1``
+     - MY
+     - 843.64, 1,351.86
+     - 1,526.74, 1,768.40
+   * - ``u_line_buf2``
+     - MX
+     - 90.16, 1,841.76
+     - 773.26, 2,258.30
+   * - ``u_line_buf3``
+     - R180
+     - 843.64, 1,841.76
+     - 1,526.74, 2,258.30
+   * - ``u_cache_bank0``
+     - R0
+     - 1,627.02, 1,296.66
+     - 2,310.12, 1,713.20
+   * - ``u_cache_bank1``
+     - MY
+     - 2,390.16, 1,296.66
+     - 3,073.26, 1,713.20
+   * - ``u_cache_bank2``
+     - MX
+     - 1,627.02, 1,793.46
+     - 2,310.12, 2,210.00
+   * - ``u_cache_bank3``
+     - R180
+     - 2,390.16, 1,793.46
+     - 3,073.26, 2,210.00
+   * - ``u_pixel_fifo0``
+     - R0
+     - 1,840.46, 798.20
+     - 2,320.24, 1,195.70
+   * - ``u_pixel_fifo1``
+     - MY
+     - 2,380.50, 798.20
+     - 2,860.28, 1,195.70
+
+The macros have pins on all four edges. ``csb0``, ``csb1`` and ``web0`` are on met3, ``addr0`` and ``addr1`` on met3 and met4, ``clk0`` on met3 (512x32) or met4 (256x32), and the rest on met4. Every macro edge keeps a routing channel of at least 40 um, no pin edge faces the core boundary, macros stand at least 60 um apart where pins face each other, and only R0, MX, MY and R180 are used.
+
+Each macro's two clock pins sit at opposite corners, so one of each pair lies far from the clk_core pin. The farthest are ``u_pixel_fifo1`` ``clk0`` at 2.76 mm and ``u_line_buf0`` ``clk0`` at 2.50 mm (Manhattan), and the nearest are the upper groups' inner ``clk0`` pins at 0.19 and 0.24 mm. Each SRAM clock pin gets a gate copy of its own beside it (see Clock tree).
+
+The logic is placed at a target density of 65%, against 50% in the first routed pass, so that it packs beside the macros it serves and under the macro groups. In the first pass it spread over about 2.0 x 0.75 mm south of the macros at under 40% local density, with its far registers 2.6 mm from the clk_core pin. In a trial at 70%, the main block of logic covered about 1.4 x 0.55 mm south of the line-buffer group, with the interpolator and output stage in a second block at the east edge. A local density of 65% before the clock tree and repair leaves about 73% after them. That is near the 68 to 74% at which met1 to met4 have routed on other blocks of this kit, and the second routed pass (runs/back_7.rst) is the test of it on this one. The white space that 45% leaves falls along the south edge and in the south corners, which lie 1.54 + 2.20 = 3.74 mm from the clk_core pin and take no clk_core sinks. Every clk_core register lies within about 2.8 mm (Manhattan) of the clk_core pin and within about 0.2 mm of its gate copy (see Clock tree).
 
 Every SRAM input pin is driven from within 50 um of it, by a buffer at the pin where its driver stands further away, and every SRAM output pin drives one short net: a lone register load is moved to the pin, and any other far load is reached through a buffer at the pin. Without this, the read-address and read-data nets ran to distant drivers and gave the slowest edges (1.25 ns on a cache bank's ``addr1``) and the only capacitance misses (a ``dout1`` pin driving 29.8 fF against 27.56) of the first routed pass.
 
@@ -668,7 +622,7 @@ Timing is checked at the slow corner (ss, 1.60 V, 100 C) with scan flops, clock 
      - 40 - 16 = 24 ns
    * - Gate enable
      - none
-     - 13.333 - 1.5 = 11.8 ns (launch at leaf latency, capture at the gate, 1.5 ns earlier)
+     - 13.333 - 1.1 = 12.2 ns at least (launch at leaf latency, capture at the gate copy, 0.3 to 1.1 ns earlier)
    * - Quad read
      - none
      - three cycles, four at most
@@ -681,7 +635,7 @@ Synthesis leaves adders and multipliers to ABC and does not use the kit's full-a
 Frame-memory port
 -----------------
 
-The 8.7 ns outside the block is counted from the mean arrival of clk_core at the frame-memory port registers. The arbiter registers only at its own end, across the die, so the chip's clock tree must balance that arrival against the arbiter's registers. Integration therefore needs the block's insertion delay at the port registers, which the clock report gives by name. The clock tree has not been built yet, so until then the figure is the insertion budget of 3.0 ns (see Clock tree). The port registers must also stay within the 0.6 ns skew limit of the other clk_core sinks, because a register clocked later than the mean loses the difference from its budget.
+The 8.7 ns outside the block is counted from the mean arrival of clk_core at the block's registers, which the constraints use as the reference of every port budget. The arbiter registers only at its own end, across the die, so the chip's clock tree must balance that arrival against the arbiter's registers. Integration therefore needs the block's mean insertion delay and the arrival at the port registers, which the clock report gives by name (the hand-off figures are in Cobarin-WRP Integration). Sign-off holds the port registers within 2% of the period (0.27 ns) of the mean, because a register clocked later than the mean loses the difference from its budget.
 
 Only an output buffer may follow each request register. At the slow corner the request outputs keep:
 

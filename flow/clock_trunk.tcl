@@ -8,11 +8,13 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set leaf_sinks [expr {[info exists ::env(CLOCK_LEAF_SINKS)] ? $::env(CLOCK_LEAF_SINKS) : 40}]
 set core_fanouts [expr {[info exists ::env(CLOCK_CORE_FANOUTS)] ? $::env(CLOCK_CORE_FANOUTS) : {4 4 3}}]
-set vid_fanouts [expr {[info exists ::env(CLOCK_VID_FANOUTS)] ? $::env(CLOCK_VID_FANOUTS) : {2 3}}]
+set vid_fanouts [expr {[info exists ::env(CLOCK_VID_FANOUTS)] ? $::env(CLOCK_VID_FANOUTS) : {sides 3}}]
 set ::trunk_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
 set ::leaf_master [$db findMaster [expr {[info exists ::env(CLOCK_LEAF_BUFFER)] ? $::env(CLOCK_LEAF_BUFFER) : "sky130_fd_sc_hd__clkbuf_16"}]]
 set ::leaf_flops [expr {[info exists ::env(CLOCK_LEAF_FLOPS)] ? $::env(CLOCK_LEAF_FLOPS) : 16}]
-set ::repeat_length [expr {[info exists ::env(CLOCK_REPEAT_LENGTH)] ? $::env(CLOCK_REPEAT_LENGTH) : 2500.0}]
+set ::repeat_length [expr {[info exists ::env(CLOCK_REPEAT_LENGTH)] ? $::env(CLOCK_REPEAT_LENGTH) : 1500.0}]
+set ::copy_span [expr {[info exists ::env(CLOCK_COPY_SPAN)] ? $::env(CLOCK_COPY_SPAN) : 400.0}]
+set ::leaf_span [expr {[info exists ::env(CLOCK_LEAF_SPAN)] ? $::env(CLOCK_LEAF_SPAN) : 200.0}]
 
 proc term_point {term} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -92,16 +94,20 @@ proc clusters {points count} {
     return $result
 }
 
-# register clusters of about size registers; clusters much larger than that are
-# halved, so that no leaf drives a heavy net
-proc register_clusters {terms size} {
+# register clusters of about size registers; clusters much larger than that,
+# or wider on the die than span (half perimeter), are halved, so that no
+# leaf drives a heavy net
+proc register_clusters {terms size span} {
     set points [lmap term $terms {term_point $term}]
     set groups [clusters $points [expr {max(1, int(ceil([llength $terms] / double($size))))}]]
     set balanced {}
     while {[llength $groups]} {
         set groups [lassign $groups cluster]
         set group [lindex $cluster 1]
-        if {[llength $group] <= 1.4 * $size} {
+        set xs [lsort -real [lmap member $group {lindex $points $member 0}]]
+        set ys [lsort -real [lmap member $group {lindex $points $member 1}]]
+        set width [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+        if {[llength $group] == 1 || ([llength $group] <= 1.4 * $size && $width <= $span)} {
             lappend balanced [list [lindex $cluster 0] [lmap member $group {lindex $terms $member}]]
             continue
         }
@@ -122,9 +128,10 @@ proc move_sinks {terms net} {
 
 # trunk of equal depth
 # a branch buffer stands where its parent's wire ends and drives one wire to
-# the middle of its own group, with repeaters on wires longer than
-# repeat_length; the last level stands at the middle of the leaves that it
-# drives, so that every stage sees a light load
+# the middle of its own group, and the last level stands at the middle of the
+# leaves that it drives, so that every stage sees a light load; wires longer
+# than repeat_length get repeaters, since a clkbuf_16 passes the 0.75 ns slew
+# limit at about 2 mm; clk_vid splits first by side of the die
 proc trunk {terms fanouts source_net source_point prefix} {
     if {![llength $fanouts]} {
         foreach term $terms {
@@ -132,26 +139,65 @@ proc trunk {terms fanouts source_net source_point prefix} {
         }
         return
     }
+    set points [lmap term $terms {term_point $term}]
+    if {[lindex $fanouts 0] eq "sides"} {
+        set groups [side_groups $points]
+    } else {
+        set groups [clusters $points [expr {min([lindex $fanouts 0], [llength $terms])}]]
+    }
+    set last [expr {[llength $fanouts] == 1}]
     set index 0
-    foreach cluster [clusters [lmap term $terms {term_point $term}] [expr {min([lindex $fanouts 0], [llength $terms])}]] {
+    foreach cluster $groups {
         lassign $cluster centre group
         set name ${prefix}_$index
-        set net $source_net
         lassign $source_point x0 y0
         lassign $centre x1 y1
-        set last [expr {[llength $fanouts] == 1}]
-        set repeaters [expr {$last ? 0 : int((abs($x1 - $x0) + abs($y1 - $y0)) / $::repeat_length)}]
+        set repeaters [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / $::repeat_length)}]
+
+        # a branch buffer first at the source, the last level's buffer last at its centre
+        set net $source_net
         for {set step 0} {$step <= $repeaters} {incr step} {
-            set cell [odb::dbInst_create [ord::get_db_block] $::trunk_master [expr {$step ? "${name}_r$step" : $name}]]
+            if {$last} {
+                set cell_name [expr {$step == $repeaters ? $name : "${name}_r[expr {$step + 1}]"}]
+                set share [expr {double($step + 1) / ($repeaters + 1)}]
+            } else {
+                set cell_name [expr {$step == 0 ? $name : "${name}_r$step"}]
+                set share [expr {double($step) / ($repeaters + 1)}]
+            }
+            set cell [odb::dbInst_create [ord::get_db_block] $::trunk_master $cell_name]
             [$cell findITerm A] connect $net
-            set net [new_net [$cell getName]_net]
+            set net [new_net ${cell_name}_net]
             [$cell findITerm X] connect $net
-            set share [expr {$last ? 1.0 : double($step) / ($repeaters + 1)}]
             place_at $cell [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
         }
         trunk [lmap member $group {lindex $terms $member}] [lrange $fanouts 1 end] $net $centre $name
         incr index
     }
+}
+
+# the west and east halves of the die, each with its median point
+proc side_groups {points} {
+    set die [[ord::get_db_block] getDieArea]
+    set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set sides {}
+    foreach side {west east} {
+        set members {}
+        set index 0
+        foreach point $points {
+            if {([lindex $point 0] < $middle) == ($side eq "west")} {
+                lappend members $index
+            }
+            incr index
+        }
+        if {![llength $members]} {
+            continue
+        }
+        set xs [lsort -real [lmap member $members {lindex $points $member 0}]]
+        set ys [lsort -real [lmap member $members {lindex $points $member 1}]]
+        set median [expr {[llength $members] / 2}]
+        lappend sides [list [list [lindex $xs $median] [lindex $ys $median]] $members]
+    }
+    return $sides
 }
 
 # the trunk starts 30 um inside the core from the pin
@@ -172,7 +218,7 @@ proc pin_point {port} {
 # leaf buffers on a net, one for each small cluster of its registers
 proc leaf_tree {terms net} {
     set index 0
-    foreach cluster [register_clusters $terms $::leaf_flops] {
+    foreach cluster [register_clusters $terms $::leaf_flops $::leaf_span] {
         lassign $cluster centre group
         set cell [odb::dbInst_create [ord::get_db_block] $::leaf_master clkbuf_[$net getName]_leaf$index]
         [$cell findITerm A] connect $net
@@ -188,7 +234,7 @@ proc leaf_tree {terms net} {
 proc leaf_buffers {terms size prefix} {
     set inputs {}
     set index 0
-    foreach cluster [register_clusters $terms $size] {
+    foreach cluster [register_clusters $terms $size $::copy_span] {
         lassign $cluster centre group
         set cell [odb::dbInst_create [ord::get_db_block] $::leaf_master clkbuf_${prefix}_$index]
         set net [new_net clk_${prefix}_$index]
@@ -231,7 +277,7 @@ foreach gate $gates {
             lappend registers $term
         }
     }
-    set groups [concat [register_clusters $registers $leaf_sinks] $groups]
+    set groups [concat [register_clusters $registers $leaf_sinks $::copy_span] $groups]
 
     # the first group keeps the gate and its net, and every register group
     # gets a leaf buffer after its copy

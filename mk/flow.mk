@@ -80,7 +80,7 @@ early: $(FLOW_RESULTS)/3_4_place_resized.odb
 
 CHECK_SOURCE ?= $(FLOW_RESULTS)/3_4_place_resized.odb
 check-floorplan: $(CHECK_SOURCE)
-	CHECK_ODB=$< CHECK_CONFIG=$(SETTINGS) openroad -no_init -no_splash -threads 4 -exit scripts/check_floorplan.tcl
+	CHECK_ODB=$< CHECK_CONFIG=flow/config.mk openroad -no_init -no_splash -threads 4 -exit scripts/check_floorplan.tcl
 
 # the check must fail on a floorplan that breaks the plan
 check-floorplan-case: $(CHECK_SOURCE)

@@ -4,7 +4,7 @@
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 SLOW_SPEF := build/handoff/cobarin_wrp_ss_100C_1v60.spef
 OWN_CHECKS := scan-sim scan-sim-case xcheck xcheck-case clock-report clock-report-case \
-	check-floorplan check-floorplan-case check-power-sources
+	check-floorplan check-floorplan-case check-power-sources check-views check-views-case
 OWN_SETTINGS := SCAN_SOURCE=$(FINAL_ODB) CHECK_SOURCE=$(FINAL_ODB) \
 	CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(SLOW_SPEF) SCAN_WORK=build/signoff/scan CLOCK_WORK=build/signoff/clock
 
@@ -12,7 +12,7 @@ OWN_SETTINGS := SCAN_SOURCE=$(FINAL_ODB) CHECK_SOURCE=$(FINAL_ODB) \
 
 # a check that misses is open when signoff/pending lists it under its own name,
 # and fails the target otherwise
-own-checks: $(FLOW_RESULTS)/6_final.gds $(SLOW_SPEF)
+own-checks: $(FLOW_RESULTS)/6_final.gds handoff
 	@mkdir -p build/signoff; status=0; : > build/signoff/own.txt; \
 	for check in $(OWN_CHECKS); do \
 		if $(MAKE) --no-print-directory $(OWN_SETTINGS) $$check > build/signoff/own_$$check.log 2>&1; then \

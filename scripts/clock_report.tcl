@@ -111,7 +111,9 @@ proc walk {net clock region} {
             if {$clock eq "clk_core" && $region eq "ungated" && $pin eq "CLK" && [dict exists $::gate_regions $original]} {
                 set gated [dict get $::gate_regions $original]
                 dict lappend ::gates $gated $name/$pin
-                dict set ::repeaters "$clock $gated" 0
+                if {![dict exists $::repeaters "$clock $gated"]} {
+                    dict set ::repeaters "$clock $gated" 0
+                }
                 set out [[$inst findITerm GCLK] getNet]
                 if {$out eq "NULL"} {
                     lappend ::problems "$name/GCLK drives nothing"
