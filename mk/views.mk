@@ -7,45 +7,73 @@ VIEWS_GDS ?= $(VIEWS_ODB:.odb=.gds)
 VIEWS_PARASITICS ?= extracted
 VIEWS_CLOCK_TREE ?= 1
 
+VIEWS_MODES := func shift
 VIEWS_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEWS_CELL_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+VIEWS_CELL_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 VIEWS_SRAM_LIBERTY = $(foreach macro,$(SRAM_MACROS),$(FLOW_WORK)/views/$(macro)_TT_1p8V_25C.lib)
-VIEWS_LAYER_RC := $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+VIEWS_SRAM_LEF = $(foreach macro,$(SRAM_MACROS),$(FLOW_WORK)/views/$(macro).lef)
+VIEWS_LAYER_RC := flow/rc.tcl
 VIEWS_RCX_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane
 
+# every view names the commit it was made from, and a commit with local
+# changes says so
+VIEWS_COMMIT = $(shell git rev-parse HEAD)$(shell git diff --quiet HEAD -- || echo -modified)
+
 VIEWS_OPENROAD = openroad -no_init -no_splash -threads 4 -log $(HANDOFF)/logs/$(@F).log -exit
-# a failed session leaves no output that make would take as current
+# a failed session leaves no output that make would take as current, and a
+# finished one leaves a record of its commit and database for PROVENANCE
 VIEWS_CLEAN = || { rm -f $@; exit 1; }
+VIEWS_MADE = echo "$(@F) commit $(VIEWS_COMMIT) from $(abspath $(VIEWS_ODB))" > $(HANDOFF)/logs/$(@F).made
 
 views_spef_for = $(if $(filter placement,$(VIEWS_PARASITICS)),,$(HANDOFF)/cobarin_wrp_$(1).spef)
 
+VIEWS_LIBERTY_FILES := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(HANDOFF)/cobarin_wrp_$(mode)_$(corner).lib))
+VIEWS_FILES := $(HANDOFF)/cobarin_wrp.gds $(HANDOFF)/cobarin_wrp.lef $(HANDOFF)/cobarin_wrp.v \
+	$(foreach corner,$(VIEWS_CORNERS),$(HANDOFF)/cobarin_wrp_$(corner).spef) $(VIEWS_LIBERTY_FILES) \
+	$(foreach mode,$(VIEWS_MODES),$(HANDOFF)/cobarin_wrp_$(mode).sdc) $(HANDOFF)/clock_report.txt
+
 .PHONY: handoff handoff-gds handoff-lef handoff-netlist handoff-spef handoff-liberty handoff-sdc handoff-clock
 
-handoff: handoff-gds handoff-lef handoff-netlist handoff-spef handoff-liberty handoff-sdc handoff-clock
+handoff: $(HANDOFF)/PROVENANCE
 
 handoff-gds: $(HANDOFF)/cobarin_wrp.gds
 handoff-lef: $(HANDOFF)/cobarin_wrp.lef
 handoff-netlist: $(HANDOFF)/cobarin_wrp.v
 handoff-spef: $(foreach corner,$(VIEWS_CORNERS),$(HANDOFF)/cobarin_wrp_$(corner).spef)
-handoff-liberty: $(foreach corner,$(VIEWS_CORNERS),$(HANDOFF)/cobarin_wrp_$(corner).lib)
-handoff-sdc: $(HANDOFF)/cobarin_wrp_func.sdc $(HANDOFF)/cobarin_wrp_shift.sdc
+handoff-liberty: $(VIEWS_LIBERTY_FILES)
+handoff-sdc: $(foreach mode,$(VIEWS_MODES),$(HANDOFF)/cobarin_wrp_$(mode).sdc)
 handoff-clock: $(HANDOFF)/clock_report.txt
 
+# the record of the hand-off: each view's commit and database, and its checksum
+$(HANDOFF)/PROVENANCE: $(VIEWS_FILES)
+	{ echo "cobarin_wrp hand-off views, written by make handoff"; \
+	  echo "commit at hand-off $(VIEWS_COMMIT)"; \
+	  echo "database $(abspath $(VIEWS_ODB)) sha1 $$(sha1sum < $(VIEWS_ODB) | cut -c1-40)"; \
+	  echo; echo "made"; for file in $(notdir $(VIEWS_FILES)); do \
+		cat $(HANDOFF)/logs/$$file.made 2>/dev/null || echo "$$file made before this record was kept"; done; \
+	  echo; echo "sha1"; cd $(HANDOFF) && sha1sum $(notdir $(VIEWS_FILES)); } > $@.tmp
+	mv $@.tmp $@
+
 $(HANDOFF)/cobarin_wrp.gds: $(VIEWS_GDS)
-	mkdir -p $(@D)
+	mkdir -p $(@D)/logs
 	cp $< $@
+	echo "$(@F) commit $(VIEWS_COMMIT) from $(abspath $<)" > $(HANDOFF)/logs/$(@F).made
 
 # abstract
 $(HANDOFF)/cobarin_wrp.lef: $(VIEWS_ODB) scripts/views_lef.tcl
 	mkdir -p $(@D)/logs
-	VIEWS_ODB=$< VIEWS_OUT=$@ $(VIEWS_OPENROAD) scripts/views_lef.tcl $(VIEWS_CLEAN)
+	VIEWS_ODB=$< VIEWS_OUT=$@ VIEWS_CELL_LEF=$(VIEWS_CELL_LEF) VIEWS_COMMIT=$(VIEWS_COMMIT) \
+		$(VIEWS_OPENROAD) scripts/views_lef.tcl $(VIEWS_CLEAN)
+	$(VIEWS_MADE)
 
 # netlist without physical-only cells
 $(HANDOFF)/cobarin_wrp.v: $(VIEWS_ODB) scripts/views_netlist.tcl $(VIEWS_SRAM_LIBERTY)
 	mkdir -p $(@D)/logs
-	VIEWS_ODB=$< VIEWS_OUT=$@ \
+	VIEWS_ODB=$< VIEWS_OUT=$@ VIEWS_COMMIT=$(VIEWS_COMMIT) \
 	VIEWS_LIBERTY="$(VIEWS_CELL_LIBERTY)/sky130_fd_sc_hd__tt_025C_1v80.lib $(VIEWS_SRAM_LIBERTY)" \
 		$(VIEWS_OPENROAD) scripts/views_netlist.tcl $(VIEWS_CLEAN)
+	$(VIEWS_MADE)
 
 # parasitics, from the kit's OpenRCX rules: maximum RC for the slow corner,
 # minimum for the fast one and nominal for typical
@@ -57,29 +85,37 @@ $(HANDOFF)/cobarin_wrp_%.spef: $(VIEWS_ODB) scripts/views_spef.tcl
 	mkdir -p $(@D)/logs
 	VIEWS_ODB=$< VIEWS_OUT=$@ VIEWS_RULES=$(filter %.calibre,$^) \
 		$(VIEWS_OPENROAD) scripts/views_spef.tcl $(VIEWS_CLEAN)
+	$(VIEWS_MADE)
 
-# timing models, a session for each corner; the SRAM views are typical only,
-# so the macros' arcs in the slow and fast models are estimates
-$(HANDOFF)/cobarin_wrp_%.lib: $(VIEWS_ODB) scripts/views_timing.tcl constraints/func.sdc \
+# timing models, one for each mode and corner, each in a session of its own;
+# the SRAM views are typical only, so the macros' arcs in the slow and fast
+# models are estimates
+define views_liberty_rule
+$(HANDOFF)/cobarin_wrp_$(1)_%.lib: $(VIEWS_ODB) scripts/views_timing.tcl constraints/$(1).sdc \
 		$(VIEWS_CELL_LIBERTY)/sky130_fd_sc_hd__%.lib $(VIEWS_SRAM_LIBERTY) $(call views_spef_for,%)
-	mkdir -p $(@D)/logs
-	VIEWS_ODB=$< VIEWS_OUT=$@ VIEWS_LIBRARY=cobarin_wrp_$* VIEWS_SDC=constraints/func.sdc \
-	VIEWS_LIBERTY="$(VIEWS_CELL_LIBERTY)/sky130_fd_sc_hd__$*.lib $(VIEWS_SRAM_LIBERTY)" \
-	VIEWS_PARASITICS=$(VIEWS_PARASITICS) VIEWS_SPEF=$(call views_spef_for,$*) \
-	VIEWS_LAYER_RC=$(VIEWS_LAYER_RC) VIEWS_CLOCK_TREE=$(VIEWS_CLOCK_TREE) \
-		$(VIEWS_OPENROAD) scripts/views_timing.tcl $(VIEWS_CLEAN)
+	mkdir -p $$(@D)/logs
+	VIEWS_ODB=$$< VIEWS_OUT=$$@ VIEWS_LIBRARY=cobarin_wrp_$(1)_$$* VIEWS_MODE=$(1) VIEWS_CORNER=$$* \
+	VIEWS_SDC=constraints/$(1).sdc VIEWS_COMMIT=$$(VIEWS_COMMIT) \
+	VIEWS_LIBERTY="$$(VIEWS_CELL_LIBERTY)/sky130_fd_sc_hd__$$*.lib $$(VIEWS_SRAM_LIBERTY)" \
+	VIEWS_PARASITICS=$$(VIEWS_PARASITICS) VIEWS_SPEF=$$(call views_spef_for,$$*) \
+	VIEWS_LAYER_RC=$$(VIEWS_LAYER_RC) VIEWS_CLOCK_TREE=$$(VIEWS_CLOCK_TREE) \
+		$$(VIEWS_OPENROAD) scripts/views_timing.tcl $$(VIEWS_CLEAN)
+	$$(VIEWS_MADE)
+endef
+$(foreach mode,$(VIEWS_MODES),$(eval $(call views_liberty_rule,$(mode))))
 
 # constraints by mode, written out with the port delays' reference pins resolved
 $(HANDOFF)/cobarin_wrp_%.sdc: constraints/%.sdc $(VIEWS_ODB) scripts/views_sdc.tcl $(VIEWS_SRAM_LIBERTY) \
 		$(call views_spef_for,ss_100C_1v60) $(call views_spef_for,ff_n40C_1v95)
 	mkdir -p $(@D)/logs
-	VIEWS_ODB=$(VIEWS_ODB) VIEWS_OUT=$@ VIEWS_SDC=$< \
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_OUT=$@ VIEWS_SDC=$< VIEWS_COMMIT=$(VIEWS_COMMIT) \
 	VIEWS_SLOW_LIBERTY="$(VIEWS_CELL_LIBERTY)/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEWS_SRAM_LIBERTY)" \
 	VIEWS_FAST_LIBERTY="$(VIEWS_CELL_LIBERTY)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(VIEWS_SRAM_LIBERTY)" \
 	VIEWS_PARASITICS=$(VIEWS_PARASITICS) VIEWS_LAYER_RC=$(VIEWS_LAYER_RC) \
 	VIEWS_SLOW_SPEF=$(call views_spef_for,ss_100C_1v60) VIEWS_FAST_SPEF=$(call views_spef_for,ff_n40C_1v95) \
 	VIEWS_CLOCK_TREE=$(VIEWS_CLOCK_TREE) \
 		$(VIEWS_OPENROAD) scripts/views_sdc.tcl $(VIEWS_CLEAN)
+	$(VIEWS_MADE)
 
 # clock report at the slow corner; a missed target stays in the report, but a
 # report that could not measure fails
@@ -87,3 +123,81 @@ $(HANDOFF)/clock_report.txt: $(VIEWS_ODB) $(HANDOFF)/cobarin_wrp_ss_100C_1v60.sp
 	CLOCK_ODB=$< CLOCK_SPEF=$(HANDOFF)/cobarin_wrp_ss_100C_1v60.spef CLOCK_REPORT=$@ CLOCK_VIEWS=$(FLOW_WORK)/views \
 		openroad -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl \
 		|| { test -s $@ && ! grep -q "not measured\|^error:" $@; } || { rm -f $@; exit 1; }
+	$(VIEWS_MADE)
+
+# Check of the views: the abstract and the models in a parent of a register
+# on each side of a few ports of every interface, timed in both modes at each
+# corner against the block's own timing of its netlist and parasitics, and
+# the abstract's pins and outline against the GDS. The block's figures are
+# kept in CHECK_VIEWS_WORK and remade when a view or script changes.
+CHECK_VIEWS_DIR ?= $(HANDOFF)
+CHECK_VIEWS_WORK ?= build/views_check
+CHECK_VIEWS_TOLERANCE := 0.020
+CHECK_VIEWS_TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+CHECK_VIEWS_CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+CHECK_VIEWS_BLOCK := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(CHECK_VIEWS_WORK)/block_$(mode)_$(corner).tsv))
+
+# the netlist and parasitics are followed by content, like the flow's stages,
+# so that the check never asks make to remake a view
+$(CHECK_VIEWS_WORK)/block.sum: FORCE
+	@mkdir -p $(@D)
+	@new=$@.$$$$; sha1sum $(CHECK_VIEWS_DIR)/cobarin_wrp.v \
+		$(foreach corner,$(VIEWS_CORNERS),$(CHECK_VIEWS_DIR)/cobarin_wrp_$(corner).spef) > $$new \
+		|| { rm -f $$new; exit 1; }; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+define check_views_block_rule
+$(CHECK_VIEWS_WORK)/block_$(1)_%.tsv: $(CHECK_VIEWS_WORK)/block.sum constraints/$(1).sdc scripts/check_views_block.tcl
+	CHECK_LEF="$(CHECK_VIEWS_TECH_LEF) $(CHECK_VIEWS_CELL_LEF) $$(VIEWS_SRAM_LEF)" \
+	CHECK_LIBERTY="$$(VIEWS_CELL_LIBERTY)/sky130_fd_sc_hd__$$*.lib $$(VIEWS_SRAM_LIBERTY)" \
+	CHECK_NETLIST=$(CHECK_VIEWS_DIR)/cobarin_wrp.v CHECK_SPEF=$(CHECK_VIEWS_DIR)/cobarin_wrp_$$*.spef \
+	CHECK_SDC=constraints/$(1).sdc CHECK_FIGURES=$$@ \
+		openroad -no_init -no_splash -threads 1 -log $$@.log -exit scripts/check_views_block.tcl > /dev/null \
+		|| { rm -f $$@; exit 1; }
+	test -s $$@
+endef
+$(foreach mode,$(VIEWS_MODES),$(eval $(call check_views_block_rule,$(mode))))
+
+# the parent at every mode and corner, then the GDS, on the views in $(1), with
+# results in $(2); the hand-off record must match the views it lists
+check_views_run = \
+	rm -rf $(2); mkdir -p $(2); status=0; \
+	for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+		CHECK_TECH_LEF=$(CHECK_VIEWS_TECH_LEF) CHECK_CELL_LEF=$(CHECK_VIEWS_CELL_LEF) \
+		CHECK_CELL_LIBERTY=$(VIEWS_CELL_LIBERTY)/sky130_fd_sc_hd__$$corner.lib CHECK_VIEWS=$(1) \
+		CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_TOP=tests/views_top.v \
+		CHECK_FIGURES=$(CHECK_VIEWS_WORK)/block_$${mode}_$$corner.tsv CHECK_TOLERANCE=$(CHECK_VIEWS_TOLERANCE) \
+		CHECK_PINS=$(2)/pins.tsv openroad -no_init -no_splash -threads 1 -exit scripts/check_views.tcl \
+			> $(2)/timing_$${mode}_$$corner.txt 2>&1 || status=1; \
+		grep -q "^VIEWS TIMING PASS" $(2)/timing_$${mode}_$$corner.txt || status=1; \
+	done; done; \
+	$(PYTHON_EXE) scripts/check_views_gds.py $(1)/cobarin_wrp.gds $(2)/pins.tsv > $(2)/gds.txt 2>&1 || status=1; \
+	sed -n '/^sha1$$/,$$p' $(1)/PROVENANCE | tail -n +2 | (cd $(1) && sha1sum --check --strict) \
+		> $(2)/provenance.txt 2>&1 || status=1; \
+	grep -h "^FAIL\|^VIEWS\|worst difference" $(2)/timing_*.txt $(2)/gds.txt; \
+	grep -v ": OK$$" $(2)/provenance.txt; \
+	if [ $$status = 0 ]; then echo "VIEWS CHECK PASS"; else echo "VIEWS CHECK FAIL"; fi; exit $$status
+
+.PHONY: check-views check-views-case
+
+check-views:
+	@$(MAKE) --no-print-directory -s -j4 $(CHECK_VIEWS_BLOCK)
+	@$(call check_views_run,$(CHECK_VIEWS_DIR),$(CHECK_VIEWS_WORK)/views)
+
+# the check must fail on a pin moved along its edge in the abstract and on a
+# clock period changed in the constraints, each case a copy of the views with
+# one file edited
+CHECK_VIEWS_CASES := views_moved_pin:cobarin_wrp.lef views_clock_period:cobarin_wrp_func.sdc
+check-views-case:
+	@$(MAKE) --no-print-directory -s -j4 $(CHECK_VIEWS_BLOCK)
+	@for entry in $(CHECK_VIEWS_CASES); do \
+		name=$${entry%%:*}; file=$${entry#*:}; copy=$(CHECK_VIEWS_WORK)/$$name/views; \
+		rm -rf $$copy; mkdir -p $$copy; \
+		for view in $(abspath $(CHECK_VIEWS_DIR))/*; do ln -s $$view $$copy/; done; \
+		rm $$copy/$$file; tclsh tests/cases/$$name.tcl $(CHECK_VIEWS_DIR)/$$file $$copy/$$file || exit 1; \
+		if ( $(call check_views_run,$$copy,$(CHECK_VIEWS_WORK)/$$name/results) ) > $(CHECK_VIEWS_WORK)/$$name/check.txt; then \
+			echo "$$name: the check passed a bad view"; exit 1; \
+		fi; \
+		grep -q -f tests/cases/$$name.expect $(CHECK_VIEWS_WORK)/$$name/check.txt \
+			|| { echo "$$name: the check failed, but not on the edit"; exit 1; }; \
+		echo "$$name: the check fails as it should"; grep -f tests/cases/$$name.expect $(CHECK_VIEWS_WORK)/$$name/check.txt | head -3; \
+	done

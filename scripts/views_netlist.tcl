@@ -21,4 +21,15 @@ foreach library [[ord::get_db] getLibs] {
     }
 }
 
-write_verilog -remove_cells $physical_cells $::env(VIEWS_OUT)
+write_verilog -remove_cells $physical_cells $::env(VIEWS_OUT).tmp
+
+# provenance
+set channel [open $::env(VIEWS_OUT).tmp]
+set text [read $channel]
+close $channel
+set channel [open $::env(VIEWS_OUT).tmp w]
+puts $channel "// cobarin_wrp netlist from $::env(VIEWS_ODB)"
+puts $channel "// commit $::env(VIEWS_COMMIT)"
+puts -nonewline $channel $text
+close $channel
+file rename -force $::env(VIEWS_OUT).tmp $::env(VIEWS_OUT)

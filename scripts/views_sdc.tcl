@@ -28,4 +28,15 @@ switch $::env(VIEWS_PARASITICS) {
 set ::clock_tree_built $::env(VIEWS_CLOCK_TREE)
 source $::env(VIEWS_SDC)
 
-write_sdc -no_timestamp $::env(VIEWS_OUT)
+write_sdc -no_timestamp $::env(VIEWS_OUT).tmp
+
+# provenance
+set channel [open $::env(VIEWS_OUT).tmp]
+set text [read $channel]
+close $channel
+set channel [open $::env(VIEWS_OUT).tmp w]
+puts $channel "# cobarin_wrp constraints from $::env(VIEWS_SDC) on $::env(VIEWS_ODB)"
+puts $channel "# commit $::env(VIEWS_COMMIT)"
+puts -nonewline $channel $text
+close $channel
+file rename -force $::env(VIEWS_OUT).tmp $::env(VIEWS_OUT)

@@ -1,0 +1,454 @@
+=======================
+Cobarin-WRP Integration
+=======================
+
+``cobarin_wrp`` is one hard macro of 3,263.7 x 2,355.52 um on sky130_fd_sc_hd with ten SRAM macros inside. It has four interfaces, each on its own edge and clock, three asynchronous clocks with a reset each, and two modes, ``func`` and ``shift``. This note gives the chip team what it needs to place, route, clock, supply and time the block. The behaviour at the ports is specified in Cobarin-WRP Interface and the design in Cobarin-WRP Specification.
+
+The block is not signed off. Every figure below comes from the current routed database (run "route 1", ``6_final.odb``), which sign-off run "signoff 2" judged, and is marked pre-closure in the tables. The tables are laid out so that each figure can be replaced from the signed-off database without other changes.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views into ``build/handoff``. Each text view names in its first lines the commit and the database it was made from, and ``PROVENANCE`` lists every view with its commit, its database and its SHA-1 checksum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Content
+   * - ``cobarin_wrp.gds``
+     - layout, with pin shapes and labels on the pin and label purposes of each metal
+   * - ``cobarin_wrp.lef``
+     - abstract: outline, pins as placed, supply pins, obstructions
+   * - ``cobarin_wrp.v``
+     - netlist without fill, tap and decap cells
+   * - ``cobarin_wrp_CORNER.spef``
+     - parasitics, maximum RC at ss_100C_1v60, nominal at tt_025C_1v80, minimum at ff_n40C_1v95
+   * - ``cobarin_wrp_MODE_CORNER.lib``
+     - timing model of each mode (``func``, ``shift``) at each corner, six in all
+   * - ``cobarin_wrp_MODE.sdc``
+     - the block's constraints of each mode, with the port delays' reference registers named
+   * - ``clock_report.txt``
+     - insertion and skew by region at the slow corner
+
+``make check-views`` places the abstract and the timing models in a small parent with a register on each side of a few ports of every interface (``tests/views_top.v``). It times the parent in both modes at each corner and compares the setup, hold and clock-to-output figures at those pins with the block's own timing of its netlist and parasitics under its constraints. The tolerance is 20 ps, against errors of 0.1 to 0.3 ns that a lost derate, a lost clock-pin slew or a wrong period give. The check also holds the abstract's outline and pins to the GDS, its obstructions to the outline and the checksums in ``PROVENANCE`` to the files. ``make check-views-case`` shows it fail on a pin moved along its edge and on a wrong clock period.
+
+Pins
+====
+
+Signal pins are 1.0 um long and straddle the outline by 0.5 um, as the flow placed them. Positions are pin centres from the block's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 26 20 30
+
+   * - Edge
+     - Layer
+     - Pins
+     - Clock
+     - Position (um)
+   * - north
+     - met2
+     - ``fm_req_valid``, ``fm_req_ready``, ``fm_req_addr[33:0]``
+     - clk_core
+     - x 1,555.49 to 1,619.89
+   * - north
+     - met2
+     - ``clk_core``
+     -
+     - x 1,631.85
+   * - north
+     - met2
+     - ``fm_rsp_valid``, ``fm_rsp_data[127:0]``
+     - clk_core
+     - x 1,641.97 to 1,877.49
+   * - west
+     - met3
+     - ``map_data[15:0]``, ``map_valid``, ``map_line_start``, ``map_field_start``
+     - clk_vid
+     - y 1,153.62 to 1,202.58
+   * - east
+     - met3
+     - ``out_data[29:0]``, ``out_valid``, ``out_line_start``, ``out_field_start``
+     - clk_vid
+     - y 1,134.58 to 1,221.62
+   * - south
+     - met2
+     - ``cfg_req``, ``cfg_we``, ``cfg_addr[11:0]``, ``cfg_wdata[31:0]``, ``cfg_ack``, ``cfg_rdata[31:0]``
+     - clk_cfg
+     - x 931.73 to 1,075.25
+   * - south
+     - met2
+     - ``clk_cfg``, ``rst_cfg_n``
+     -
+     - x 1,087.21, 1,089.05
+   * - south
+     - met2
+     - ``rst_core_n``, ``rst_vid_n``, ``clk_vid``
+     -
+     - x 1,572.05, 1,573.89, 1,631.85
+   * - south
+     - met2
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - chain clocks
+     - x 1,931.77 to 1,963.05
+
+The obstruction covers the whole outline on li1 and met1 to met5, because the block's cells, macros and routing fill met1 to met4 and its supply straps run on met5. Each pin keeps a gap of its layer's spacing in the obstruction so that the parent can reach it from outside. Nothing can be routed over the block. Input pins carry the gate area and output pins the diffusion area of the cells on their nets for the parent's antenna check.
+
+An input pin's capacitance in the models is that of its whole net inside the block, wire included. It reaches 0.20 pF on ``fm_rsp_data``, 0.18 pF on ``cfg_wdata`` and 0.11 pF on ``fm_rsp_valid`` and ``scan_in`` at ss_100C_1v60 (pre-closure), because several input nets run far from their pins before the first cell.
+
+``map_line_start`` is carried in the map FIFO but not used, so it has no load and no timing. ``fm_req_addr[7:0]`` are tied to 0.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 20 18 18
+
+   * - Clock
+     - Source
+     - Period, func / shift
+     - Setup uncertainty
+     - Hold uncertainty
+   * - clk_core
+     - chip PLL
+     - 13.333 / 50 ns
+     - 0.4 ns
+     - 0.05 ns
+   * - clk_vid
+     - genlocked video PLL (74.25 or 74.25/1.001 MHz)
+     - 13.468 / 50 ns
+     - 0.4 ns
+     - 0.05 ns
+   * - clk_cfg
+     - system controller
+     - 40 / 50 ns
+     - 1.2 ns
+     - 0.05 ns
+
+The three clocks are asynchronous to each other. The block's constraints drive each clock pin from a sky130_fd_sc_hd__clkbuf_8 (a rise slew of 0.76 ns at the clk_core pin at ss_100C_1v60) and every other input from a sky130_fd_sc_hd__buf_4, and load every output with 20 fF.
+
+Every port budget counts from the mean arrival of the port's clock at the block's registers, not from the clock pin. The mean from the pin is the average over all registers of the clock of the midpoint between early and late arrival, with the constraints' 5% derates. It is the same in both modes. The constraints' own mean adds the clkbuf_8 that they put ahead of the pin.
+
+.. list-table:: Mean insertion (pre-closure: route 1, ``make check-views``; with driver: "signoff 2")
+   :header-rows: 1
+   :widths: 16 28 14 14 14 14
+
+   * - Clock
+     - Measured
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+     - Registers
+   * - clk_core
+     - from the pin
+     - 3.862 ns
+     - 2.132 ns
+     - 1.389 ns
+     - 5,249 flops
+   * - clk_core
+     - with the clkbuf_8
+     - 4.362 ns
+     - 2.438 ns
+     - 1.613 ns
+     -
+   * - clk_vid
+     - from the pin
+     - 2.367 ns
+     - 1.317 ns
+     - 0.847 ns
+     - 662 flops
+   * - clk_vid
+     - with the clkbuf_8
+     - 2.690 ns
+     - 1.509 ns
+     - 0.981 ns
+     -
+   * - clk_cfg
+     - from the pin
+     - 1.143 ns
+     - 0.647 ns
+     - 0.436 ns
+     - 236 flops
+   * - clk_cfg
+     - with the clkbuf_8
+     - 1.307 ns
+     - 0.741 ns
+     - 0.501 ns
+     -
+
+The clock report of route 1 gives the spread around these means at the slow corner, as the latest arrival with the late derate and the clkbuf_8: clk_core 3.70 to 5.06 ns over all regions (the frame-memory port registers 4.10 to 5.04 ns), clk_vid 2.61 to 2.93 ns and clk_cfg 0.99 to 1.45 ns. The clk_core spread misses the specification's skew limit and stands in the open items.
+
+The parent's clock tree must deliver each clock to the registers on the far side of each interface at the block's pin arrival plus the mean insertion from the pin: the frame-memory arbiter's request and response registers on clk_core, the video source's and the output receiver's registers on clk_vid, and the register master's on clk_cfg. A difference between the two arrivals comes straight out of the port budget, in setup one way and in hold the other. The timing models carry the mean from the pin as both the minimum and the maximum clock tree path of each clock pin, because a tree builder that balances a macro's clock pin by its clock tree path (OpenROAD's does) then aligns the parent's registers to the block's mean.
+
+Port budgets
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 16 16 30
+
+   * - Ports
+     - Clock
+     - Input delay, max / min
+     - Output delay, max / min
+     - Mode
+   * - ``fm_*``
+     - clk_core
+     - 8.7 / 0 ns
+     - 8.7 / 0 ns
+     - func
+   * - ``map_*``
+     - clk_vid
+     - 6.1 / 0 ns
+     -
+     - func
+   * - ``out_*``
+     - clk_vid
+     -
+     - 6.7 / 0 ns
+     - func
+   * - ``cfg_*``
+     - clk_cfg
+     - 16 / 0 ns
+     - 16 / 0 ns
+     - func
+   * - ``scan_in[k]``, ``scan_out[k]``
+     - chain k's clock
+     - 10 / 0 ns
+     - 10 / 0 ns
+     - func and shift
+   * - ``fm_*``, ``map_*``, ``out_*``, ``cfg_*``
+     - as in func
+     - 10 / 0 ns
+     - 10 / 0 ns
+     - shift
+
+The delays are the time outside the block, from the mean arrival of the port's clock at the block's registers. What is left inside is derived in Cobarin-WRP Specification, Timing budgets.
+
+The timing models give the block's side of each budget at the pins. Setup and hold are counted from the clock edge at the block's clock pin, and a negative setup means that data may arrive after that edge, because the registers see the clock later by the insertion. The table gives the worst pin of each group in ``func``. In ``shift`` the figures are the same, with the 50 ns period.
+
+.. list-table:: Model figures, func (pre-closure: route 1, ``make check-views``)
+   :header-rows: 1
+   :widths: 34 22 15 15 14
+
+   * - Pins
+     - Figure
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``fm_rsp_valid``, ``fm_rsp_data``
+     - setup / hold
+     - -1.073 / 3.403 ns
+     - -0.678 / 1.950 ns
+     - -0.440 / 1.323 ns
+   * - ``fm_req_ready``
+     - setup / hold
+     - -0.972 / 2.429 ns
+     - -0.620 / 1.364 ns
+     - -0.421 / 0.883 ns
+   * - ``fm_req_valid``, ``fm_req_addr``
+     - clock to output, latest / earliest
+     - 6.043 / 4.889 ns
+     - 3.289 / 2.642 ns
+     - 2.128 / 1.717 ns
+   * - ``map_*``
+     - setup / hold
+     - 0.295 / 1.824 ns
+     - -0.022 / 1.058 ns
+     - -0.024 / 0.699 ns
+   * - ``out_*``
+     - clock to output, latest / earliest
+     - 4.232 / 3.305 ns
+     - 2.284 / 1.780 ns
+     - 1.457 / 1.137 ns
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - setup / hold
+     - 10.107 / 0.392 ns
+     - 5.116 / 0.251 ns
+     - 3.228 / 0.228 ns
+   * - ``cfg_ack``, ``cfg_rdata``
+     - clock to output, latest / earliest
+     - 3.026 / 1.806 ns
+     - 1.605 / 0.956 ns
+     - 1.043 / 0.621 ns
+   * - ``scan_in``
+     - setup / hold
+     - 0.196 / 3.612 ns
+     - 0.069 / 2.028 ns
+     - 0.004 / 1.326 ns
+   * - ``scan_out``
+     - clock to output, latest / earliest
+     - 8.223 / 2.207 ns
+     - 4.430 / 1.221 ns
+     - 2.857 / 0.815 ns
+
+Clock to output is given here with the 5% derates and 20 fF. The models hold the setup and hold values with the block's derates (5% on cells and wires, 10% on the SRAM macros) and the clock-to-output arcs without them, as tables over the load. The parent must derate the block instance's delay arcs like those of any cell, which with the same 5% gives the block's own figures. Check arcs are not derated by ``set_timing_derate -cell_delay`` and must not be derated again. The models hold for the slews that the drivers of the constraints give at the pins, and every data input pin carries the constraints' 0.75 ns transition limit.
+
+The reset pins, ``scan_en`` and ``test_mode`` have no arcs in the models. The resets are asynchronous and synchronized inside, and ``scan_en`` and ``test_mode`` are static in each mode.
+
+Resets
+======
+
+``rst_core_n``, ``rst_vid_n`` and ``rst_cfg_n`` are active low and asynchronous. Each may be asserted alone, at any time and in any order, and each pulse must last at least 120 ns. The block synchronizes the release in each domain, and no port accepts a transfer while the logic behind it is in reset. Cobarin-WRP Specification, Resets and crossings (Reset of one domain) gives what a reset of each domain alone does, and Cobarin-WRP Interface, Resets gives the outcome at every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset alone
+     - Effect
+   * - ``rst_core_n``
+     - The core restarts and both FIFOs empty. Outstanding frame-memory requests are forgotten, so the arbiter's channel must drop their pending responses. The register side releases a held write.
+   * - ``rst_vid_n``
+     - The map input and output stream stop, the field in progress is abandoned and flushed, and output resumes with the next whole field.
+   * - ``rst_cfg_n``
+     - The registers return to their reset values. The video path runs on, and the next field start copies the new settings.
+
+In ``shift`` the reset pins reach the flops directly and must be held high while the tester shifts.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Operation
+   * - ``func``
+     - 0
+     - 0
+     - normal operation at the clock rates above
+   * - ``shift``
+     - 1
+     - 1
+     - scan shift, every clock at 20 MHz, every clock gate open, every reset synchronizer passing its pin through
+
+The parent holds both pins at 0 in functional operation. The tester enters ``shift`` by raising both with the resets held high and then clocks the chains at 20 MHz.
+
+Scan chains
+===========
+
+Each chain holds the flops of one clock only and never ends on a synchronizer's first stage. The lengths are from the scan shift simulation of the route 1 netlist in "signoff 2" (pre-closure), and each ``scan_out`` repeats its ``scan_in`` exactly that many ``shift`` cycles later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chain
+     - Clock
+     - Length
+     - Flops of
+   * - 0 to 5
+     - clk_core
+     - 874, 875, 875, 875, 875, 875
+     - the core, stitched by location
+   * - 6
+     - clk_vid
+     - 662
+     - the map input and output stages
+   * - 7
+     - clk_cfg
+     - 236
+     - the register port
+
+Supply
+======
+
+The supply pins are the ends of the block's met5 straps at the west and east edges, 1.6 x 1.6 um each. VDD ends lie at y = 67.2 + 27.2k um (k = 0 to 82) and VSS ends at y = 53.6 + 27.2k um (k = 0 to 83), given as the lower edge of each strap. The parent's met5 straps meet them at both edges. met4 carries no supply pin, because the block's vertical met4 straps end inside the core.
+
+.. list-table:: Supply figures ("signoff 2" on route 1, pre-closure)
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - VDD
+     - VSS
+   * - Static drop from the west and east pins
+     - 7.50 mV (0.42%)
+     - 7.79 mV (0.43%)
+   * - Block share of the drop (3% of 1.80 V)
+     - 54 mV
+     - 54 mV
+   * - Current at the bench workload (150.8 mW at 1.80 V)
+     - 83.8 mA
+     - 83.8 mA
+
+The block uses 7.8 mV of its 54 mV. The drop of the parent's grid up to the pins adds to the block's, so it comes out of the parent's own share of the chip's limit. The drop analysis assumes 6 mW for each SRAM macro.
+
+SRAM macros
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Instances
+     - Macro
+     - Count
+   * - ``u_cache_bank0`` to ``u_cache_bank3``, ``u_line_buf0`` to ``u_line_buf3``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - 8
+   * - ``u_pixel_fifo0``, ``u_pixel_fifo1``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 2
+
+The kit gives these macros a typical Liberty view only (TT, 1.8 V, 25 C). The constraints derate their cell delays by 10% early and late (0.90 and 1.10) at every corner, and every figure that rests on their timing is an estimate. No port path passes through a macro, so the model figures above do not rest on them, but the block's internal timing at ss_100C_1v60 and ff_n40C_1v95 does.
+
+Power
+=====
+
+.. list-table:: Power ("signoff 2" on route 1, pre-closure)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Total at tt_025C_1v80 on the bench workload
+     - 150.8 mW
+   * - of which the SRAM macros (typical Liberty, estimate)
+     - 98.7 mW
+   * - of which the clock network
+     - 17.6 mW
+   * - Leakage
+     - 0.16 mW
+
+The workload is the testbench's workload run: two fields of 1920 x 40 samples at 1080i line timing with a memory first-beat latency of 100 cycles, 2.46 ms of activity.
+
+Open items
+==========
+
+The block is not signed off. These items stand open in ``signoff/pending``, and the testbench has none. Each figure is from "signoff 2" or the clock report of route 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - Item in ``signoff/pending``
+     - Figure
+     - Cause
+   * - ``slack:setup/func/ss_100C_1v60``
+     - 24 endpoints inside the block, worst -0.218 ns
+     - repair on estimated wires, while sign-off extracts the slower maximum RC
+   * - ``slack:hold/func/ff_n40C_1v95``, ``slack:hold/shift/ff_n40C_1v95``
+     - ``scan_in[3]`` to its first flop, -0.013 ns
+     - the same
+   * - ``electrical:slew``, func and shift, ss_100C_1v60 and tt_025C_1v80
+     - 834 pins over 0.75 ns at ss (worst 1.25 ns), 27 at tt
+     - the same
+   * - ``electrical:capacitance``, func and shift, ss_100C_1v60 and tt_025C_1v80
+     - 3 cache-bank ``dout1`` pins at ss (29.8 fF against 27.56 fF), 1 at tt
+     - the same
+   * - ``clocks:slew``, func and shift, tt_025C_1v80
+     - 812 of 6,147 clock pins over 150 ps, worst 354 ps
+     - leaf clusters of 30 sinks in 100 um
+   * - ``clock-report``
+     - clk_core insertion 5.06 ns against 3.5 ns and skew 1.36 ns against 0.6 ns at ss_100C_1v60
+     - regions up to 1.75 x 1.63 mm against the planned 1.0 mm around each gate
+
+``scan_in[3]`` misses hold inside the block by 0.013 ns at the fast corner, so its setup and hold in the models rest on a path that is not yet closed. The models and the mean insertions will move when these items close.
