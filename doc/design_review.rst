@@ -159,7 +159,7 @@ The first routed pass (route 1, sign-off run "signoff 2") was read for faults in
 Review of the revised clock plan
 ================================
 
-The revised floorplan and clock plan (Cobarin-WRP Specification, Clock tree and Floorplan) was reviewed before the second routed pass against the requirements alone. The reviewer worked the budgets through the Liberty tables and measured trial trees built by the flow's scripts on placed databases. It found the faults below.
+The revised floorplan and clock plan (Cobarin-WRP Specification, Clock tree and Floorplan) was checked for faults before the second routed pass, against the requirements alone and by nobody who had a part in it. The budgets were worked through the Liberty tables, and trial trees built by the flow's scripts on placed databases were measured. The faults below were found.
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,7 @@ Cobarin-WRP Integration
 
 ``cobarin_wrp`` is one hard macro of 3,263.7 x 2,355.52 um on sky130_fd_sc_hd with ten SRAM macros inside. It has four interfaces, each on its own edge and clock, three asynchronous clocks with a reset each, and two modes, ``func`` and ``shift``. This note gives the chip team what it needs to place, route, clock, supply and time the block. The behaviour at the ports is specified in Cobarin-WRP Interface and the design in Cobarin-WRP Specification.
 
-The block is not signed off. Every figure below comes from the current routed database (run "route 1", ``6_final.odb``), which sign-off run "signoff 2" judged, and is marked pre-closure in the tables. The tables are laid out so that each figure can be replaced from the signed-off database without other changes.
+The block is not signed off. Every figure below comes from the current routed database (run "route 2", ``6_final.odb``), which sign-off run "signoff 3" judged, and each table of measured figures names its run. The tables are laid out so that each figure can be replaced from the signed-off database without other changes.
 
 Hand-off views
 ==============
@@ -96,9 +96,9 @@ Signal pins are 1.0 um long and straddle the outline by 0.5 um, as the flow plac
 
 The obstruction covers the whole outline on li1 and met1 to met5, because the block's cells, macros and routing fill met1 to met4 and its supply straps run on met5. Each pin keeps a gap of its layer's spacing in the obstruction so that the parent can reach it from outside. Nothing can be routed over the block. Input pins carry the gate area and output pins the diffusion area of the cells on their nets for the parent's antenna check.
 
-An input pin's capacitance in the models is that of its whole net inside the block, wire included. It reaches 0.20 pF on ``fm_rsp_data``, 0.18 pF on ``cfg_wdata`` and 0.11 pF on ``fm_rsp_valid`` and ``scan_in`` at ss_100C_1v60 (pre-closure), because several input nets run far from their pins before the first cell.
+An input pin's capacitance in the models is that of its whole net inside the block, wire included. It reaches 0.21 pF on ``cfg_wdata`` and ``cfg_addr``, 0.16 pF on ``fm_rsp_data``, 0.13 pF on ``fm_rsp_valid`` and 0.10 pF on ``scan_in`` at ss_100C_1v60 (route 2), because several input nets run far from their pins before the first cell.
 
-``map_line_start`` is carried in the map FIFO but not used, so it has no load and no timing. ``fm_req_addr[7:0]`` are tied to 0.
+``fm_req_addr[7:0]`` are tied to 0.
 
 Clocks
 ======
@@ -128,11 +128,11 @@ Clocks
      - 1.2 ns
      - 0.05 ns
 
-The three clocks are asynchronous to each other. The block's constraints drive each clock pin from a sky130_fd_sc_hd__clkbuf_8 (a rise slew of 0.76 ns at the clk_core pin at ss_100C_1v60) and every other input from a sky130_fd_sc_hd__buf_4, and load every output with 20 fF.
+The three clocks are asynchronous to each other. The block's constraints drive each clock pin from a sky130_fd_sc_hd__clkbuf_8 (a rise slew of 0.09 ns at the clk_core pin at ss_100C_1v60) and every other input from a sky130_fd_sc_hd__buf_4, and load every output with 20 fF.
 
 Every port budget counts from the mean arrival of the port's clock at the block's registers, not from the clock pin. The mean from the pin is the average over all registers of the clock of the midpoint between early and late arrival, with the constraints' 5% derates. It is the same in both modes. The constraints' own mean adds the clkbuf_8 that they put ahead of the pin.
 
-.. list-table:: Mean insertion (pre-closure: route 1, ``make check-views``; with driver: "signoff 2")
+.. list-table:: Mean insertion (route 2, ``make check-views``; with driver: "signoff 3")
    :header-rows: 1
    :widths: 16 28 14 14 14 14
 
@@ -144,42 +144,42 @@ Every port budget counts from the mean arrival of the port's clock at the block'
      - Registers
    * - clk_core
      - from the pin
-     - 3.862 ns
-     - 2.132 ns
-     - 1.389 ns
-     - 5,249 flops
+     - 3.492 ns
+     - 1.919 ns
+     - 1.262 ns
+     - 5,289 flops
    * - clk_core
      - with the clkbuf_8
-     - 4.362 ns
-     - 2.438 ns
-     - 1.613 ns
+     - 3.553 ns
+     - 1.957 ns
+     - 1.288 ns
      -
    * - clk_vid
      - from the pin
-     - 2.367 ns
-     - 1.317 ns
-     - 0.847 ns
-     - 662 flops
+     - 1.963 ns
+     - 1.111 ns
+     - 0.745 ns
+     - 695 flops
    * - clk_vid
      - with the clkbuf_8
-     - 2.690 ns
-     - 1.509 ns
-     - 0.981 ns
+     - 2.019 ns
+     - 1.145 ns
+     - 0.769 ns
      -
    * - clk_cfg
      - from the pin
-     - 1.143 ns
-     - 0.647 ns
-     - 0.436 ns
+     - 1.201 ns
+     - 0.677 ns
+     - 0.452 ns
      - 236 flops
    * - clk_cfg
      - with the clkbuf_8
-     - 1.307 ns
-     - 0.741 ns
-     - 0.501 ns
+     - 1.418 ns
+     - 0.806 ns
+     - 0.541 ns
      -
 
-The clock report of route 1 gives the spread around these means at the slow corner, as the latest arrival with the late derate and the clkbuf_8: clk_core 3.70 to 5.06 ns over all regions (the frame-memory port registers 4.10 to 5.04 ns), clk_vid 2.61 to 2.93 ns and clk_cfg 0.99 to 1.45 ns. The clk_core spread misses the specification's skew limit and stands in the open items.
+The clock report of route 2 gives the spread around these means at the slow corner, as the latest arrival with the late derate and the clkbuf_8: clk_core 3.488 to 3.997 ns over all regions (the frame-memory port registers 3.534 to 3.997 ns), clk_vid 2.075 to 2.233 ns and clk_cfg 1.436 to 1.570 ns. The clk_core skew of 0.532 ns meets the specification's limit of 0.6 ns, but the latest clk_core arrival misses its insertion limit of 3.5 ns and stands in the open items. Of the clk_core flops, 97.1% are behind a regional clock gate.
 
 The parent's clock tree must deliver each clock to the registers on the far side of each interface at the block's pin arrival plus the mean insertion from the pin: the frame-memory arbiter's request and response registers on clk_core, the video source's and the output receiver's registers on clk_vid, and the register master's on clk_cfg. A difference between the two arrivals comes straight out of the port budget, in setup one way and in hold the other. The timing models carry the mean from the pin as both the minimum and the maximum clock tree path of each clock pin, because a tree builder that balances a macro's clock pin by its clock tree path (OpenROAD's does) then aligns the parent's registers to the block's mean.
 
@@ -230,7 +230,7 @@ The delays are the time outside the block, from the mean arrival of the port's c
 
 The timing models give the block's side of each budget at the pins. Setup and hold are counted from the clock edge at the block's clock pin, and a negative setup means that data may arrive after that edge, because the registers see the clock later by the insertion. The table gives the worst pin of each group in ``func``. In ``shift`` the figures are the same, with the 50 ns period.
 
-.. list-table:: Model figures, func (pre-closure: route 1, ``make check-views``)
+.. list-table:: Model figures, func (route 2, ``make check-views``)
    :header-rows: 1
    :widths: 34 22 15 15 14
 
@@ -241,49 +241,49 @@ The timing models give the block's side of each budget at the pins. Setup and ho
      - ff_n40C_1v95
    * - ``fm_rsp_valid``, ``fm_rsp_data``
      - setup / hold
-     - -1.073 / 3.403 ns
-     - -0.678 / 1.950 ns
-     - -0.440 / 1.323 ns
+     - -0.646 / 2.853 ns
+     - -0.449 / 1.595 ns
+     - -0.298 / 1.071 ns
    * - ``fm_req_ready``
      - setup / hold
-     - -0.972 / 2.429 ns
-     - -0.620 / 1.364 ns
-     - -0.421 / 0.883 ns
+     - -1.010 / 2.465 ns
+     - -0.629 / 1.352 ns
+     - -0.444 / 0.897 ns
    * - ``fm_req_valid``, ``fm_req_addr``
      - clock to output, latest / earliest
-     - 6.043 / 4.889 ns
-     - 3.289 / 2.642 ns
-     - 2.128 / 1.717 ns
+     - 5.791 / 4.593 ns
+     - 3.145 / 2.453 ns
+     - 2.062 / 1.609 ns
    * - ``map_*``
      - setup / hold
-     - 0.295 / 1.824 ns
-     - -0.022 / 1.058 ns
-     - -0.024 / 0.699 ns
+     - 0.495 / 1.306 ns
+     - 0.091 / 0.779 ns
+     - 0.017 / 0.541 ns
    * - ``out_*``
      - clock to output, latest / earliest
-     - 4.232 / 3.305 ns
-     - 2.284 / 1.780 ns
-     - 1.457 / 1.137 ns
+     - 4.052 / 2.952 ns
+     - 2.200 / 1.612 ns
+     - 1.439 / 1.067 ns
    * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
      - setup / hold
-     - 10.107 / 0.392 ns
-     - 5.116 / 0.251 ns
-     - 3.228 / 0.228 ns
+     - 7.590 / 0.440 ns
+     - 3.834 / 0.297 ns
+     - 2.301 / 0.263 ns
    * - ``cfg_ack``, ``cfg_rdata``
      - clock to output, latest / earliest
-     - 3.026 / 1.806 ns
-     - 1.605 / 0.956 ns
-     - 1.043 / 0.621 ns
+     - 3.643 / 2.113 ns
+     - 1.965 / 1.128 ns
+     - 1.283 / 0.738 ns
    * - ``scan_in``
      - setup / hold
-     - 0.196 / 3.612 ns
-     - 0.069 / 2.028 ns
-     - 0.004 / 1.326 ns
+     - 0.056 / 3.383 ns
+     - -0.013 / 1.859 ns
+     - -0.043 / 1.248 ns
    * - ``scan_out``
      - clock to output, latest / earliest
-     - 8.223 / 2.207 ns
-     - 4.430 / 1.221 ns
-     - 2.857 / 0.815 ns
+     - 8.198 / 2.596 ns
+     - 4.395 / 1.459 ns
+     - 2.837 / 0.969 ns
 
 Clock to output is given here with the 5% derates and 20 fF. The models hold the setup and hold values with the block's derates (5% on cells and wires, 10% on the SRAM macros) and the clock-to-output arcs without them, as tables over the load. The parent must derate the block instance's delay arcs like those of any cell, which with the same 5% gives the block's own figures. Check arcs are not derated by ``set_timing_derate -cell_delay`` and must not be derated again. The models hold for the slews that the drivers of the constraints give at the pins, and every data input pin carries the constraints' 0.75 ns transition limit.
 
@@ -334,7 +334,7 @@ The parent holds both pins at 0 in functional operation. The tester enters ``shi
 Scan chains
 ===========
 
-Each chain holds the flops of one clock only and never ends on a synchronizer's first stage. The lengths are from the scan shift simulation of the route 1 netlist in "signoff 2" (pre-closure), and each ``scan_out`` repeats its ``scan_in`` exactly that many ``shift`` cycles later.
+Each chain holds the flops of one clock only and never ends on a synchronizer's first stage. The lengths are from the scan stitching of route 2, and the scan shift simulation of its netlist in "signoff 3" confirms that each ``scan_out`` repeats its ``scan_in`` exactly that many ``shift`` cycles later.
 
 .. list-table::
    :header-rows: 1
@@ -346,11 +346,11 @@ Each chain holds the flops of one clock only and never ends on a synchronizer's 
      - Flops of
    * - 0 to 5
      - clk_core
-     - 874, 875, 875, 875, 875, 875
+     - 881, 882, 881, 882, 881, 882
      - the core, stitched by location
    * - 6
      - clk_vid
-     - 662
+     - 695
      - the map input and output stages
    * - 7
      - clk_cfg
@@ -362,7 +362,7 @@ Supply
 
 The supply pins are the ends of the block's met5 straps at the west and east edges, 1.6 x 1.6 um each. VDD ends lie at y = 67.2 + 27.2k um (k = 0 to 82) and VSS ends at y = 53.6 + 27.2k um (k = 0 to 83), given as the lower edge of each strap. The parent's met5 straps meet them at both edges. met4 carries no supply pin, because the block's vertical met4 straps end inside the core.
 
-.. list-table:: Supply figures ("signoff 2" on route 1, pre-closure)
+.. list-table:: Supply figures ("signoff 3" on route 2)
    :header-rows: 1
    :widths: 44 28 28
 
@@ -375,9 +375,9 @@ The supply pins are the ends of the block's met5 straps at the west and east edg
    * - Block share of the drop (3% of 1.80 V)
      - 54 mV
      - 54 mV
-   * - Current at the bench workload (150.8 mW at 1.80 V)
-     - 83.8 mA
-     - 83.8 mA
+   * - Current at the bench workload (152.1 mW at 1.80 V)
+     - 84.5 mA
+     - 84.5 mA
 
 The block uses 7.8 mV of its 54 mV. The drop of the parent's grid up to the pins adds to the block's, so it comes out of the parent's own share of the chip's limit. The drop analysis assumes 6 mW for each SRAM macro.
 
@@ -403,18 +403,18 @@ The kit gives these macros a typical Liberty view only (TT, 1.8 V, 25 C). The co
 Power
 =====
 
-.. list-table:: Power ("signoff 2" on route 1, pre-closure)
+.. list-table:: Power ("signoff 3" on route 2)
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - Total at tt_025C_1v80 on the bench workload
-     - 150.8 mW
+     - 152.1 mW
    * - of which the SRAM macros (typical Liberty, estimate)
-     - 98.7 mW
+     - 98.6 mW
    * - of which the clock network
-     - 17.6 mW
+     - 18.7 mW
    * - Leakage
      - 0.16 mW
 
@@ -423,7 +423,7 @@ The workload is the testbench's workload run: two fields of 1920 x 40 samples at
 Open items
 ==========
 
-The block is not signed off. These items stand open in ``signoff/pending``, and the testbench has none. Each figure is from "signoff 2" or the clock report of route 1.
+The block is not signed off. The timing items pass in "signoff 3": setup and hold in both modes at every corner, with a worst setup slack of +0.414 ns (``func``, ss_100C_1v60) and a worst hold slack of +0.004 ns (ff_n40C_1v95, ``scan_in[3]`` to its first flop). The items below stand open in ``signoff/pending``, and the testbench has none. Each figure is from "signoff 3".
 
 .. list-table::
    :header-rows: 1
@@ -432,23 +432,19 @@ The block is not signed off. These items stand open in ``signoff/pending``, and 
    * - Item in ``signoff/pending``
      - Figure
      - Cause
-   * - ``slack:setup/func/ss_100C_1v60``
-     - 24 endpoints inside the block, worst -0.218 ns
-     - repair on estimated wires, while sign-off extracts the slower maximum RC
-   * - ``slack:hold/func/ff_n40C_1v95``, ``slack:hold/shift/ff_n40C_1v95``
-     - ``scan_in[3]`` to its first flop, -0.013 ns
+   * - ``electrical:slew``, func and shift, ss_100C_1v60
+     - 650 pins over 0.75 ns, worst 0.98 ns
+     - nets that carry antenna diodes after routing, and the ``fm_rsp_data`` input nets, repaired on estimated wires only, because route 2 had no repair after routing
+   * - ``electrical:capacitance``, func and shift, ss_100C_1v60
+     - ``u_cache.u_cache_bank1.u_macro/dout1[1]`` at 28.0 fF against 27.56 fF
      - the same
-   * - ``electrical:slew``, func and shift, ss_100C_1v60 and tt_025C_1v80
-     - 834 pins over 0.75 ns at ss (worst 1.25 ns), 27 at tt
-     - the same
-   * - ``electrical:capacitance``, func and shift, ss_100C_1v60 and tt_025C_1v80
-     - 3 cache-bank ``dout1`` pins at ss (29.8 fF against 27.56 fF), 1 at tt
-     - the same
-   * - ``clocks:slew``, func and shift, tt_025C_1v80
-     - 812 of 6,147 clock pins over 150 ps, worst 354 ps
-     - leaf clusters of 30 sinks in 100 um
-   * - ``clock-report``
-     - clk_core insertion 5.06 ns against 3.5 ns and skew 1.36 ns against 0.6 ns at ss_100C_1v60
-     - regions up to 1.75 x 1.63 mm against the planned 1.0 mm around each gate
+   * - ``electrical:port_buffers``
+     - ``scan_in[3]`` and ``scan_in[4]`` reach their chains' first flops with no buffer
+     - the chains are stitched after the ports are buffered, and these two ports had no load before stitching
+   * - ``clock-report``, the project's clock report
+     - clk_core insertion 3.997 ns against 3.5 ns
+     - the far leaves' distance from the clk_core pin (below)
 
-``scan_in[3]`` misses hold inside the block by 0.013 ns at the fast corner, so its setup and hold in the models rest on a path that is not yet closed. The models and the mean insertions will move when these items close.
+The clock report of route 2 also misses one target. The latest clk_core arrival is 3.997 ns against the specification's 3.5 ns at ss_100C_1v60, while the skew of 0.532 ns meets its limit. The far clk_core leaves lie 2.3 to 2.8 mm from the clk_core pin, and every path to them takes six or seven stages of 0.45 to 0.8 ns at the slow corner. Three different clock trees have missed this limit.
+
+``scan_in[3]`` meets hold inside the block by 0.004 ns at the fast corner, and it and ``scan_in[4]`` have no input buffer, so their capacitance, setup and hold in the models will change when each gets one. The models and the mean insertions will move when these items close.

@@ -377,7 +377,7 @@ The leaves are then balanced by measured latency at the slow corner. The latest 
      -
      - 3.5
 
-The figures come from the trees built on placed databases with the flow's correlated wire estimates (runs/clock_2.rst) and from the clock tree stage of the second routed pass (runs/back_7.rst), where the latest register was at 3.86 ns. The budget does not meet the 3.5 ns limit with margin. The far leaves lie 2.3 to 2.8 mm (Manhattan) from the clk_core pin, at the east end of the cache group, under the pixel FIFO and at the south-west corner of the line-buffer group, and on this floorplan every path to them needs six or seven stages of 0.45 to 0.8 ns. Trees with shorter paths (no span limits on the clusters) reached 3.37 ns on a placement at 70% density but left 38 register clock pins over the typical-corner slew limit. Balancing brings the spread between leaves to about 0.25 to 0.3 ns, which leaves about 0.3 ns of the 0.6 ns skew limit for the difference between estimated and extracted wires.
+The figures come from the trees built on placed databases with the flow's correlated wire estimates (runs/clock_2.rst) and from the second routed pass (runs/back_7.rst), where the latest register was at 3.86 ns at the clock tree stage and at 4.00 ns on extracted parasitics, with 0.53 ns of skew. The budget does not meet the 3.5 ns limit. The far leaves lie 2.3 to 2.8 mm (Manhattan) from the clk_core pin, at the east end of the cache group, under the pixel FIFO and at the south-west corner of the line-buffer group, and on this floorplan every path to them needs six or seven stages of 0.45 to 0.8 ns. Trees with shorter paths (no span limits on the clusters) reached 3.37 ns on a placement at 70% density but left 38 register clock pins over the typical-corner slew limit. Balancing brings the spread between leaves to about 0.25 to 0.3 ns, which leaves about 0.3 ns of the 0.6 ns skew limit for the difference between estimated and extracted wires.
 
 The frame-memory port registers are sinks of ``u_cg_cache`` copies placed beside them and are balanced like every other leaf. Sign-off holds them within 2% of the clk_core period (0.27 ns) of the mean arrival of all clk_core registers, which the constraints use as the port budgets' reference, and at the clock tree stage they lie 0.12 ns before to 0.07 ns after it. ``fm_rsp_valid`` also reaches one flop of ``wrp_gate_ctrl`` on the ungated branch, which records spurious beats, and that flop is balanced with the rest.
 

@@ -1,15 +1,28 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# the net behind a port's buffer, if buffer_ports gave it one
+# the net behind a port's buffer; a scan input had no load when buffer_ports
+# ran, so it gets its buffer here, beside the pin
 proc port_net {name} {
-    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    set block [ord::get_db_block]
+    set port [$block findBTerm $name]
+    set net [$port getNet]
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [string match *buf* [[[$iterm getInst] getMaster] getName]]} {
             return [[[$iterm getInst] findITerm X] getNet]
         }
     }
-    return $net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] "[regsub -all {[][]} $name _]buffer"]
+    [$buffer findITerm A] connect $net
+    set buffered [odb::dbNet_create $block "[regsub -all {[][]} $name _]buffered"]
+    [$buffer findITerm X] connect $buffered
+    set pin [$port getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffered
 }
 
 # the clock port that reaches a pin through buffers, inverters and clock gates

@@ -226,3 +226,69 @@ Each run was made from a clean build folder of the commit named, at four threads
      - not run
      - 0.502 mm2
      - First routed pass
+   * - clock trials 2
+     - a250903
+     - clock trees by script on placed databases, ``runs/clock_2/cts_try.tcl``
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - Clock tree by script
+   * - route 2, clock tree
+     - a250903, ce72c2b
+     - clock tree with gate copies, trunk by script and leaf balancing
+     - met (flow's repair found no setup violation, placement parasitics)
+     - 0
+     - met
+     - met with a 0.1 ns margin (58 buffers)
+     - not run
+     - not run
+     - not read
+     - Second routed pass
+   * - route 2, global route
+     - a250903, ce72c2b
+     - global route
+     - +0.029 ns (flow, fitted RC, both corners)
+     - 0
+     - not read
+     - met with a 0.1 ns margin (11 buffers)
+     - 0 (11.7% of resources)
+     - not run
+     - not read
+     - Second routed pass
+   * - route 2, final
+     - a250903, ce72c2b
+     - GDS, 0 router violations, 0 antenna faults
+     - +0.414 ns (signoff 3)
+     - 0
+     - +0.996 ns
+     - +0.004 ns (ff_n40C_1v95)
+     - 0
+     - no marker (KLayout deck), LVS clean
+     - 0.518 mm2, 51,702 logic cells
+     - Second routed pass
+   * - signoff 3
+     - 1607b3d
+     - whole sign-off run of route 2, ``signoff run --record`` and ``make own-checks``
+     - +0.414 ns
+     - 0
+     - +0.996 ns
+     - +0.004 ns
+     - 0
+     - no marker (KLayout deck), LVS clean
+     - 0.518 mm2
+     - Second routed pass
+   * - eco 2
+     - 1607b3d
+     - post-route repair on route 2, stopped in the detailed router (DRT-1231)
+     - +0.597 ns (stage's estimate after repair)
+     - 0
+     - not read
+     - -0.004 ns (stage's estimate)
+     - not run
+     - not run
+     - not read
+     - Repair on extracted parasitics as a stage
