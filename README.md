@@ -65,7 +65,7 @@ Closed: the specification, interface, integration and review documents (`doc/`),
 
 Open:
 - Slew and capacitance at the slow corner on extracted wires (650 pins and 1 pin). The post-route repair on extracted parasitics is a scripted stage run by make on the routed database (`make eco`, `flow/eco.tcl`, runs/eco_2.rst). The router assertion that stopped it in the first pass is found (a probe cell chosen by gate cloning) and avoided, and on the first pass the stage closed setup, hold and capacitance in 56 minutes at eight threads. On route 2 it repaired 650 slew pins down to 33 on its own extraction, but its detailed router stopped on a pin left without an access point (DRT-1231), so it is not yet part of the chain from route to final.
-- Two unbuffered scan input ports. The chain stitching now gives every scan input a buffer beside its pin (`flow/scan_chains.tcl`); this was run once by hand on route 2's database before global placement, where all eight inputs got their buffer, and has not been through a placed or routed run.
+- Two unbuffered scan input ports. The chain stitching now gives every scan input a buffer beside its pin (`flow/scan_chains.tcl`); in the placed database of the continuous-integration run of commit c86620e every scan input drives its own buffer, and it has not yet been through a routed run.
 - The clk_core insertion delay, listed above with its three attempts.
 - The whole `make signoff` from a clean checkout with an empty build folder has not been run; route 2 reused the working checkout, and the scan input buffers were added to the flow after it.
 - Release 1.0 has not been made, since the design is not signed off.
