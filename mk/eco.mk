@@ -38,7 +38,11 @@ $(ECO_RESULTS)/5_4_eco.odb: $(ECO_RESULTS)/5_route.odb $(ECO_SLOW_SPEF) $(ECO_FA
 
 # Check of the repaired database on its own extraction, at the slow and fast
 # corners, with the flow's constraints and with each mode's. Any setup, hold,
-# slew or capacitance violation fails it, and fill and final wait for it.
+# slew or capacitance violation fails it. Fill and final wait for its verdict,
+# pass or fail, so that a run whose repair left violations is still finished
+# and signed, and its figures read; eco-check, one of the own checks of
+# `make signoff`, then fails. A check that ends without a verdict, or whose
+# verdict disagrees with its exit code, stops the flow.
 # ECO_CHECK_STEM=5_route checks the routed database instead.
 ECO_CHECK_STEM ?= 5_4_eco
 ECO_CHECK_MODES := flow func shift
@@ -58,8 +62,14 @@ eco_check_run = CHECK_ODB=$(ECO_RESULTS)/$(1).odb CHECK_SDC=$(ECO_CHECK_SDC_$(2)
 define eco_check_rule
 $(ECO_WORK)/%_check_$(1).txt: $(ECO_RESULTS)/%.odb $(ECO_WORK)/%_max.spef $(ECO_WORK)/%_min.spef \
 		$(ECO_STAMPS)/eco_check.sum
-	set -o pipefail; $$(call eco_check_run,$$*,$(1)) 2>&1 | tee $$@.log
-	grep "^eco check" $$@.log > $$@
+	$$(call eco_check_run,$$*,$(1)) > $$@.log 2>&1; status=$$$$?; \
+	grep "^eco check" $$@.log > $$@.new; \
+	if { [ $$$$status = 0 ] && grep -qx "eco check $(1): PASS" $$@.new; } \
+		|| { [ $$$$status = 1 ] && grep -q "^eco check $(1): FAIL, " $$@.new; }; then \
+		mv $$@.new $$@; cat $$@; \
+	else \
+		tail -20 $$@.log; echo "eco check $(1): no verdict, exit code $$$$status"; exit 1; \
+	fi
 endef
 $(foreach mode,$(ECO_CHECK_MODES),$(eval $(call eco_check_rule,$(mode))))
 
@@ -68,6 +78,7 @@ $(ECO_WORK)/%_check.txt: $(foreach mode,$(ECO_CHECK_MODES),$(ECO_WORK)/%_check_$
 
 eco-check: $(ECO_WORK)/$(ECO_CHECK_STEM)_check.txt
 	@cat $<
+	@! grep -q ": FAIL, " $<
 
 # the check must fail on a driver of a long net swapped for the smallest buffer,
 # and on a routed net whose wire is removed
@@ -96,3 +107,25 @@ worst-paths: $(ECO_RESULTS)/$(WORST_STEM).odb $(ECO_WORK)/$(WORST_STEM)_max.spef
 		WORST_LIBERTY="$(ECO_CELL_LIBERTY)/sky130_fd_sc_hd__$$corner.lib $(ECO_SRAM_LIBERTY)" \
 		openroad -no_init -no_splash -threads 4 -exit scripts/worst_paths.tcl 2>&1 \
 		| tee $(WORST_WORK)/$${mode}_$$corner.log | grep "^worst" || exit 1; done; done
+
+# The verdict rule, with a stand-in for the check on empty files: a pass and a
+# fail are reports that fill waits for, eco-check passes only the first, and a
+# crash or a verdict against the exit code stops the flow
+VERDICT_WORK := $(ECO_WORK)/verdict_case
+verdict_run = $(MAKE) --no-print-directory $(2) ECO_CHECK_STEM=case ECO_RESULTS=$(VERDICT_WORK) \
+	ECO_WORK=$(VERDICT_WORK) ECO_STAMPS=$(VERDICT_WORK) "eco_check_run=tests/cases/eco_check_stand_in.sh $(1) \$$(2)" \
+	> $(VERDICT_WORK)/$(1).log 2>&1
+.PHONY: eco-check-verdict-case
+eco-check-verdict-case:
+	@set -e; for behaviour in pass fail crash contradiction; do \
+		rm -rf $(VERDICT_WORK); mkdir -p $(VERDICT_WORK) $(VERDICT_WORK).logs; \
+		touch $(VERDICT_WORK)/case.odb $(VERDICT_WORK)/case_max.spef $(VERDICT_WORK)/case_min.spef $(VERDICT_WORK)/eco_check.sum; \
+		if $(call verdict_run,$$behaviour,$(VERDICT_WORK)/case_check.txt); then report=written; else report=none; fi; \
+		if $(call verdict_run,$$behaviour,eco-check); then check=pass; else check=fail; fi; \
+		cp $(VERDICT_WORK)/*.log $(VERDICT_WORK).logs/; \
+		echo "eco-check verdict case $$behaviour: report $$report, eco-check $$check"; \
+		case $$behaviour:$$report:$$check in \
+			pass:written:pass|fail:written:fail|crash:none:fail|contradiction:none:fail) ;; \
+			*) echo "eco-check verdict case $$behaviour: unexpected"; exit 1 ;; \
+		esac; \
+	done

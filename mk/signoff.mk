@@ -6,7 +6,8 @@ SLOW_SPEF := build/handoff/cobarin_wrp_ss_100C_1v60.spef
 OWN_WORK := build/signoff/own
 OWN_PROVENANCE ?= $(HANDOFF)/PROVENANCE
 OWN_CHECKS := scan-sim scan-sim-case xcheck xcheck-case clock-report clock-report-case \
-	check-floorplan check-floorplan-case check-floorplan-outline-case check-power-sources check-views check-views-case
+	check-floorplan check-floorplan-case check-floorplan-outline-case check-power-sources check-views check-views-case \
+	eco-check eco-check-case
 OWN_SETTINGS := SCAN_SOURCE=$(FINAL_ODB) CHECK_SOURCE=$(FINAL_ODB) \
 	CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(SLOW_SPEF) SCAN_WORK=build/signoff/scan CLOCK_WORK=build/signoff/clock
 

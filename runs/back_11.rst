@@ -146,4 +146,4 @@ Every scan input drives its own buffer, and their hold slacks at ff in shift mod
 Where the run stands
 --------------------
 
-At the end of this session route 6 is in the detailed router, which starts from ``5_1_grt.odb``. The session ends before the router can finish, and the run will be continued in the next session in the same clone and build folder (/var/cache/cobarin_run6), with no file changed, by running ``make signoff`` there again. The router then starts again from ``5_1_grt.odb``, since a stopped step leaves no database behind. The repair stage, final, GDS, hand-off, ``signoff run`` and the own checks have not run, so the worst paths by class, the slew and capacitance counts at each corner and the congestion and routed pictures that review finding G4 asks for are not in this record.
+Route 6 ended in its detailed router. The session ended with the router at 14,666 violations after its third iteration, and the machine was not kept: the next session found neither the clone nor its build folder under /var/cache, so ``5_1_grt.odb`` and every database of route 6 were lost. Its figures above stay as its record of the stages up to global routing. The decisive run was started again from an empty build folder as route 7 (runs/back_12.rst), on commit fa3424e, whose stage inputs equal those route 6 had when it was lost. The repair stage, final, GDS, hand-off, ``signoff run`` and the own checks never ran on route 6.

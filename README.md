@@ -93,13 +93,13 @@ The test command, which continuous integration runs, is
 
     make -j3 ci
 
-It runs `signoff run signoff/cobarin_wrp.toml --only lock,design,bench,coverage,mutants`, synthesis, floorplan, global placement and repair, `signoff run --early` on the placed database, the floorplan check (`scripts/check_floorplan.tcl`) and the gated-flop share (`scripts/gated_share.tcl`), each with its bad case from `tests/cases/`, on which it must fail. Other targets:
+It runs `signoff run signoff/cobarin_wrp.toml --only lock,design,bench,coverage,mutants`, synthesis, floorplan, global placement and repair, `signoff run --early` on the placed database, the floorplan check (`scripts/check_floorplan.tcl`) and the gated-flop share (`scripts/gated_share.tcl`), each with its bad case from `tests/cases/`, on which it must fail, and the repair-stage check's verdict rule on a stand-in (`make eco-check-verdict-case`). Other targets:
 
 | Target | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | the flow's stages, each saving a database under `build/flow/`; a stage is redone when the checksum of its inputs changes |
-| `make signoff` | the layout to GDS, `signoff run` in both modes at every corner, and the project's own checks on the final database, each beside its bad case (scan shift, four-state reset simulation, clock report, floorplan and outline, supply feed points, hand-off views); a miss of an own check is open only when `signoff/pending` lists it; the own checks (`make own-checks`) never build, and fail when the database's recorded stage inputs differ from the checkout (`make own-checks-case` shows it) |
-| `make eco`, `make eco-check`, `make eco-check-case` | the post-route repair on extracted parasitics (sign-off's extraction of `5_route.odb`), with the wires of changed cells and their neighbours rerouted, as `5_4_eco.odb`; its check extracts the result again and fails on any setup, hold, slew or capacitance violation, and fill and final wait for it; the case target shows the check fail |
+| `make signoff` | the layout to GDS, `signoff run` in both modes at every corner, and the project's own checks on the final database, each beside its bad case (scan shift, four-state reset simulation, clock report, floorplan and outline, supply feed points, hand-off views, the repair stage's check); a miss of an own check is open only when `signoff/pending` lists it; the own checks (`make own-checks`) never build, and fail when the database's recorded stage inputs differ from the checkout (`make own-checks-case` shows it) |
+| `make eco`, `make eco-check`, `make eco-check-case` | the post-route repair on extracted parasitics (sign-off's extraction of `5_route.odb`), with the wires of changed cells and their neighbours rerouted, as `5_4_eco.odb`; its check extracts the result again and fails on any setup, hold, slew or capacitance violation; fill and final wait for its verdict, pass or fail, so that a repair that leaves violations is still finished and signed, and `make eco-check`, one of the own checks of `make signoff`, then fails; a check that ends without a verdict stops the flow; `make eco-check-case` shows the check fail, and `make eco-check-verdict-case` (in CI) shows the verdict rule on a stand-in check |
 | `make handoff` | the hand-off views in `build/handoff`: GDS, LEF, netlist, SPEF for ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, Liberty for each mode at each corner, SDC for both modes, the clock report, and `PROVENANCE` with each view's commit, database and checksum; with `VIEWS_RUN=DIR`, from the final database, SRAM views and stamps of a finished run's build folder, which is never remade, after its record of stage inputs is compared with the checkout |
 | `make check-views`, `make check-views-case` | the view check: a small parent (`tests/views_top.v`) timed in both modes at every corner once flat, with the block's netlist and SPEF, and once with the LEF and Liberty, each corner in a session of its own, compared within 20 ps, and the LEF against the GDS; the case target shows it fail on a moved pin, a wrong clock period and a slowed output arc; with `VIEWS_RUN=DIR`, the run's own views in `DIR/handoff`, after the same comparison |
 | `make views-run-case VIEWS_RUN=DIR` | shows `make handoff` and `make check-views` stop on the run's record with one stage input's checksum altered, before either makes or checks anything |
