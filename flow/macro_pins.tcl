@@ -43,6 +43,12 @@ proc term_distance {term point} {
     return [expr {abs($x / double($dbu) - [lindex $point 0]) + abs($y / double($dbu) - [lindex $point 1])}]
 }
 
+# the placement repair runs this too, ahead of its repair_design, with its own
+# prefix for the cells that it adds; the tree stage runs it again after
+# placement has moved cells, with the default
+if {![info exists macro_pin_prefix]} {
+    set macro_pin_prefix macro
+}
 set buffered 0
 set moved 0
 set index 0
@@ -63,7 +69,7 @@ foreach inst [$block getInsts] {
             if {$driver ne "NULL" && [term_distance $driver $point] > $pin_reach} {
                 insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets [$net getName]] \
                     -load_pins [get_pins $name] -location $point \
-                    -buffer_name macro_in_[incr index] -net_name macro_in_net_$index
+                    -buffer_name ${macro_pin_prefix}_in_[incr index] -net_name ${macro_pin_prefix}_in_net_$index
                 incr buffered
             }
             continue
@@ -92,9 +98,9 @@ foreach inst [$block getInsts] {
             incr moved
         } else {
             insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets [$net getName]] -location $point \
-                -buffer_name macro_out_[incr index] -net_name macro_out_net_$index
+                -buffer_name ${macro_pin_prefix}_out_[incr index] -net_name ${macro_pin_prefix}_out_net_$index
             incr buffered
         }
     }
 }
-puts "SRAM pins: $buffered buffers placed at pins, $moved registers moved to pins"
+puts "SRAM pins ($macro_pin_prefix): $buffered buffers placed at pins, $moved registers moved to pins"

@@ -29,3 +29,15 @@ foreach port [$block getBTerms] {
     incr moved
 }
 puts "port buffers moved to their pins: $moved"
+
+# SRAM pins before the repair
+# The repair buffers a net by its driver's limits over its whole length, and an
+# SRAM output may drive only 27.6 fF, so each long read-data net got a buffer
+# every 50 to 80 um: 18 on the 1.4 mm from a cache bank to its pixel register,
+# which cost about 4.2 ns on a half-cycle path (route 7's placement). A buffer
+# beside each such pin, and beside each SRAM input whose driver is far, leaves
+# the macro one short net, and the repair then buffers the long one by the
+# library cell's limits. flow/macro_pins.tcl is the tree stage's own step,
+# which runs again there.
+set macro_pin_prefix sram
+source $::env(FLOW_DIR)/macro_pins.tcl
