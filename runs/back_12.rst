@@ -1,0 +1,82 @@
+Routes 7 and 8: the SRAM read nets' buffer chains
+================================================
+
+Route 6, the decisive run started in the previous session, was lost with its machine (runs/back_11.rst). This session started the decisive run again from an empty build folder, as route 7, and stopped it in global routing when its placement showed why the half-cycle SRAM read paths missed setup; route 8 carries the fix.
+
+Route 7
+-------
+
+Route 7 is ``make signoff`` in a fresh clone of main at commit fa3424e (``/var/cache/cobarin_run7``), started at 13:02 UTC with an empty build folder, at the flow's pinned thread counts. At 13:14 its clone moved to 3ab2379, which changed only makefiles and documents (the repair stage's check now lets fill and final wait for its verdict, pass or fail), and ``make`` was restarted at 13:31, when the global-routing stage had just begun, so that it read the new rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Stage
+     - Time
+     - Result
+   * - SRAM views, synthesis
+     - 1:28
+     - 45,143 cells, as route 6
+   * - Floorplan, macros, taps, grid
+     - 1:13
+     - as route 6
+   * - Global placement
+     - 15:39
+     - no clk_core register beyond the reach (furthest 1,416 um)
+   * - Repair after placement
+     - 4:32
+     - 297 port buffers back at their pins; 3,321 buffers inserted in 1,046 nets
+   * - Detailed placement, clock tree
+     - 5:18
+     - the same clock report as route 6 (below); setup -0.136 ns on one endpoint
+   * - Global routing
+     - stopped at 14:03 UTC
+     - in ``flow/antenna.tcl``'s repair of timing, 32 minutes in
+
+Its tree stage gave route 6's clock report to the last digit (``scripts/clock_report.tcl`` on ``4_cts.odb``, placement parasitics with the flow's wire RC, ss_100C_1v60)::
+
+    PASS clk_core insertion: latest 3.135 ns, limit 3.5 ns
+    PASS clk_core skew: 0.374 ns over all regions and port registers, limit 0.6 ns
+    PASS clk_vid insertion: latest 1.644 ns, limit 3.0 ns
+    PASS clk_vid skew: west 0.143, east 0.049, whole 0.170 ns, limit 0.5 ns
+    PASS gated share: 97.1%, limit 85%
+
+The read-data nets
+------------------
+
+The worst paths of routes 4 and 6 were half-cycle paths from the SRAMs' falling-edge read ports into ``u_cache.quad_pixels`` and ``u_pixel_fifo.head_data`` (-1.465 ns on route 6 at global routing). A timing report of route 7's ``4_cts.odb`` on placement parasitics shows the shape of one, from ``u_cache.u_cache_bank2.u_macro/dout1[0]`` to ``u_cache.quad_pixels[30]``: the read pin drives a chain of 18 buffers (``wire35560`` to ``wire35546``, buf_2 and buf_6, 0.21 to 0.32 ns each) over about 1.4 mm, east along the row channel and north past the bank, 50 to 80 um apart, which adds up to 4.2 ns of the 6.67 ns half cycle. A wire of that length needs four or five repeaters.
+
+The chain comes from the repair after placement. That repair inserted 3,321 buffers, in steps of 550 to 730 buffers over about 100 nets each, where the SRAM read nets were repaired. The repair buffers a net by its driver's limits over the whole length of the net, and an SRAM output may drive only 27.6 fF (22 fF with the flow's 20% margin), so every segment of the read net was cut to the length that the macro could drive. The tree stage's own step, ``flow/macro_pins.tcl``, puts a buffer at an SRAM pin only where a load is more than 50 um away, and by then the first buffer of each chain stood within 50 um.
+
+The repair was run again on route 7's ``3_3_place_gp.odb`` at three threads, as the flow runs it (the port buffers moved to their pins, then repair_design with the flow's margins), once as it stands and once with ``flow/macro_pins.tcl`` run ahead of repair_design. Timing is on placement parasitics with ideal clocks at ss_100C_1v60, so it is not comparable with the tree stage's figures, only between the two:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - as the flow stood
+     - with buffers beside the SRAM pins first
+   * - buffers at SRAM pins
+     - 0
+     - 730
+   * - buffers inserted by the repair
+     - 3,321 in 1,046 nets
+     - 1,180 in 728 nets
+   * - instances after the repair
+     - 115,329
+     - 113,918
+   * - worst clk_core setup
+     - -1.36 ns (``u_pixel_fifo.head_data[1]``)
+     - +0.57 ns (``u_map_filter.s5_previous[14]``, scan data)
+   * - ``u_cache.quad_pixels[30]`` from bank 2
+     - not read (the script stopped on an error of its own before that report)
+     - +2.64 ns
+
+Commit 6b0fd94 therefore runs ``flow/macro_pins.tcl`` from the placement repair's hook (``flow/port_buffers.tcl``), ahead of its repair_design, with its own prefix for the cells that it adds (``sram_in_``, ``sram_out_``); the tree stage runs it again as before. The file is an input of the placement-repair stage too. Since that stage comes before anything that route 7 had not yet passed, route 7 was stopped at 14:03 UTC, and the decisive run started again from an empty build folder as route 8.
+
+Route 8
+-------
+
+Route 8 is ``make signoff`` in a fresh clone of main at commit 6b0fd94 (``/var/cache/cobarin_run8``), started at 14:03 UTC with an empty build folder, at the flow's pinned thread counts. The machine also ran a continuous-integration test of 6b0fd94 from 14:04 UTC.
