@@ -13,13 +13,27 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_split.rpt
 
+# the global routes after an antenna repair
+# route 8's repair ended with no violation left, after inserting jumpers on three
+# nets in its first iteration, and the router then held no routes to estimate
+# from (EST-0005); the whole design is then routed globally again, which keeps
+# the diodes, and the last whole route below decides the stage
+proc antenna_routes {} {
+    if {[catch {estimate_parasitics -global_routing} message]} {
+        puts "antenna: $message"
+        puts "antenna: no global routes after the antenna repair, the whole design is routed again"
+        log_cmd global_route -congestion_iterations 50 -allow_congestion -verbose
+        estimate_parasitics -global_routing
+    }
+}
+
 # antennas at the rules' own ratios; the detailed router's rounds take the few
 # nets whose routed wire exceeds its global route
 log_cmd repair_antennas -iterations 5
 
 # each diode loads the net that it protects, so slew, capacitance and timing are
 # repaired again with the diodes in place
-estimate_parasitics -global_routing
+antenna_routes
 log_cmd repair_design {*}$repair_args
 repair_timing_helper
 
@@ -30,7 +44,15 @@ detailed_placement
 log_cmd global_route -congestion_iterations 50 -congestion_report_iter_step 10 \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antenna.rpt -verbose
 
-# nets that the second repair split or rerouted
+# nets that the second repair split or rerouted; a whole route needed here
+# after the repair has no overflow allowed, as above
 log_cmd repair_antennas -iterations 3
+if {[catch {estimate_parasitics -global_routing} message]} {
+    puts "antenna: $message"
+    puts "antenna: no global routes after the last antenna repair, the whole design is routed again"
+    log_cmd global_route -congestion_iterations 50 -congestion_report_iter_step 10 \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antenna_again.rpt -verbose
+    estimate_parasitics -global_routing
+}
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
