@@ -80,3 +80,51 @@ Route 8
 -------
 
 Route 8 is ``make signoff`` in a fresh clone of main at commit 6b0fd94 (``/var/cache/cobarin_run8``), started at 14:03 UTC with an empty build folder, at the flow's pinned thread counts. The machine also ran a continuous-integration test of 6b0fd94 from 14:04 UTC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Stage
+     - Time
+     - Result
+   * - SRAM views, synthesis
+     - 1:26
+     - 45,143 cells
+   * - Floorplan, macros, taps, grid
+     - 1:17
+     - as routes 6 and 7
+   * - Global placement
+     - 13:34
+     - as route 7 (the stage's inputs are the same)
+   * - Repair after placement
+     - 4:39
+     - 297 port buffers back at their pins; 730 buffers beside SRAM pins; 1,180 buffers inserted in 728 nets (route 7: 3,321 in 1,046)
+   * - Detailed placement, clock tree
+     - 3:44
+     - no setup violation after the tree's repair (route 7: -0.136 ns); 161 buffers for slew and capacitance, 107 for hold
+   * - Global routing, first attempt
+     - 18:31, stopped at 14:46:52 UTC
+     - the first route with no overflow after 31 extra iterations (15.51%); the antenna repair after the first repair of slew ended with no violation left, and the estimate after it stopped on ``EST-0005`` (no global routes)
+   * - Global routing, second attempt (commit 3aec129, from 15:24:55 UTC)
+     - 30:28
+     - the same first route; after the antenna repair the whole design was routed again (289 s, the stage's new fallback); repair of timing ended at -0.051 ns on one endpoint (``u_map_filter.s5_previous[14]``, scan data), in 46 s, against route 6's -1.465 ns on 20 endpoints after 24 minutes; the last whole route with no overflow; 650 diodes and 191 jumpers from the last antenna repair, 2 violations left for the detailed router
+   * - Detailed route
+     - from 15:55:56 UTC
+     -
+
+The run stopped for 38 minutes between the failed first attempt and the second, since the failure was not seen until then. The global-routing stage's fix (``flow/antenna.tcl``) routes the whole design again when the router holds no routes after an antenna repair; the clone moved to commit 3aec129, which changed only that file and this record, and ``make signoff`` restarted the stage from the tree's database.
+
+The clock report of route 8's ``4_cts.odb`` (placement parasitics with the flow's wire RC, ss_100C_1v60, estimates)::
+
+    clk_core     gate   count     min    mean     max   count     min    mean     max    skew
+    all             -    5289   2.896   3.056   3.206      20   2.971   3.073   3.179   0.311
+    PASS clk_core insertion: latest 3.206 ns, limit 3.5 ns
+    PASS clk_core skew: 0.311 ns over all regions and port registers, limit 0.6 ns
+    PASS clk_vid insertion: latest 1.640 ns, limit 3.0 ns
+    PASS clk_vid skew: west 0.209, east 0.043, whole 0.222 ns, limit 0.5 ns
+    PASS gated share: 97.1%, limit 85%
+
+.. image:: ../doc/figures/congestion.png
+
+The congestion picture is ``flow/congestion.tcl`` and ``flow/congestion.py`` on route 8's ``5_1_grt.odb``, run directly so that no stamp of the run's folder changed. It counts 19 gcells over capacity by its own estimate, where the router ended with none, and 1,315 at capacity, all in the logic block; the cache group's middle channel reads 0.5 to 0.8.
