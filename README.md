@@ -2,17 +2,17 @@
 
 Cobarin-WRP is the displacement-map warp engine for one channel of a broadcast DVE processor. A second video, the displacement map, moves each output pixel's sampling point in a stored source picture. The block filters and scales the map, picks one of three prefiltered source levels, fetches 2x2 quads through a 32-tile cache from frame memory and blends luma, chroma and key. It is one flat sky130hd block, `cobarin_wrp`, with ten SRAM macros, a 75 MHz core clock, a 74.25 MHz video clock and a 25 MHz register clock, in modes `func` and `shift`.
 
-![Placed layout of route 6](doc/figures/placed.png)
+![Placed layout of route 8](doc/figures/placed.png)
 
-The picture shows the placed database of route 6, the decisive run of commit db3944c and its moves (runs/back_11.rst), after placement and repair: the standard cells in one block under the north edge around the clk_core, clk_vid and frame-memory pins, the cache banks as a 2x2 group south of it with a 200 um middle channel and a 100 um row channel (shaded, where placement is held to 40% density), the pixel FIFO macros under the cache banks and the line buffers in columns at the west and east edges. Macro pins are red and clock cells orange. The supply pins (purple) line the west and east edges, and the register port and test pins lie on the south edge.
+The picture shows the placed database of route 8, the decisive run of commit 6b0fd94 and its move to 3aec129 (runs/back_12.rst), after placement and its repair: the standard cells in one block under the north edge around the clk_core, clk_vid and frame-memory pins, the cache banks as a 2x2 group south of it with a 200 um middle channel and a 100 um row channel (shaded, where placement is held to 40% density), the pixel FIFO macros under the cache banks and the line buffers in columns at the west and east edges. Macro pins are red and clock cells orange. The supply pins (purple) line the west and east edges, and the register port and test pins lie on the south edge.
 
-**Status: not signed off.** The last routed and signed database is still route 2 (sign-off run "signoff 3", commit 1607b3d, runs/back_7.rst), on the previous floorplan: setup and hold met in both modes at every corner, clk_core skew met, and clk_core insertion (4.00 ns against 3.5 ns), 650 slew pins, one capacitance pin and two scan input buffers open. The floorplan was redesigned around the clk_core pin (Cobarin-WRP Specification, Floorplan; runs/floorplan_1.rst). Route 4, the first run of it routed in detail, met both clk_core targets on extracted parasitics (latest sink 3.011 ns, skew 0.533 ns), but its clk_vid trunk, from a pin at the south edge to registers under the north edge, detoured round the cache banks and missed (3.785 ns), and its routed database read 84 slew pins and -0.984 ns of setup before repair (runs/back_10.rst). The clk_vid pin has since moved to the north edge and the cache group's middle channel widened, and the die is now 1.400:1. Route 6, the decisive `make signoff` of this flow in a fresh clone, met every clock target at its tree stage (clk_core 3.135 ns and 0.374 ns of skew, clk_vid 1.644 ns, estimates) passed global routing with no overflow, and was in detailed routing when this session ended, after five moves of its clone to commits that changed only stages it had not passed (runs/back_11.rst). It continues in its own clone and build folder. Nothing of the current flow has been signed off, and `signoff/pending` lists route 2's misses with the state of each.
+**Status: not signed off.** The last routed and signed database is still route 2 (sign-off run "signoff 3", commit 1607b3d, runs/back_7.rst), on the previous floorplan: setup and hold met in both modes at every corner, clk_core skew met, and clk_core insertion (4.00 ns against 3.5 ns), 650 slew pins, one capacitance pin and two scan input buffers open. The floorplan was redesigned around the clk_core pin (Cobarin-WRP Specification, Floorplan; runs/floorplan_1.rst). Route 4, the first run of it routed in detail, met both clk_core targets on extracted parasitics (latest sink 3.011 ns, skew 0.533 ns), but its clk_vid trunk, from a pin at the south edge to registers under the north edge, detoured round the cache banks and missed (3.785 ns), and its routed database read 84 slew pins and -0.984 ns of setup before repair (runs/back_10.rst). The clk_vid pin has since moved to the north edge and the cache group's middle channel widened, and the die is now 1.400:1. Route 6, the decisive `make signoff` of this flow in a fresh clone, passed global routing and was lost with its machine in detailed routing (runs/back_11.rst). Its restart, route 7, showed at placement why the SRAMs' half-cycle read paths missed setup: the repair after placement buffered each read-data net by the macro's 27.6 fF output limit over its whole length, 18 buffers on 1.4 mm, 4.2 ns of a 6.67 ns half cycle. With a buffer beside each SRAM pin ahead of that repair (commit 6b0fd94), route 8 met setup after its tree stage, and its global routing ended at -0.051 ns on one scan-data endpoint against route 6's -1.465 ns on 20, with no overflow; clk_core reached 3.206 ns with 0.311 ns of skew and clk_vid 1.640 ns at the tree stage (estimates, runs/back_12.rst). Route 8 was in detailed routing when this was written, in its own clone and build folder. Nothing of the current flow has been signed off, and `signoff/pending` lists route 2's misses with the state of each.
 
 The RTL was frozen at commit 74114d6 and changed twice since, each for a reason from a report or a review: the lookup's stall is registered behind a one-entry skid register (signoff 2's worst setup path), and the map reader realigns map lines on `map_line_start` (review of the first routed pass). Both are recorded in `runs/freeze.rst`. The outline goal in the limits is a die area of at most 7,690,000 um2, derived in the specification (Floorplan); the die is 3,274.74 x 2,339.2 um (1.400:1, 7,660,272 um2), and routes 2 to 4 had 3,263.7 x 2,355.52 um (1.386:1).
 
 ## Targets and results
 
-Figures come from sign-off run "signoff 3" (`signoff run --record`, 70 minutes at eight threads, and `make own-checks` on the route 2 database, the checkout at commit 1607b3d; runs/back_7.rst) unless a row names another run. Timing is on extracted parasitics with 5% derates, both modes, at ss_100C_1v60 with maximum RC and ff_n40C_1v95 with minimum RC. Route 2 was made in the working checkout on the previous floorplan. Rows that name route 4 (the flow of commit 1e54624) come from its routed database on the repair stage's extraction (runs/back_10.rst), and rows that name route 6 (commit 9d59fe8, started at db3944c) from the decisive run's tree stage on placement parasitics with the flow's wire RC (runs/back_11.rst), which are estimates.
+Figures come from sign-off run "signoff 3" (`signoff run --record`, 70 minutes at eight threads, and `make own-checks` on the route 2 database, the checkout at commit 1607b3d; runs/back_7.rst) unless a row names another run. Timing is on extracted parasitics with 5% derates, both modes, at ss_100C_1v60 with maximum RC and ff_n40C_1v95 with minimum RC. Route 2 was made in the working checkout on the previous floorplan. Rows that name route 4 (the flow of commit 1e54624) come from its routed database on the repair stage's extraction (runs/back_10.rst), and rows that name route 8 (commit 6b0fd94, moved to 3aec129 in global routing) from the decisive run's tree stage on placement parasitics with the flow's wire RC (runs/back_12.rst), which are estimates.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
@@ -22,8 +22,8 @@ Figures come from sign-off run "signoff 3" (`signoff run --record`, 70 minutes a
 | Port buffers | every port through a buffer | scan_in[3] and scan_in[4] unbuffered | signoff 3 | missed |
 | Clock-pin slew at typical | at most 150 ps (sign-off) | route 2: no pin over | signoff 3 | met on route 2; not measured on the current floorplan |
 | Throughput (`bench_mpixel_per_s`) | at least 62.2 Mpixel/s | 63.5 | signoff 3 | met |
-| Insertion delay | clk_core at most 3.5 ns, clk_vid 3.0 ns | route 2: clk_core 3.49 to 4.00 ns, clk_vid 2.08 to 2.23 ns (extracted, maximum RC, late derate); route 4 (redesigned floorplan): clk_core 2.48 to 3.01 ns, clk_vid 2.31 to 3.79 ns (extracted, its trunk detoured from a pin at the south edge); route 6: clk_core 2.76 to 3.14 ns, clk_vid 1.47 to 1.64 ns (tree stage, placement estimate) | `make clock-report`, signoff 3; `scripts/clock_report.tcl` on route 4's and route 6's databases | route 2 clk_core missed; route 4 clk_core met, clk_vid missed; route 6 met at the tree stage, not yet routed |
-| Skew | clk_core at most 0.6 ns, clk_vid 0.5 ns | route 2: clk_core 0.53 ns, clk_vid 0.16 ns; route 4: clk_core 0.53 ns, clk_vid 1.48 ns (extracted); route 6: clk_core 0.37 ns, clk_vid 0.17 ns (tree stage, estimate) | clock report, signoff 3; route 4; route 6 | route 2 met; route 4 clk_vid missed; route 6 met at the tree stage |
+| Insertion delay | clk_core at most 3.5 ns, clk_vid 3.0 ns | route 2: clk_core 3.49 to 4.00 ns, clk_vid 2.08 to 2.23 ns (extracted, maximum RC, late derate); route 4 (redesigned floorplan): clk_core 2.48 to 3.01 ns, clk_vid 2.31 to 3.79 ns (extracted, its trunk detoured from a pin at the south edge); route 8: clk_core 2.90 to 3.21 ns, clk_vid 1.42 to 1.64 ns (tree stage, placement estimate) | `make clock-report`, signoff 3; `scripts/clock_report.tcl` on route 4's and route 8's databases | route 2 clk_core missed; route 4 clk_core met, clk_vid missed; route 8 met at the tree stage, not yet extracted |
+| Skew | clk_core at most 0.6 ns, clk_vid 0.5 ns | route 2: clk_core 0.53 ns, clk_vid 0.16 ns; route 4: clk_core 0.53 ns, clk_vid 1.48 ns (extracted); route 8: clk_core 0.31 ns, clk_vid 0.22 ns (tree stage, estimate) | clock report, signoff 3; route 4; route 8 | route 2 met; route 4 clk_vid missed; route 8 met at the tree stage |
 | Port registers against the mean | within the sign-off limit | frame-memory port registers 0.20 ns before to 0.27 ns after the mean of 3.73 ns; clocks check passes | signoff 3 | met |
 | Gated clk_core flops | at least 85% | 97.1% (5,135 of 5,289) | clock report | met |
 | Gate enable setup and hold | met at every gate | included in setup and hold; no gating check fails | signoff 3 | met |
@@ -68,20 +68,20 @@ Route 4, the first routed database of the redesigned floorplan, on the repair st
 | ungated | - | 154 | 2.602 / 2.706 / 2.831 | - | 0.229 |
 | all | - | 5,289 | 2.478 / 2.760 / 3.011 | 2.593 / 2.988 | 0.533 |
 
-Route 4's clk_vid reached its east registers at 2.31 to 2.56 ns and its west ones at 3.66 to 3.79 ns, through a trunk net that global routing sent 3.0 mm round the cache banks. Route 6, with the clk_vid pin on the north edge, reaches them at 1.47 to 1.64 ns at its tree stage and clk_core at 2.76 to 3.14 ns with 0.37 ns of skew (placement estimates, runs/back_11.rst).
+Route 4's clk_vid reached its east registers at 2.31 to 2.56 ns and its west ones at 3.66 to 3.79 ns, through a trunk net that global routing sent 3.0 mm round the cache banks. Routes 6 and 8, with the clk_vid pin on the north edge, reach them at 1.42 to 1.64 ns at their tree stage, and clk_core at 2.76 to 3.14 ns with 0.37 ns of skew (route 6) and 2.90 to 3.21 ns with 0.31 ns (route 8) (placement estimates, runs/back_11.rst, runs/back_12.rst).
 
 Three trees missed the clk_core insertion limit on the previous floorplan, each recorded with its figure: the tree builder's regional trees of the first pass (5.06 ns, runs/clock_1.rst), the tree builder with gate copies and a root buffer under the pin (5.6 to 6.6 ns on placement, runs/clock_2.rst), and the scripted trunk with gate copies and leaf balancing of route 2 (4.00 ns extracted, 3.85 ns at its tree stage). There the far registers lay 2.3 to 2.8 mm from the clk_core pin behind the macro band. The fourth attempt changed the floorplan instead of the tree: with every clk_core register within 1.45 mm of the pin, the same scripted tree reaches its latest sink at 2.788 ns at the tree stage, 1.06 ns earlier than route 2 at the same stage.
 
 ## What is closed and what is open
 
-Closed: the specification, interface, integration and review documents (`doc/`), the protocol model check (`make model`), the RTL at full size, the self-checking testbench and reference model, constraints for both modes, scan with eight stitched chains, and the flow from synthesis to GDS with the clock trees built by script (`flow/clock_trunk.tcl`, `flow/clock_balance.tcl`), wire estimates fitted to sign-off's extraction (`flow/rc.tcl`) and SRAM pins driven from beside them (`flow/macro_pins.tcl`). On route 2, timing, clock skew, port skew, typical clock-pin slew, IR drop, DRC, LVS and the logic checks pass (signoff 3). The floorplan for the clock (`flow/macros.tcl`, `flow/reach.tcl`, `flow/core_registers.tcl`) met both clk_core targets on route 4's extracted parasitics, and with the clk_vid pin on the north edge route 6 meets every clock target at its tree stage; the floorplan check holds its macro sides, clock pin budgets, register reach and the 1.400:1 outline in CI. The post-route repair is a stage of the chain with its own check on a fresh extraction (`flow/eco.tcl`, `flow/eco_check.tcl`, runs/eco_3.rst), and after its antenna rounds it repairs again on its own extraction. The view check's flat side measures clock insertion in its own session, and the hand-off and the view check can run on a finished run's build folder without remaking it (`VIEWS_RUN`). The congestion picture of a run's global route is `make doc/figures/congestion.png`. The own checks read a finished database and fail when its recorded stage inputs differ from the checkout (`make own-checks-case`).
+Closed: the specification, interface, integration and review documents (`doc/`), the protocol model check (`make model`), the RTL at full size, the self-checking testbench and reference model, constraints for both modes, scan with eight stitched chains, and the flow from synthesis to GDS with the clock trees built by script (`flow/clock_trunk.tcl`, `flow/clock_balance.tcl`), wire estimates fitted to sign-off's extraction (`flow/rc.tcl`) and SRAM pins driven from beside them (`flow/macro_pins.tcl`). On route 2, timing, clock skew, port skew, typical clock-pin slew, IR drop, DRC, LVS and the logic checks pass (signoff 3). The floorplan for the clock (`flow/macros.tcl`, `flow/reach.tcl`, `flow/core_registers.tcl`) met both clk_core targets on route 4's extracted parasitics, and with the clk_vid pin on the north edge routes 6 and 8 meet every clock target at their tree stage; the floorplan check holds its macro sides, clock pin budgets, register reach and the 1.400:1 outline in CI. The post-route repair is a stage of the chain with its own check on a fresh extraction (`flow/eco.tcl`, `flow/eco_check.tcl`, runs/eco_3.rst), and after its antenna rounds it repairs again on its own extraction. The view check's flat side measures clock insertion in its own session, and the hand-off and the view check can run on a finished run's build folder without remaking it (`VIEWS_RUN`). The congestion picture of a run's global route is `make doc/figures/congestion.png`. The own checks read a finished database and fail when its recorded stage inputs differ from the checkout (`make own-checks-case`).
 
 Open:
-- The decisive run. Route 6, `make signoff` in a fresh clone with an empty build folder, has passed global routing with no overflow and is in detailed routing; its repair stage, final, GDS, hand-off views, `signoff run` and own checks have not run (runs/back_11.rst). It continues in its own clone and build folder.
-- Setup on the half-cycle SRAM read paths. The cache banks and pixel FIFO read on the falling edge, and their read data crosses up to 1.2 mm to registers within the clk_core reach. Route 6 read -1.465 ns at global routing (`u_cache.quad_pixels`), route 4 -0.984 ns once extracted; on route 4 the repair stage brought clk_core to -0.07 ns, and most of the rest was the slew of two detoured nets (runs/back_11.rst).
-- Routing in the logic block. With the 200 um channel the cache group's channel no longer limits global routing, and the logic block reads 0.8 to 1.0 of its capacity (doc/figures/congestion.png); global routing needed 30 to 37 extra iterations.
+- The decisive run. Route 8, `make signoff` in a fresh clone with an empty build folder, has passed global routing with no overflow and is in detailed routing; its repair stage, final, GDS, hand-off views, `signoff run` and own checks have not run (runs/back_12.rst). It continues in its own clone and build folder.
+- Setup on the half-cycle SRAM read paths. The cache banks and pixel FIFO read on the falling edge, and their read data crosses up to 1.4 mm to registers within the clk_core reach. The repair after placement had buffered those nets at the SRAM output's capacitance limit over their whole length; with a buffer beside each SRAM pin first, route 8's global routing ended at -0.051 ns (a scan-data endpoint) where route 6's ended at -1.465 ns, but no extracted figure of the change exists yet.
+- Routing in the logic block. With the 200 um channel the cache group's channel no longer limits global routing, and the logic block reads 0.8 to 1.0 of its capacity (doc/figures/congestion.png); global routing needed 30 to 37 extra iterations (route 8: 31 and 33, doc/figures/congestion.png from its global route).
 - Slew and capacitance at the slow corner: route 2's 650 pins and 1 pin, route 4's 84 pins before repair; the repair stage's rounds on its own extraction have not yet run on the current floorplan.
-- The clk_core tree is 0.28 ns later on route 6 than on route 4 at the tree stage (3.135 ns against 3.5 ns), because one cache gate copy's leaves spread over 300 um and balancing raised every leaf to it.
+- The clk_core tree is 0.28 to 0.35 ns later on routes 6 and 8 than on route 4 at the tree stage (3.135 and 3.206 ns against 3.5 ns), because one cache gate copy's leaves spread over 300 um and balancing raised every leaf to it.
 - The hand-off views of route 2 fail the view check on long input nets (0.139 ns at ss against 20 ps); no views of the current flow exist.
 - Release 1.0 has not been made, since the design is not signed off.
 
