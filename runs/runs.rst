@@ -404,7 +404,7 @@ Each run was made from a clean build folder of the commit named, at four threads
      - Route 4 extracted, route 5 stopped in global routing
    * - route 6
      - db3944c, moved to 9d59fe8 before its global routing (clean clone, ``make signoff``)
-     - global routing passed; detailed routing running at the end of the session
+     - global routing passed; lost with its machine in detailed routing
      - -0.136 ns (clock tree step, placement parasitics); -1.465 ns at global routing
      - 1 endpoint at the tree; 20 at global routing
      - not read
@@ -413,3 +413,25 @@ Each run was made from a clean build folder of the commit named, at four threads
      - not run
      - 45% utilization after placement repair
      - Route 6, the decisive run
+   * - route 7
+     - fa3424e, moved to 3ab2379 (clean clone, ``make signoff``)
+     - global routing, stopped
+     - -0.136 ns (clock tree step, placement parasitics)
+     - 1 endpoint at the tree
+     - not read
+     - not read
+     - 0 after 37 extra iterations (first route)
+     - not run
+     - 3,321 buffers from the placement repair
+     - Routes 7 and 8: the SRAM read nets' buffer chains
+   * - route 8
+     - 6b0fd94, moved to 3aec129 in global routing (clean clone, ``make signoff``)
+     - global routing passed; detailed routing
+     - met after the tree's repair; -0.051 ns at global routing (scan data)
+     - 1 endpoint at global routing
+     - not read
+     - not read
+     - 0 after 31 extra iterations (15.34%)
+     - not run
+     - 1,180 buffers from the placement repair, 730 beside SRAM pins
+     - Routes 7 and 8: the SRAM read nets' buffer chains
