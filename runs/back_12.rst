@@ -110,8 +110,8 @@ Route 8 is ``make signoff`` in a fresh clone of main at commit 6b0fd94 (``/var/c
      - 30:28
      - the same first route; after the antenna repair the whole design was routed again (289 s, the stage's new fallback); repair of timing ended at -0.051 ns on one endpoint (``u_map_filter.s5_previous[14]``, scan data), in 46 s, against route 6's -1.465 ns on 20 endpoints after 24 minutes; the last whole route with no overflow; 650 diodes and 191 jumpers from the last antenna repair, 2 violations left for the detailed router
    * - Detailed route
-     - from 15:55:56 UTC
-     -
+     - 1:24:24, to 17:20 UTC
+     - 0 violations after the first 15 iterations (34,399 after the first); two antenna rounds of the detailed router added 67 and 12 diodes, each routed again to 0 violations
 
 The run stopped for 38 minutes between the failed first attempt and the second, since the failure was not seen until then. The global-routing stage's fix (``flow/antenna.tcl``) routes the whole design again when the router holds no routes after an antenna repair; the clone moved to commit 3aec129, which changed only that file and this record, and ``make signoff`` restarted the stage from the tree's database.
 
