@@ -6,6 +6,10 @@ Cobarin-WRP is the displacement-map warp engine for one channel of a broadcast D
 
 The picture shows the placed database of route 8, the decisive run of commit 6b0fd94 and its move to 3aec129 (runs/back_12.rst), after placement and its repair: the standard cells in one block under the north edge around the clk_core, clk_vid and frame-memory pins, the cache banks as a 2x2 group south of it with a 200 um middle channel and a 100 um row channel (shaded, where placement is held to 40% density), the pixel FIFO macros under the cache banks and the line buffers in columns at the west and east edges. Macro pins are red and clock cells orange. The supply pins (purple) line the west and east edges, and the register port and test pins lie on the south edge.
 
+![Routed layout of route 8 before its repair stage](doc/figures/routed.png)
+
+The second picture is route 8's detailed-routed database (`5_route.odb`, 0 router violations) before its repair stage, drawn by the same scripts (`flow/picture.tcl`, `flow/picture.py`) run directly on that database; the clock tree's buffers and gates (orange) stand among the registers of the logic block and along the macros' clock pins. `make doc/figures/routed.png` draws the final database, which route 8 has not yet reached.
+
 **Status: not signed off.** The last routed and signed database is still route 2 (sign-off run "signoff 3", commit 1607b3d, runs/back_7.rst), on the previous floorplan: setup and hold met in both modes at every corner, clk_core skew met, and clk_core insertion (4.00 ns against 3.5 ns), 650 slew pins, one capacitance pin and two scan input buffers open. The floorplan was redesigned around the clk_core pin (Cobarin-WRP Specification, Floorplan; runs/floorplan_1.rst). Route 4, the first run of it routed in detail, met both clk_core targets on extracted parasitics (latest sink 3.011 ns, skew 0.533 ns), but its clk_vid trunk, from a pin at the south edge to registers under the north edge, detoured round the cache banks and missed (3.785 ns), and its routed database read 84 slew pins and -0.984 ns of setup before repair (runs/back_10.rst). The clk_vid pin has since moved to the north edge and the cache group's middle channel widened, and the die is now 1.400:1. Route 6, the decisive `make signoff` of this flow in a fresh clone, passed global routing and was lost with its machine in detailed routing (runs/back_11.rst). Its restart, route 7, showed at placement why the SRAMs' half-cycle read paths missed setup: the repair after placement buffered each read-data net by the macro's 27.6 fF output limit over its whole length, 18 buffers on 1.4 mm, 4.2 ns of a 6.67 ns half cycle. With a buffer beside each SRAM pin ahead of that repair (commit 6b0fd94), route 8 met setup after its tree stage, and its global routing ended at -0.051 ns on one scan-data endpoint against route 6's -1.465 ns on 20, with no overflow; clk_core reached 3.206 ns with 0.311 ns of skew and clk_vid 1.640 ns at the tree stage (estimates, runs/back_12.rst). Route 8 was in detailed routing when this was written, in its own clone and build folder. Nothing of the current flow has been signed off, and `signoff/pending` lists route 2's misses with the state of each.
 
 The RTL was frozen at commit 74114d6 and changed twice since, each for a reason from a report or a review: the lookup's stall is registered behind a one-entry skid register (signoff 2's worst setup path), and the map reader realigns map lines on `map_line_start` (review of the first routed pass). Both are recorded in `runs/freeze.rst`. The outline goal in the limits is a die area of at most 7,690,000 um2, derived in the specification (Floorplan); the die is 3,274.74 x 2,339.2 um (1.400:1, 7,660,272 um2), and routes 2 to 4 had 3,263.7 x 2,355.52 um (1.386:1).
