@@ -132,3 +132,36 @@ The congestion picture is ``flow/congestion.tcl`` and ``flow/congestion.py`` on 
 .. image:: ../doc/figures/routed.png
 
 The routed picture is ``flow/picture.tcl`` and ``flow/picture.py`` run directly on route 8's ``5_route.odb``, before its repair stage; the final database's picture replaces it once the run reaches it.
+
+Route 8's routed database, extracted
+------------------------------------
+
+The repair stage starts from sign-off's extraction of ``5_route.odb`` (maximum rules for ss_100C_1v60, minimum for ff_n40C_1v95). Its first report, with the flow's constraints::
+
+    eco before: setup -0.404 ns (59 endpoints), hold 0.075 ns (0 endpoints), slew 37, capacitance 0
+
+Route 4 read -0.984 ns and 84 slew pins at the same point (runs/back_10.rst). The ten worst setup paths of ``5_route.odb`` in func mode at ss_100C_1v60 on the same extraction (``scripts/worst_paths.tcl`` run directly, at three threads):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Slack (ns)
+     - Class
+     - Path
+   * - -0.404
+     - logic
+     - ``u_lookup.compare_tile_x[3]`` to ``u_lookup.allocate_slots[25]``
+   * - -0.316 to -0.311
+     - logic
+     - ``u_lookup.compare_tile_x[3]`` to the enables of ``u_lookup.skid_x0[0..3]`` and ``skid_fy[1..3]`` (7 paths)
+   * - -0.303
+     - logic
+     - ``u_lookup.compare_tile_x[3]`` to ``u_lookup.allocate_slots[21]``
+   * - -0.272
+     - SRAM read data
+     - ``u_cache.u_cache_bank0.u_macro/dout1[18]`` to ``u_cache.quad_pixels[78]``
+
+The worst paths are now in the lookup's tag compare, from one compare register across the 32 slots into the allocation and skid registers, and the SRAM read paths follow 0.13 ns behind. Hold in func mode at ss is +0.436 ns or more, and every scan input's hold at ss is +0.937 ns or more; the fast corner has not been read on this database.
+
+The repair stage's first repair, on that extraction, resized 14 cells for setup (to +0.009 ns, short of its 0.1 ns margin), found no hold violation, resized 159 cells and inserted 28 buffers for slew, buffered two signal nets at their midpoints, and split one clk_vid trunk net over the slew limit. It reported ``setup 0.009 ns, hold 0.075 ns, slew 0, capacitance 0`` on its estimates, legalized 204 cells and routed 3,064 nets again (568 changed, 2,496 beside them); the detailed router started that with 14,826 violations and was at 3,295 after its third iteration at 17:41 UTC.
