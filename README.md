@@ -84,7 +84,7 @@ Open:
 - The decisive run. Route 8, `make signoff` in a fresh clone with an empty build folder, has routed in detail with no violation and is in its repair stage; the repair stage's check, final, GDS, hand-off views, `signoff run` and own checks have not run (runs/back_12.rst). It continues in its own clone and build folder.
 - Setup on the half-cycle SRAM read paths. The cache banks and pixel FIFO read on the falling edge, and their read data crosses up to 1.4 mm to registers within the clk_core reach. The repair after placement had buffered those nets at the SRAM output's capacitance limit over their whole length; with a buffer beside each SRAM pin first, route 8's global routing ended at -0.051 ns (a scan-data endpoint) where route 6's ended at -1.465 ns, and its routed database read -0.272 ns on them extracted, before the repair stage, behind the lookup's tag compare (-0.404 ns).
 - Routing in the logic block. With the 200 um channel the cache group's channel no longer limits global routing, and the logic block reads 0.8 to 1.0 of its capacity (doc/figures/congestion.png); global routing needed 30 to 37 extra iterations (route 8: 31 and 33, doc/figures/congestion.png from its global route).
-- Slew and capacitance at the slow corner: route 2's 650 pins and 1 pin, route 4's 84 pins before repair; the repair stage's rounds on its own extraction have not yet run on the current floorplan.
+- Slew and capacitance at the slow corner: route 2's 650 pins and 1 pin, route 4's 84 pins and route 8's 37 pins (no capacitance pin) before repair, with the flow's constraints; the repair stage's rounds on its own extraction have not yet finished on the current floorplan.
 - The clk_core tree is 0.28 to 0.35 ns later on routes 6 and 8 than on route 4 at the tree stage (3.135 and 3.206 ns against 3.5 ns), because one cache gate copy's leaves spread over 300 um and balancing raised every leaf to it.
 - The hand-off views of route 2 fail the view check on long input nets (0.139 ns at ss against 20 ps); no views of the current flow exist.
 - Release 1.0 has not been made, since the design is not signed off.
