@@ -50,6 +50,15 @@ proc term_point {term} {
     return [list $x $y]
 }
 
+# a name for added cells and nets, from a net or port name: letters, digits and
+# underscores only. A database name keeps the escapes of its hierarchy and
+# bus bits (u_map_filter.buffer_data1\[20\]); route 8's repair named a
+# repeater's net from it with those backslashes left in, and the SPEF that
+# sign-off's extraction wrote of it was refused by the reader (STA-1670)
+proc plain_name {name} {
+    return [regsub -all {[^A-Za-z0-9_]} $name _]
+}
+
 proc distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
@@ -180,7 +189,7 @@ foreach port [$block getBTerms] {
     set core [$block getCoreArea]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
-    set base [regsub -all {[][]} [$port getName] _]
+    set base [plain_name [$port getName]]
     insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_4 \
         -location [list $x $y] -buffer_name ${base}buffer -net_name ${base}buffered
     puts "eco: [$port getName] buffered"
@@ -231,7 +240,7 @@ proc repair_slew {} {
         set load_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
         set x [expr {([lindex $source 0] + $load_x) / 2.0 / $dbu}]
         set y [expr {([lindex $source 1] + $load_y) / 2.0 / $dbu}]
-        set base eco_[regsub -all {[][]} $name _]
+        set base eco_[plain_name $name]
         insert_buffer -net $sta_net -buffer_cell sky130_fd_sc_hd__buf_8 -location [list $x $y] \
             -buffer_name ${base}_repeater -net_name ${base}_repeated
         puts "eco: $name buffered at [format {%.1f %.1f} $x $y]"
