@@ -165,3 +165,12 @@ Route 4 read -0.984 ns and 84 slew pins at the same point (runs/back_10.rst). Th
 The worst paths are now in the lookup's tag compare, from one compare register across the 32 slots into the allocation and skid registers, and the SRAM read paths follow 0.13 ns behind. Hold in func mode at ss is +0.436 ns or more, and every scan input's hold at ss is +0.937 ns or more; the fast corner has not been read on this database.
 
 The repair stage's first repair, on that extraction, resized 14 cells for setup (to +0.009 ns, short of its 0.1 ns margin), found no hold violation, resized 159 cells and inserted 28 buffers for slew, buffered two signal nets at their midpoints, and split one clk_vid trunk net over the slew limit. It reported ``setup 0.009 ns, hold 0.075 ns, slew 0, capacitance 0`` on its estimates, legalized 204 cells and routed 3,064 nets again (568 changed, 2,496 beside them); the detailed router started that with 14,826 violations and was at 3,295 after its third iteration at 17:41 UTC.
+
+The repair stage's first pass, and where the run stands
+--------------------------------------------------------
+
+The detailed router ended the repair stage's reroute with 0 violations, after one antenna round (6 diodes) and a second route, at 18:09 UTC. The stage then wrote its database for its first extraction round and extracted it. Reading the slow corner's SPEF stopped the stage at 18:10:41 with ``STA-1670`` (syntax error, line 52,172). The slew repair had named a midpoint repeater and its net after the net it split, ``u_map_filter.buffer_data1\[20\]``, and its name rule removed the brackets but kept the backslashes: ``eco_u_map_filter.buffer_data1\_20\__repeated36659``. The extraction wrote that name as it stood, and the SPEF reader refused it.
+
+Commit e865a09 names added repeaters and port buffers from letters, digits and underscores only. Renaming the one net and cell so in a copy of the stopped stage's round-1 database, then extracting it with ``flow/eco_extract.tcl`` at the maximum rules, gave a SPEF that the reader took. The original SPEF still fails at the same line.
+
+At the end of this session, route 8 stands with every stage up to detailed routing done and the repair stage stopped. Its clone was moved to e865a09, which changed only ``flow/eco.tcl`` and documents, so the next ``make signoff`` in ``/var/cache/cobarin_run8`` starts the repair stage again from ``5_route.odb`` and its extraction. The stage's first pass took 50 minutes at twelve threads. The stage's check, final, GDS, hand-off, ``signoff run`` and the own checks have not run.

@@ -10,7 +10,7 @@ The picture shows the placed database of route 8, the decisive run of commit 6b0
 
 The second picture is route 8's detailed-routed database (`5_route.odb`, 0 router violations) before its repair stage, drawn by the same scripts (`flow/picture.tcl`, `flow/picture.py`) run directly on that database; the clock tree's buffers and gates (orange) stand among the registers of the logic block and along the macros' clock pins. `make doc/figures/routed.png` draws the final database, which route 8 has not yet reached.
 
-**Status: not signed off.** The last routed and signed database is still route 2 (sign-off run "signoff 3", commit 1607b3d, runs/back_7.rst), on the previous floorplan: setup and hold met in both modes at every corner, clk_core skew met, and clk_core insertion (4.00 ns against 3.5 ns), 650 slew pins, one capacitance pin and two scan input buffers open. The floorplan was redesigned around the clk_core pin (Cobarin-WRP Specification, Floorplan; runs/floorplan_1.rst). Route 4, the first run of it routed in detail, met both clk_core targets on extracted parasitics (latest sink 3.011 ns, skew 0.533 ns), but its clk_vid trunk, from a pin at the south edge to registers under the north edge, detoured round the cache banks and missed (3.785 ns), and its routed database read 84 slew pins and -0.984 ns of setup before repair (runs/back_10.rst). The clk_vid pin has since moved to the north edge and the cache group's middle channel widened, and the die is now 1.400:1. Route 6, the decisive `make signoff` of this flow in a fresh clone, passed global routing and was lost with its machine in detailed routing (runs/back_11.rst). Its restart, route 7, showed at placement why the SRAMs' half-cycle read paths missed setup: the repair after placement buffered each read-data net by the macro's 27.6 fF output limit over its whole length, 18 buffers on 1.4 mm, 4.2 ns of a 6.67 ns half cycle. With a buffer beside each SRAM pin ahead of that repair (commit 6b0fd94), route 8 met setup after its tree stage, and its global routing ended at -0.051 ns on one scan-data endpoint against route 6's -1.465 ns on 20, with no overflow; clk_core reached 3.206 ns with 0.311 ns of skew and clk_vid 1.640 ns at the tree stage (estimates, runs/back_12.rst). Route 8 routed in detail with no violation (1:24 at twelve threads), and on sign-off's extraction its routed database read -0.404 ns of setup (the lookup's tag compare; the SRAM read paths -0.272 ns), hold met and 37 slew pins before its repair stage, against route 4's -0.984 ns and 84 pins. It was in that repair stage when this was written, in its own clone and build folder. Nothing of the current flow has been signed off, and `signoff/pending` lists route 2's misses with the state of each.
+**Status: not signed off.** The last routed and signed database is still route 2 (sign-off run "signoff 3", commit 1607b3d, runs/back_7.rst), on the previous floorplan: setup and hold met in both modes at every corner, clk_core skew met, and clk_core insertion (4.00 ns against 3.5 ns), 650 slew pins, one capacitance pin and two scan input buffers open. The floorplan was redesigned around the clk_core pin (Cobarin-WRP Specification, Floorplan; runs/floorplan_1.rst). Route 4, the first run of it routed in detail, met both clk_core targets on extracted parasitics (latest sink 3.011 ns, skew 0.533 ns), but its clk_vid trunk, from a pin at the south edge to registers under the north edge, detoured round the cache banks and missed (3.785 ns), and its routed database read 84 slew pins and -0.984 ns of setup before repair (runs/back_10.rst). The clk_vid pin has since moved to the north edge and the cache group's middle channel widened, and the die is now 1.400:1. Route 6, the decisive `make signoff` of this flow in a fresh clone, passed global routing and was lost with its machine in detailed routing (runs/back_11.rst). Its restart, route 7, showed at placement why the SRAMs' half-cycle read paths missed setup: the repair after placement buffered each read-data net by the macro's 27.6 fF output limit over its whole length, 18 buffers on 1.4 mm, 4.2 ns of a 6.67 ns half cycle. With a buffer beside each SRAM pin ahead of that repair (commit 6b0fd94), route 8 met setup after its tree stage, and its global routing ended at -0.051 ns on one scan-data endpoint against route 6's -1.465 ns on 20, with no overflow; clk_core reached 3.206 ns with 0.311 ns of skew and clk_vid 1.640 ns at the tree stage (estimates, runs/back_12.rst). Route 8 routed in detail with no violation (1:24 at twelve threads), and on sign-off's extraction its routed database read -0.404 ns of setup (the lookup's tag compare; the SRAM read paths -0.272 ns), hold met and 37 slew pins before its repair stage, against route 4's -0.984 ns and 84 pins. Its repair stage rerouted 3,064 nets with no violation, then stopped on its first extraction round, whose SPEF the reader refused for one repeater's net named with escapes; the naming is fixed (e865a09), and the stage starts again from the routed database in route 8's own clone and build folder (runs/back_12.rst). Nothing of the current flow has been signed off, and `signoff/pending` lists route 2's misses with the state of each.
 
 The RTL was frozen at commit 74114d6 and changed twice since, each for a reason from a report or a review: the lookup's stall is registered behind a one-entry skid register (signoff 2's worst setup path), and the map reader realigns map lines on `map_line_start` (review of the first routed pass). Both are recorded in `runs/freeze.rst`. The outline goal in the limits is a die area of at most 7,690,000 um2, derived in the specification (Floorplan); the die is 3,274.74 x 2,339.2 um (1.400:1, 7,660,272 um2), and routes 2 to 4 had 3,263.7 x 2,355.52 um (1.386:1).
 
@@ -81,7 +81,7 @@ Three trees missed the clk_core insertion limit on the previous floorplan, each 
 Closed: the specification, interface, integration and review documents (`doc/`), the protocol model check (`make model`), the RTL at full size, the self-checking testbench and reference model, constraints for both modes, scan with eight stitched chains, and the flow from synthesis to GDS with the clock trees built by script (`flow/clock_trunk.tcl`, `flow/clock_balance.tcl`), wire estimates fitted to sign-off's extraction (`flow/rc.tcl`) and SRAM pins driven from beside them (`flow/macro_pins.tcl`). On route 2, timing, clock skew, port skew, typical clock-pin slew, IR drop, DRC, LVS and the logic checks pass (signoff 3). The floorplan for the clock (`flow/macros.tcl`, `flow/reach.tcl`, `flow/core_registers.tcl`) met both clk_core targets on route 4's extracted parasitics, and with the clk_vid pin on the north edge routes 6 and 8 meet every clock target at their tree stage; the floorplan check holds its macro sides, clock pin budgets, register reach and the 1.400:1 outline in CI. The post-route repair is a stage of the chain with its own check on a fresh extraction (`flow/eco.tcl`, `flow/eco_check.tcl`, runs/eco_3.rst), and after its antenna rounds it repairs again on its own extraction. The view check's flat side measures clock insertion in its own session, and the hand-off and the view check can run on a finished run's build folder without remaking it (`VIEWS_RUN`). The congestion picture of a run's global route is `make doc/figures/congestion.png`. The own checks read a finished database and fail when its recorded stage inputs differ from the checkout (`make own-checks-case`).
 
 Open:
-- The decisive run. Route 8, `make signoff` in a fresh clone with an empty build folder, has routed in detail with no violation and is in its repair stage; the repair stage's check, final, GDS, hand-off views, `signoff run` and own checks have not run (runs/back_12.rst). It continues in its own clone and build folder.
+- The decisive run. Route 8, `make signoff` in a fresh clone with an empty build folder, has routed in detail with no violation; its repair stage stopped on a naming fault, now fixed, and starts again from the routed database; the repair stage's check, final, GDS, hand-off views, `signoff run` and own checks have not run (runs/back_12.rst). It continues in its own clone and build folder.
 - Setup on the half-cycle SRAM read paths. The cache banks and pixel FIFO read on the falling edge, and their read data crosses up to 1.4 mm to registers within the clk_core reach. The repair after placement had buffered those nets at the SRAM output's capacitance limit over their whole length; with a buffer beside each SRAM pin first, route 8's global routing ended at -0.051 ns (a scan-data endpoint) where route 6's ended at -1.465 ns, and its routed database read -0.272 ns on them extracted, before the repair stage, behind the lookup's tag compare (-0.404 ns).
 - Routing in the logic block. With the 200 um channel the cache group's channel no longer limits global routing, and the logic block reads 0.8 to 1.0 of its capacity (doc/figures/congestion.png); global routing needed 30 to 37 extra iterations (route 8: 31 and 33, doc/figures/congestion.png from its global route).
 - Slew and capacitance at the slow corner: route 2's 650 pins and 1 pin, route 4's 84 pins and route 8's 37 pins (no capacitance pin) before repair, with the flow's constraints; the repair stage's rounds on its own extraction have not yet finished on the current floorplan.
