@@ -426,12 +426,12 @@ Each run was made from a clean build folder of the commit named, at four threads
      - Routes 7 and 8: the SRAM read nets' buffer chains
    * - route 8
      - 6b0fd94, moved to 3aec129 in global routing (clean clone, ``make signoff``)
-     - global routing passed; detailed routing
-     - met after the tree's repair; -0.051 ns at global routing (scan data)
-     - 1 endpoint at global routing
+     - detailed routing passed; repair stage stopped on its first extraction round (STA-1670), fixed in e865a09
+     - met after the tree's repair; -0.051 ns at global routing (scan data); -0.404 ns extracted before the repair stage
+     - 1 endpoint at global routing; 59 extracted
      - not read
-     - not read
+     - +0.075 ns extracted (flow constraints, both corners)
      - 0 after 31 extra iterations (15.34%)
-     - not run
+     - 0 (router)
      - 1,180 buffers from the placement repair, 730 beside SRAM pins
      - Routes 7 and 8: the SRAM read nets' buffer chains
