@@ -162,6 +162,30 @@ Route 4 read -0.984 ns and 84 slew pins at the same point (runs/back_10.rst). Th
      - SRAM read data
      - ``u_cache.u_cache_bank0.u_macro/dout1[18]`` to ``u_cache.quad_pixels[78]``
 
+At ff_n40C_1v95 on the minimum-rules extraction (the same script, one corner a session), in both modes, before the repair stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Mode, corner, check
+     - Worst
+     - Classes of the ten worst
+   * - func, ff, setup
+     - +1.902 ns
+     - 7 scan (from ``scan_in[0..6]``), 3 frame-memory port
+   * - func and shift, ff, hold
+     - +0.095 ns
+     - 10 scan (scan-data pins, the worst ``u_fill.response_data[33]``)
+   * - shift, ff, setup
+     - +21.789 ns
+     - 10 SRAM read data
+   * - scan inputs, ff, hold
+     - +0.296 ns
+     - ``scan_in[3]`` the worst, ``scan_in[7]`` the best at +0.855 ns; each input drives its own buffer
+
+The scan inputs' hold at ff is above the +0.05 ns that review finding G4 asks for, on the routed database; the repair stage's result has not been read.
+
 The worst paths are now in the lookup's tag compare, from one compare register across the 32 slots into the allocation and skid registers, and the SRAM read paths follow 0.13 ns behind. Hold in func mode at ss is +0.436 ns or more, and every scan input's hold at ss is +0.937 ns or more; the fast corner has not been read on this database.
 
 The repair stage's first repair, on that extraction, resized 14 cells for setup (to +0.009 ns, short of its 0.1 ns margin), found no hold violation, resized 159 cells and inserted 28 buffers for slew, buffered two signal nets at their midpoints, and split one clk_vid trunk net over the slew limit. It reported ``setup 0.009 ns, hold 0.075 ns, slew 0, capacitance 0`` on its estimates, legalized 204 cells and routed 3,064 nets again (568 changed, 2,496 beside them); the detailed router started that with 14,826 violations and was at 3,295 after its third iteration at 17:41 UTC.
