@@ -186,7 +186,7 @@ At ff_n40C_1v95 on the minimum-rules extraction (the same script, one corner a s
 
 The scan inputs' hold at ff is above the +0.05 ns that review finding G4 asks for, on the routed database; the repair stage's result has not been read.
 
-The worst paths are now in the lookup's tag compare, from one compare register across the 32 slots into the allocation and skid registers, and the SRAM read paths follow 0.13 ns behind. Hold in func mode at ss is +0.436 ns or more, and every scan input's hold at ss is +0.937 ns or more; the fast corner has not been read on this database.
+The worst paths are now in the lookup's tag compare, from one compare register across the 32 slots into the allocation and skid registers, and the SRAM read paths follow 0.13 ns behind. Hold in func mode at ss is +0.436 ns or more, and every scan input's hold at ss is +0.937 ns or more; the fast corner's figures are above.
 
 The repair stage's first repair, on that extraction, resized 14 cells for setup (to +0.009 ns, short of its 0.1 ns margin), found no hold violation, resized 159 cells and inserted 28 buffers for slew, buffered two signal nets at their midpoints, and split one clk_vid trunk net over the slew limit. It reported ``setup 0.009 ns, hold 0.075 ns, slew 0, capacitance 0`` on its estimates, legalized 204 cells and routed 3,064 nets again (568 changed, 2,496 beside them); the detailed router started that with 14,826 violations and was at 3,295 after its third iteration at 17:41 UTC.
 
