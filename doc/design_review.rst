@@ -350,17 +350,17 @@ Route 3 (clean checkout of 70efeca) and route 4 (the flow of 1e54624) were read 
      - On route 2 the post-route repair left 24 slew pins, each on a net that its own antenna rounds gave a diode after its slew repair (runs/eco_3.rst).
      - major
      - The 24 pins were on one clock net, ``clk_core_trunk_0_3_net``, which repair_design does not touch, and whose antenna diodes came from a lone small clock pin at the end of 1.4 mm of met3. A clock net over the slew limit now gets a copy of its driver for its far loads, driving a second copy beside them, so that the wire ends on a large input. After its antenna rounds, the stage now also extracts the routed database as its check does, repairs slew and capacitance again with the diodes and the extracted wires in place wherever a signal net is still over a limit, and routes the nets concerned again, for at most two rounds.
-     - The repair stage's check on a fresh extraction, and its bad case; the run records of route 4's repair (pilot) and route 6.
+     - The repair stage's check on a fresh extraction, and its bad case; the run records of route 4's repair (pilot) and route 8, whose repair stage has not yet finished (runs/back_12.rst).
    * - G3
      - Global routing of route 4 needed 25 extra iterations; its last overflow lay at the top of the cache group's middle channel and along the upper banks' north edges.
      - major
      - Route 4's extraction showed what the detours cost: its clk_vid trunk, from a pin at the middle of the south edge to registers under the north edge, went round the west side of the cache banks for 3.0 mm and missed the clk_vid insertion limit (3.79 ns), and nets from the channel read up to 2.03 ns of slew. The clk_vid pin moved to the north edge above its registers, and the middle channel widened from 160 to 200 um. Route 5 and route 6 still needed more than 30 iterations, with their last overflow in the gcell rows that the upper banks' north edges cross, where the global router counts no vertical track. Global routing now runs 50 iterations and leaves any last overflow to the detailed router, and the flow's repair after it, whose incremental route stopped on overflow, was replaced by the project's own (runs/back_10.rst, runs/back_11.rst).
-     - The congestion picture of route 6's global route (``make doc/figures/congestion.png``, ``make congestion-case``), and route 6's clock report.
+     - The congestion picture of route 8's global route (``make doc/figures/congestion.png``, ``make congestion-case``; no overflow after 31 and 33 extra iterations, runs/back_12.rst), and the clock reports of routes 6 and 8 at their tree stage.
    * - G4
      - Setup slack at the tree stage was +0.003 ns on placement parasitics, so the repair after routing carries the whole margin.
      - minor
-     - Not changed ahead of routing. Route 6's tree stage ends at -0.136 ns on one endpoint (``u_pixel_fifo.head_data[1]``, pixel FIFO read data), and the repair stage's setup margin of 0.1 ns carries the rest. Its ten worst setup and hold paths by class are in runs/back_11.rst.
-     - The repair stage's check at ss and ff in both modes; runs/back_11.rst.
+     - The margin was lost to the repair after placement, which buffered each SRAM read-data net at the macro's 27.6 fF output limit over its whole length (18 buffers on 1.4 mm, about 4.2 ns of a 6.67 ns half cycle, runs/back_12.rst). A buffer now stands beside each SRAM pin ahead of that repair. Route 8 then met setup after its tree stage, ended global routing at -0.051 ns on one scan-data endpoint (route 6: -1.465 ns on 20), and read -0.404 ns extracted before its repair stage, in the lookup's tag compare, with the SRAM read paths at -0.272 ns; its scan inputs' hold at ff on the routed database is +0.296 ns or more.
+     - The repair stage's check at ss and ff in both modes; the worst paths by class on route 8's routed database in runs/back_12.rst; those of its repaired database are not yet read.
    * - G5
      - The view check's flat side took each clock's mean insertion from a procedure inside the Tcl file that the sign-off command supplies for constraints (``::clock_arrival::latencies``). The command does not document it, so a change inside the command could move or break the check's insertion figures with nothing changed in the project.
      - minor
