@@ -195,11 +195,23 @@ foreach port [$block getBTerms] {
     puts "eco: [$port getName] buffered"
 }
 
+# Each repair below is run on the placement source. A repair can leave the
+# source set to global routing: on route 8's database after its first reroute,
+# repair_design then built a net's tree from its global route, found a route to
+# 1 of its 3 pins and stopped the stage (RSZ-0074, net24744). The same commands
+# on that database pass when the source is set again right before
+# repair_design, and fail when it is set only before the incremental route.
+proc repair_timing_on_placement {} {
+    est::set_parasitics_src placement
+    repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap" -repair_tns 100
+    est::set_parasitics_src placement
+    repair_timing -hold -hold_margin 0.06 -repair_tns 100
+}
+
 # timing next, while nearly every net has its extracted wire: resizing and pin
 # swaps keep a net's wire, and only the nets that gain a hold buffer are
 # estimated
-repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap" -repair_tns 100
-repair_timing -hold -hold_margin 0.06 -repair_tns 100
+repair_timing_on_placement
 
 # slew and capacitance last, since placement estimates of the nets that this
 # changes read about a third less wire than extraction and would mislead the
@@ -207,6 +219,7 @@ repair_timing -hold -hold_margin 0.06 -repair_tns 100
 proc repair_slew {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    est::set_parasitics_src placement
     repair_design -slew_margin 20 -cap_margin 20
 
     # signal nets left over the limit
@@ -245,6 +258,7 @@ proc repair_slew {} {
             -buffer_name ${base}_repeater -net_name ${base}_repeated
         puts "eco: $name buffered at [format {%.1f %.1f} $x $y]"
     }
+    est::set_parasitics_src placement
     repair_design -slew_margin 20 -cap_margin 20
 }
 repair_slew
@@ -413,8 +427,7 @@ for {set round 1} {$round <= 2} {incr round} {
     if {![llength $signal_nets] && $setup >= 0 && $hold >= 0} break
     snapshot
     global_route -start_incremental
-    repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap" -repair_tns 100
-    repair_timing -hold -hold_margin 0.06 -repair_tns 100
+    repair_timing_on_placement
     repair_slew
     report_eco "repaired, round $round"
     reroute_changes
