@@ -198,3 +198,27 @@ The detailed router ended the repair stage's reroute with 0 violations, after on
 Commit e865a09 names added repeaters and port buffers from letters, digits and underscores only. Renaming the one net and cell so in a copy of the stopped stage's round-1 database, then extracting it with ``flow/eco_extract.tcl`` at the maximum rules, gave a SPEF that the reader took. The original SPEF still fails at the same line.
 
 At the end of this session, route 8 stands with every stage up to detailed routing done and the repair stage stopped. Its clone was moved to e865a09, which changed only ``flow/eco.tcl`` and documents, so the next ``make signoff`` in ``/var/cache/cobarin_run8`` starts the repair stage again from ``5_route.odb`` and its extraction. The stage's first pass took 50 minutes at twelve threads. The stage's check, final, GDS, hand-off, ``signoff run`` and the own checks have not run.
+
+The repair stage in the third session
+-------------------------------------
+
+The machine and ``/var/cache/cobarin_run8`` were kept. At 19:12 UTC the clone was moved to f1038cd, which changed only documents after e865a09, and ``make signoff`` went on from the repair stage, as planned; no other stage was remade. One file stood untracked in the clone's top folder, under a name of unprintable bytes, written at 15:46 during global routing: a congestion report of four gcells. The global router keeps the name given to ``-congestion_report_file`` by reference, and the antenna step's fallback route (``flow/antenna.tcl``), which names no report file, wrote to the freed name. The file was moved out of the clone; the behaviour is the tool's and is listed as a weakness of the flow.
+
+The stage's first pass gave the figures of the previous session to the digit, and its first extraction round read::
+
+    eco extracted, round 1: setup -0.065 ns (1 endpoints), hold 0.075 ns (0 endpoints), slew 6, capacitance 0
+    eco: round 1, 3 signal nets over the slew or capacitance limit
+
+The round's setup repair resized 7 cells (to +0.048 ns on its estimates), and its slew repair stopped the stage at 20:01:13 with ``RSZ-0074``: repair_design built the tree of ``net24744`` (driver ``place24745/X``) from its global route, which reached 1 of its 3 pins. The stage sets the parasitics source to placement once, before its repairs, and its comments say that nets which a repair changes are estimated from placement; a tree from a global route means that the source had been set to global routing since.
+
+The round was repeated outside the run on the database of the same round from the previous session (kept beside the run when its SPEF was checked; the runs are the same to the digit, and its SPEF has the size of this round's to the byte), at the slow corner, four threads:
+
+=========================================================================================  ==============================================
+Sequence after loading the round's database and its SPEF                                    Result
+=========================================================================================  ==============================================
+source set to placement, incremental route started, setup and hold repair, repair_design   RSZ-0074 on ``net24744``, as in the run
+the same, with the router's routes loaded from the guides first                            RSZ-0074 on ``net24989``
+the same as the first, with the source set to placement again just before repair_design    27 slew violations found and repaired, no error
+=========================================================================================  ==============================================
+
+The same sequences on ``5_route.odb`` passed whether or not the source was set again, since that database's guides reach every pin; they do not show which source the first pass used. Commit eb1fc9b sets the source to placement before each repair command of the stage, in the first pass and in each round. The clone was moved to eb1fc9b, which changed only ``flow/eco.tcl`` after f1038cd, and ``make signoff`` restarted the stage from ``5_route.odb`` at 20:33 UTC. Its first pass repeated the previous figures to the digit (setup +0.009 ns, 159 cells resized and 28 buffers inserted for slew, 3,064 nets to reroute).
