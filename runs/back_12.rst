@@ -222,3 +222,48 @@ the same as the first, with the source set to placement again just before repair
 =========================================================================================  ==============================================
 
 The same sequences on ``5_route.odb`` passed whether or not the source was set again, since that database's guides reach every pin; they do not show which source the first pass used. Commit eb1fc9b sets the source to placement before each repair command of the stage, in the first pass and in each round. The clone was moved to eb1fc9b, which changed only ``flow/eco.tcl`` after f1038cd, and ``make signoff`` restarted the stage from ``5_route.odb`` at 20:33 UTC. Its first pass repeated the previous figures to the digit (setup +0.009 ns, 159 cells resized and 28 buffers inserted for slew, 3,064 nets to reroute).
+
+The repair stage's result
+-------------------------
+
+The stage ended at 21:38 UTC, 65 minutes after its restart, at twelve threads (``5_4_eco.log``)::
+
+    eco before: setup -0.404 ns (59 endpoints), hold 0.075 ns (0 endpoints), slew 37, capacitance 0
+    eco repaired: setup 0.009 ns (0 endpoints), hold 0.075 ns (0 endpoints), slew 0, capacitance 0
+    eco: 3064 nets to reroute, 568 changed and 2496 beside, 2496 wires removed after the global route
+    eco extracted, round 1: setup -0.065 ns (1 endpoints), hold 0.075 ns (0 endpoints), slew 6, capacitance 0
+    eco repaired, round 1: setup 0.048 ns (0 endpoints), hold 0.075 ns (0 endpoints), slew 0, capacitance 0
+    eco: 335 nets to reroute, 57 changed and 278 beside, 238 wires removed after the global route
+    eco extracted, round 2: setup 0.020 ns (0 endpoints), hold 0.075 ns (0 endpoints), slew 0, capacitance 0
+    eco: round 2, 0 signal nets over the slew or capacitance limit
+
+The first reroute started the detailed router at 14,826 violations and ended at 0 after 12 iterations; one antenna round gave 6 diodes, and its route ended at 0. The round-1 reroute ended at 0 from 2,235, with 1 diode in its antenna round. Slew and capacitance were clean on the stage's own extraction after round 1; review finding G2 (slew repaired with the diodes in place) is met on this run, and the stage's check below confirms it on a fresh extraction.
+
+The stage's check (``flow/eco_check.tcl``, a fresh extraction of ``5_4_eco.odb`` at both corners, with the stage's own constraints, ``5_route.sdc``, as "flow", and with each mode's sign-off constraints) read, from 21:38 to 21:43::
+
+    eco check flow: setup +0.020 ns, 0 endpoints; hold +0.075 ns, 0 endpoints
+    eco check func: setup -0.113 ns, 1 endpoints; hold +0.094 ns, 0 endpoints
+    eco check func: slew 0 pins, worst 0.7450 ns at clk_vid_trunk_1_0/A (limit 0.7500)
+    eco check func: capacitance 0 pins, worst 0.0158 pF at u_pixel_fifo.u_pixel_fifo0.u_macro/dout1[1] (limit 0.0276)
+    eco check func: FAIL, setup 1, hold 0, slew 0, capacitance 0
+    eco check shift: setup +18.391 ns, 0 endpoints; hold +0.094 ns, 0 endpoints
+    eco check shift: PASS
+
+Fill and final followed the verdict, as the flow now does for a pass or a fail, and the GDS was written at 21:48.
+
+The one endpoint
+----------------
+
+The failing path, reported with ``report_checks -format full_clock_expanded`` on ``5_4_eco.odb`` and the check's slow-corner SPEF with ``constraints/func.sdc`` (and again with the test pins left free, as the flow's constraints leave them: the same -0.113 ns), is the scan input of chain 4::
+
+    10.000   13.073 v input external delay        (reference: u_cache.release_vector[2]/CLK at 3.073 ns)
+     0.238   13.358 v scan_in_4_buffer/X (buf_12)  at the pin on the south edge
+     ...      4 repeaters (buf_16), 1.754 ns over about 2 mm to the logic block under the north edge
+     0.213   15.112 v u_out.storage[15][4]/SCD (sedfxbp_1)
+            16.162   capture clock at the flop (through u_cg_out.u_gate_17)
+            -0.400   uncertainty, -0.763 library setup
+            -0.113   slack (VIOLATED)
+
+The scan inputs' input delay is 10.0 ns of the 13.333 ns core period from the mean clock arrival, which leaves 3.3 ns for a wire from the south edge to the first flop of the chain. The repair stage did not see this path: it times with ``5_route.sdc``, the copy of the flow's constraints that the flow wrote before routing, where each port's budget is fixed on the reference pin that was nearest the mean clock arrival then (``u_map_filter.filt_dyx[5]/CLK``). The stage's check and sign-off compute the mean again on the routed tree and take ``u_cache.release_vector[2]/CLK``, 0.133 ns later on this path. The stage's 0.1 ns setup margin did not cover the difference.
+
+The fix, for a later run, is for the repair stage to time ports from the mean clock arrival of the database that it repairs, as its check does; the flop's setup time (0.763 ns for sedfxbp_1) also leaves room for a larger cell. It changes a stage that route 8 has passed, so it needs a new run from an empty folder and is not in this run.
