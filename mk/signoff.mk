@@ -5,7 +5,7 @@ FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 SLOW_SPEF := build/handoff/cobarin_wrp_ss_100C_1v60.spef
 OWN_WORK := build/signoff/own
 OWN_PROVENANCE ?= $(HANDOFF)/PROVENANCE
-OWN_CHECKS := scan-sim scan-sim-case xcheck xcheck-case clock-report clock-report-case \
+OWN_CHECKS := scan-sim scan-sim-case scan-input-case xcheck xcheck-case clock-report clock-report-case \
 	check-floorplan check-floorplan-case check-floorplan-outline-case check-power-sources check-views check-views-case \
 	eco-check eco-check-case
 OWN_SETTINGS := SCAN_SOURCE=$(FINAL_ODB) CHECK_SOURCE=$(FINAL_ODB) \

@@ -12,7 +12,7 @@ SCAN_NETLIST = SCAN_ODB=$< SCAN_DIR=$(1) SCAN_EDIT=$(2) openroad -no_init -no_sp
 SCAN_COMPILE = $(ICARUS) -s scan_tb -o $(1)/scan_tb.vvp tests/scan_tb.sv $(1)/netlist.v $(SIM_MODELS)
 SCAN_RUN = timeout 1200 vvp -n $(1)/scan_tb.vvp $$(cat $(1)/chains.args) | tee $(1)/shift.log
 
-.PHONY: scan-sim scan-sim-case xcheck xcheck-case
+.PHONY: scan-sim scan-sim-case scan-input-case xcheck xcheck-case
 
 # shift through every chain of the placed netlist, or of SCAN_SOURCE
 scan-sim: $(SCAN_SOURCE)
@@ -26,6 +26,13 @@ scan-sim-case: $(SCAN_SOURCE)
 	$(call SCAN_COMPILE,$(SCAN_WORK)/case)
 	set -o pipefail; ! $(call SCAN_RUN,$(SCAN_WORK)/case)
 	grep -q "^SCAN SHIFT FAIL" $(SCAN_WORK)/case/shift.log
+
+# the scan check must fail on a scan input that also drives a functional pin
+scan-input-case: $(SCAN_SOURCE)
+	mkdir -p $(SCAN_WORK)/input_case
+	! SCAN_ODB=$< SCAN_DIR=$(SCAN_WORK)/input_case SCAN_FIRST_EDIT=tests/cases/scan_input_functional.tcl \
+		openroad -no_init -no_splash -threads 4 -exit scripts/scan_netlist.tcl > $(SCAN_WORK)/input_case/check.log 2>&1
+	grep "^SCAN FAIL: scan_in\[2\] reaches 1 pins other than scan data" $(SCAN_WORK)/input_case/check.log
 
 XCHECK_WORK := build/xcheck
 DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
