@@ -80,6 +80,15 @@ for {set chain 0} {$chain < 8} {incr chain} {
 # and only in shift, where the shift constraints time it; hold stays checked
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
+# the scan inputs reach scan-data pins only, through buffers (the scan check of
+# the final netlist fails otherwise), and scan_en must be 0 in func, which
+# leaves every scan-data pin unselected; the interface gives no func budget to
+# the scan ports (Cobarin-WRP Interface, Integration), and the shift constraints
+# time these paths at the shift clock. Timed here at the core period, scan_in[4]
+# missed setup by 0.113 ns on route 8 over 2 mm from the south edge. Hold stays
+# checked.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+
 # resets
 # the reset pins are asynchronous to every clock; each is synchronized where it is
 # used, so only the delay to the first stage is bounded, at one core period

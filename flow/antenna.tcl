@@ -22,7 +22,10 @@ proc antenna_routes {} {
     if {[catch {estimate_parasitics -global_routing} message]} {
         puts "antenna: $message"
         puts "antenna: no global routes after the antenna repair, the whole design is routed again"
-        log_cmd global_route -congestion_iterations 50 -allow_congestion -verbose
+        # the router keeps the last report file's name by reference, and on route 8
+        # this route, naming none, wrote its report under a freed name of stray bytes
+        log_cmd global_route -congestion_iterations 50 -allow_congestion -verbose \
+            -congestion_report_file $::env(REPORTS_DIR)/congestion_antenna_fallback.rpt
         estimate_parasitics -global_routing
     }
 }

@@ -10,6 +10,18 @@ read_spef -corner slow $::env(ECO_SLOW_SPEF)
 read_spef -corner fast $::env(ECO_FAST_SPEF)
 set_propagated_clock [all_clocks]
 
+# Port budgets from this database's mean clock arrival, as the stage's check and
+# sign-off compute them. 5_route.sdc fixes each port's budget on the register
+# clock pin that was nearest the mean when the flow wrote it; on route 8 that
+# pin was 0.133 ns earlier than the routed tree's mean reference on the path
+# from scan_in[4], which the stage read at +0.020 ns and its check at -0.113 ns.
+# The flow's constraints are read again, with the clocks propagated. Where a
+# delay on the old reference pin stays beside the new one, the timer takes the
+# later arrival for setup and the earlier for hold, which errs on the safe side.
+set ::clock_tree_built 1
+set ::test_pins_free 1
+source $::env(FUNC_SDC)
+
 proc report_eco {label} {
     puts [format "eco %s: setup %.3f ns (%d endpoints), hold %.3f ns (%d endpoints), slew %d, capacitance %d" \
         $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::endpoint_violation_count max] \

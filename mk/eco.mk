@@ -15,7 +15,7 @@ ECO_SLOW_SPEF ?= $(ECO_WORK)/5_route_max.spef
 ECO_FAST_SPEF ?= $(ECO_WORK)/5_route_min.spef
 
 STAGE_INPUTS_eco_extract := flow/eco_extract.tcl
-STAGE_INPUTS_eco := flow/eco.tcl flow/route.tcl flow/padding.tcl
+STAGE_INPUTS_eco := flow/eco.tcl flow/route.tcl flow/padding.tcl constraints/func.sdc
 STAGE_INPUTS_eco_check := flow/eco_check.tcl constraints/func.sdc constraints/shift.sdc
 
 .PHONY: eco eco-check eco-check-case
