@@ -267,3 +267,106 @@ The failing path, reported with ``report_checks -format full_clock_expanded`` on
 The scan inputs' input delay is 10.0 ns of the 13.333 ns core period from the mean clock arrival, which leaves 3.3 ns for a wire from the south edge to the first flop of the chain. The repair stage did not see this path: it times with ``5_route.sdc``, the copy of the flow's constraints that the flow wrote before routing, where each port's budget is fixed on the reference pin that was nearest the mean clock arrival then (``u_map_filter.filt_dyx[5]/CLK``). The stage's check and sign-off compute the mean again on the routed tree and take ``u_cache.release_vector[2]/CLK``, 0.133 ns later on this path. The stage's 0.1 ns setup margin did not cover the difference.
 
 The fix, for a later run, is for the repair stage to time ports from the mean clock arrival of the database that it repairs, as its check does; the flop's setup time (0.763 ns for sedfxbp_1) also leaves room for a larger cell. It changes a stage that route 8 has passed, so it needs a new run from an empty folder and is not in this run.
+
+Worst paths of the repaired database (review finding G4)
+--------------------------------------------------------
+
+``scripts/worst_paths.tcl`` on ``5_4_eco.odb`` with the stage check's extraction (maximum rules for ss_100C_1v60, minimum for ff_n40C_1v95), each mode's sign-off constraints, one corner a session, run directly in route 8's clone at two or three threads. The class is taken from the path's ends; the pin names drop the cell-type suffix of the register names.
+
+func at ss_100C_1v60, maximum RC::
+
+    setup  -0.113  scan               scan_in[4] -> u_out.storage[15][4]/SCD
+    setup   0.038  logic              u_lookup.allocate_valid/Q -> u_lookup.allocate_slots[25]/D
+    setup   0.057  SRAM read data     u_cache.u_cache_bank0.u_macro/dout1[7] -> u_cache.quad_pixels[37]/D
+    setup   0.085  scan               scan_in[0] -> u_map_filter.s5_previous[14]/SCD
+    setup   0.153  logic              u_lookup.allocate_valid/Q -> u_lookup.skid_x0[0]/DE
+    setup   0.154  SRAM read data     u_cache.u_cache_bank0.u_macro/dout1[7] -> u_cache.quad_pixels[7]/D
+    setup   0.154  logic              u_lookup.allocate_valid/Q -> u_lookup.skid_x0[2]/DE
+    setup   0.154  logic              u_lookup.allocate_valid/Q -> u_lookup.skid_x0[1]/DE
+    setup   0.155  logic              u_lookup.allocate_valid/Q -> u_lookup.skid_x0[3]/DE
+    setup   0.157  logic              u_lookup.allocate_valid/Q -> u_lookup.skid_fy[3]/DE
+    hold    0.435  frame-memory port  fm_rsp_data[87] -> u_fill.response_data[87]/D
+    hold    0.470  frame-memory port  fm_rsp_data[76] -> u_fill.response_data[76]/D
+    hold    0.479  logic              u_gate_ctrl.u_reset_sync_core.second/Q -> u_addr.s0_dyy[6]/RESET_B
+    hold    0.479  logic              u_gate_ctrl.u_reset_sync_core.second/Q -> u_addr.s0_dyy[5]/RESET_B
+    hold    0.480  logic              u_gate_ctrl.u_reset_sync_core.second/Q -> u_addr.s0_dyy[9]/RESET_B
+    hold    0.480  logic              u_gate_ctrl.u_reset_sync_core.second/Q -> u_addr.s0_sy[6]/RESET_B
+    hold    0.499  frame-memory port  fm_req_ready -> u_fill.fm_req_valid/D
+    hold    0.502  frame-memory port  fm_rsp_data[64] -> u_fill.response_data[64]/D
+    hold    0.504  scan               u_fill.response_data[42]/Q -> u_fill.response_data[33]/SCD
+    hold    0.507  scan               u_addr.s0_sx[2]/Q -> u_fill.response_data[68]/SCD
+    scan inputs, hold: scan_in[0] 1.751, scan_in[1] 1.479, scan_in[2] 1.342, scan_in[3] 0.943, scan_in[4] 1.806, scan_in[5] 1.448, scan_in[6] 1.681, scan_in[7] 2.404
+
+func at ff_n40C_1v95, minimum RC::
+
+    setup   1.771  scan               scan_in[4] -> u_out.storage[15][4]/SCD
+    setup   1.902  scan               scan_in[0] -> u_map_filter.s5_previous[14]/SCD
+    setup   1.959  scan               scan_in[1] -> u_fill.response_data[74]/SCD
+    setup   1.981  scan               scan_in[5] -> u_out.storage[27][29]/SCD
+    setup   1.995  scan               scan_in[2] -> u_pixel_fifo.skid_data[24]/SCD
+    setup   2.105  scan               scan_in[6] -> u_map_in.storage[14][7]/SCD
+    setup   2.189  scan               scan_in[3] -> u_pixel_fifo.skid_data[22]/SCD
+    setup   3.276  frame-memory port  fm_rsp_data[0] -> u_fill.response_data[0]/D
+    setup   3.297  frame-memory port  fm_rsp_data[2] -> u_fill.response_data[2]/D
+    setup   3.346  frame-memory port  fm_rsp_data[70] -> u_fill.response_data[70]/D
+    hold    0.094  scan               u_fill.response_data[42]/Q -> u_fill.response_data[33]/SCD
+    hold    0.094  scan               u_addr.s0_sx[2]/Q -> u_fill.response_data[68]/SCD
+    hold    0.097  scan               u_lookup.g_slot[4].count[5]/Q -> u_fill.response_data[100]/SCD
+    hold    0.102  scan               u_cache.release_vector[22]/Q -> u_lookup.g_slot[26].key[4]/SCD
+    hold    0.103  scan               u_cache.release_vector[8]/Q -> u_lookup.g_slot[30].key[11]/SCD
+    hold    0.106  scan               u_map_in.storage[31][10]/Q -> u_map_in.storage[29][10]/SCD
+    hold    0.107  scan               u_addr.s3_valid/Q -> u_addr.s3_level[1]/SCD
+    hold    0.107  scan               u_fill.g_queue[6].key[9]/Q -> u_fill.g_queue[2].key[12]/SCD
+    hold    0.107  scan               u_fill.g_queue[6].key[12]/Q -> u_fill.g_queue[7].slot[2]/SCD
+    hold    0.107  logic              u_gate_ctrl.u_sync_stat_req.stage[0]/Q -> u_gate_ctrl.u_sync_stat_req.stage[1]/D
+    scan inputs, hold: scan_in[0] 0.588, scan_in[1] 0.525, scan_in[2] 0.445, scan_in[3] 0.298, scan_in[4] 0.636, scan_in[5] 0.479, scan_in[6] 0.579, scan_in[7] 0.857
+
+shift at ss_100C_1v60, maximum RC::
+
+    setup  18.391  SRAM read data     u_cache.u_cache_bank0.u_macro/dout1[7] -> u_cache.quad_pixels[37]/D
+    setup  18.487  SRAM read data     u_cache.u_cache_bank0.u_macro/dout1[7] -> u_cache.quad_pixels[7]/D
+    setup  18.511  SRAM read data     u_cache.u_cache_bank0.u_macro/dout1[8] -> u_cache.quad_pixels[38]/D
+    setup  18.536  SRAM read data     u_cache.u_cache_bank0.u_macro/dout1[8] -> u_cache.quad_pixels[8]/D
+    setup  18.555  SRAM read data     u_cache.u_cache_bank0.u_macro/dout1[8] -> u_cache.quad_pixels[68]/D
+    setup  18.563  SRAM read data     u_cache.u_cache_bank0.u_macro/dout1[8] -> u_cache.quad_pixels[98]/D
+    setup  18.575  SRAM read data     u_cache.u_cache_bank1.u_macro/dout1[19] -> u_cache.quad_pixels[19]/D
+    setup  18.606  SRAM read data     u_cache.u_cache_bank0.u_macro/dout1[7] -> u_cache.quad_pixels[67]/D
+    setup  18.610  SRAM read data     u_cache.u_cache_bank0.u_macro/dout1[7] -> u_cache.quad_pixels[97]/D
+    setup  18.680  SRAM read data     u_cache.u_cache_bank1.u_macro/dout1[20] -> u_cache.quad_pixels[20]/D
+    hold    0.435  frame-memory port  fm_rsp_data[87] -> u_fill.response_data[87]/D
+    hold    0.470  frame-memory port  fm_rsp_data[76] -> u_fill.response_data[76]/D
+    hold    0.499  frame-memory port  fm_req_ready -> u_fill.fm_req_valid/D
+    hold    0.502  frame-memory port  fm_rsp_data[64] -> u_fill.response_data[64]/D
+    hold    0.504  scan               u_fill.response_data[42]/Q -> u_fill.response_data[33]/SCD
+    hold    0.507  scan               u_addr.s0_sx[2]/Q -> u_fill.response_data[68]/SCD
+    hold    0.512  scan               u_lookup.g_slot[4].count[5]/Q -> u_fill.response_data[100]/SCD
+    hold    0.516  frame-memory port  fm_rsp_data[38] -> u_fill.response_data[38]/D
+    hold    0.528  frame-memory port  fm_rsp_data[32] -> u_fill.response_data[32]/D
+    hold    0.544  scan               u_out.storage[2][17]/Q -> u_out.storage[4][17]/SCD
+    scan inputs, hold: scan_in[0] 1.751, scan_in[1] 1.479, scan_in[2] 1.342, scan_in[3] 0.943, scan_in[4] 1.806, scan_in[5] 1.448, scan_in[6] 1.681, scan_in[7] 2.404
+
+shift at ff_n40C_1v95, minimum RC::
+
+    setup  22.054  SRAM read data     u_cache.u_cache_bank0.u_macro/dout1[8] -> u_cache.quad_pixels[38]/D
+    setup  22.057  SRAM read data     u_cache.u_cache_bank0.u_macro/dout1[7] -> u_cache.quad_pixels[7]/D
+    setup  22.061  SRAM read data     u_cache.u_cache_bank0.u_macro/dout1[8] -> u_cache.quad_pixels[8]/D
+    setup  22.063  SRAM read data     u_cache.u_cache_bank0.u_macro/dout1[8] -> u_cache.quad_pixels[68]/D
+    setup  22.069  SRAM read data     u_cache.u_cache_bank0.u_macro/dout1[8] -> u_cache.quad_pixels[98]/D
+    setup  22.093  SRAM read data     u_cache.u_cache_bank0.u_macro/dout1[7] -> u_cache.quad_pixels[67]/D
+    setup  22.094  SRAM read data     u_cache.u_cache_bank0.u_macro/dout1[7] -> u_cache.quad_pixels[97]/D
+    setup  22.130  SRAM read data     u_cache.u_cache_bank0.u_macro/dout1[7] -> u_cache.quad_pixels[37]/D
+    setup  22.152  SRAM read data     u_cache.u_cache_bank0.u_macro/dout1[2] -> u_cache.quad_pixels[2]/D
+    setup  22.158  SRAM read data     u_cache.u_cache_bank1.u_macro/dout1[19] -> u_cache.quad_pixels[19]/D
+    hold    0.094  scan               u_fill.response_data[42]/Q -> u_fill.response_data[33]/SCD
+    hold    0.094  scan               u_addr.s0_sx[2]/Q -> u_fill.response_data[68]/SCD
+    hold    0.097  scan               u_lookup.g_slot[4].count[5]/Q -> u_fill.response_data[100]/SCD
+    hold    0.102  scan               u_cache.release_vector[22]/Q -> u_lookup.g_slot[26].key[4]/SCD
+    hold    0.103  scan               u_cache.release_vector[8]/Q -> u_lookup.g_slot[30].key[11]/SCD
+    hold    0.106  scan               u_map_in.storage[31][10]/Q -> u_map_in.storage[29][10]/SCD
+    hold    0.107  scan               u_addr.s3_valid/Q -> u_addr.s3_level[1]/SCD
+    hold    0.107  scan               u_fill.g_queue[6].key[9]/Q -> u_fill.g_queue[2].key[12]/SCD
+    hold    0.107  scan               u_fill.g_queue[6].key[12]/Q -> u_fill.g_queue[7].slot[2]/SCD
+    hold    0.107  logic              u_gate_ctrl.u_sync_stat_req.stage[0]/Q -> u_gate_ctrl.u_sync_stat_req.stage[1]/D
+    scan inputs, hold: scan_in[0] 0.588, scan_in[1] 0.525, scan_in[2] 0.445, scan_in[3] 0.298, scan_in[4] 0.636, scan_in[5] 0.479, scan_in[6] 0.579, scan_in[7] 0.857
+
+Every scan input's hold at ff_n40C_1v95 is +0.298 ns or more (``scan_in[3]``), above the +0.05 ns that finding G4 asks for, each through its own buffer at the pin. The one setup miss is the scan input of chain 4 (above); next come the lookup's allocation paths (+0.038 ns) and the SRAM read data (+0.057 ns). Hold at ff is +0.094 ns, on scan stitches inside the fill unit, in both modes.

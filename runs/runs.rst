@@ -425,13 +425,24 @@ Each run was made from a clean build folder of the commit named, at four threads
      - 3,321 buffers from the placement repair
      - Routes 7 and 8: the SRAM read nets' buffer chains
    * - route 8
-     - 6b0fd94, moved to 3aec129 in global routing (clean clone, ``make signoff``)
-     - detailed routing passed; repair stage stopped on its first extraction round (STA-1670), fixed in e865a09
-     - met after the tree's repair; -0.051 ns at global routing (scan data); -0.404 ns extracted before the repair stage
-     - 1 endpoint at global routing; 59 extracted
-     - not read
-     - +0.075 ns extracted (flow constraints, both corners)
+     - 6b0fd94, moved to 3aec129 in global routing, e865a09 and eb1fc9b in its repair stage, 7d9d0ad for the own checks (clean clone, ``make signoff``)
+     - signed: GDS, hand-off views, ``signoff run`` in both modes at every corner, own checks
+     - -0.113 ns in func at ss (sign-off, ``scan_in[4]`` to its chain's first scan-data pin); +0.038 ns on every other path; -0.404 ns extracted before the repair stage
+     - 1 endpoint (sign-off); 59 before the repair stage
+     - +0.41 ns or more in func at ss (sign-off)
+     - +0.094 ns at ff (sign-off, both modes)
      - 0 after 31 extra iterations (15.34%)
-     - 0 (router)
+     - 0 (router); DRC and LVS pass
      - 1,180 buffers from the placement repair, 730 beside SRAM pins
+     - Routes 7 and 8: the SRAM read nets' buffer chains
+   * - route 9
+     - 07a41ec (clean clone, ``make signoff``)
+     - started; scan inputs false for setup in func, ports timed again in the repair stage
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
      - Routes 7 and 8: the SRAM read nets' buffer chains
