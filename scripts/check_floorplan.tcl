@@ -145,11 +145,31 @@ set port [$block findBTerm clk_core]
 set pin_box [[lindex [$port getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_top [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+# the registers behind the pin: through the regional gates on a placed
+# database, and through the clock tree's buffers, inverters and delay cells
+# and the gates' copies on a database with its tree built (route 8's final
+# database found none when only the pin's net and the gates' outputs were read)
 set clock_nets [list [$port getNet]]
-foreach term [[$port getNet] getITerms] {
-    set gclk [[$term getInst] findITerm GCLK]
-    if {$gclk ne "NULL"} {
-        lappend clock_nets [$gclk getNet]
+set seen [dict create [[$port getNet] getName] 1]
+for {set index 0} {$index < [llength $clock_nets]} {incr index} {
+    foreach term [[lindex $clock_nets $index] getITerms] {
+        if {[$term getIoType] ne "INPUT"} continue
+        set inst [$term getInst]
+        set gclk [$inst findITerm GCLK]
+        set output ""
+        if {$gclk ne "NULL"} {
+            set output [$gclk getNet]
+        } elseif {[regexp {__((clkbuf|buf|clkinv|inv)_|clkdlybuf|dlygate|dlymetal)} [[$inst getMaster] getName]]} {
+            foreach other [$inst getITerms] {
+                if {[$other getIoType] eq "OUTPUT" && [$other getNet] ne "NULL"} {
+                    set output [$other getNet]
+                }
+            }
+        }
+        if {$output ne "" && $output ne "NULL" && ![dict exists $seen [$output getName]]} {
+            dict set seen [$output getName] 1
+            lappend clock_nets $output
+        }
     }
 }
 set registers 0
