@@ -2,9 +2,9 @@
 Cobarin-WRP Integration
 =======================
 
-``cobarin_wrp`` is one hard macro of 3,263.7 x 2,355.52 um on sky130_fd_sc_hd with ten SRAM macros inside. It has four interfaces, each on its own edge and clock, three asynchronous clocks with a reset each, and two modes, ``func`` and ``shift``. This note gives the chip team what it needs to place, route, clock, supply and time the block. The behaviour at the ports is specified in Cobarin-WRP Interface and the design in Cobarin-WRP Specification.
+``cobarin_wrp`` is one hard macro of 3,274.74 x 2,339.2 um on sky130_fd_sc_hd with ten SRAM macros inside. It has four interfaces, each on its own edge and clock, three asynchronous clocks with a reset each, and two modes, ``func`` and ``shift``. This note gives the chip team what it needs to place, route, clock, supply and time the block. The behaviour at the ports is specified in Cobarin-WRP Interface and the design in Cobarin-WRP Specification.
 
-The block is not signed off. Every figure below comes from the current routed database (run "route 2", ``6_final.odb``), which sign-off run "signoff 3" judged, and each table of measured figures names its run. The tables are laid out so that each figure can be replaced from the signed-off database without other changes. ``make release-text RELEASE_RUN=NAME`` (``scripts/release_text.py``) prints the hand-off record, the clock report and the view check of a run's hand-off in the layout of these tables, with ``RELEASE_FORMAT=rst`` for this note and ``md`` for the README.
+The block is not signed off. The hand-off views are those of release 1.0, route 8's final database (``6_final.odb``, SHA-1 5d6b22a4, made at commit eb1fc9b), with their checksums in runs/release_1_0.rst. Tables that name route 8 come from that database and its sign-off runs; tables that name route 2 or "signoff 3" are from the previous floorplan and have not yet been measured again. Every figure below comes from the current routed database (run "route 2", ``6_final.odb``), which sign-off run "signoff 3" judged, and each table of measured figures names its run. The tables are laid out so that each figure can be replaced from the signed-off database without other changes. ``make release-text RELEASE_RUN=NAME`` (``scripts/release_text.py``) prints the hand-off record, the clock report and the view check of a run's hand-off in the layout of these tables, with ``RELEASE_FORMAT=rst`` for this note and ``md`` for the README.
 
 Hand-off views
 ==============
@@ -45,7 +45,7 @@ The tolerance is 20 ps. A model that is right still differs from the flat timing
 
 ``make check-views-case`` shows the check fail on a pin moved 10 um along its edge in the abstract, on a clk_core period of 15 ns in the functional constraints and on ``out_valid``'s clock-to-output tables made 10% slower in the functional model at ss_100C_1v60, which is 0.36 ns. The check also holds the abstract's outline and pins to the GDS, its obstructions to the outline and the checksums in ``PROVENANCE`` to the files.
 
-.. list-table:: View check on the route 2 views, worst difference, model minus flat
+.. list-table:: View check on the route 8 views (release 1.0), worst difference, model minus flat
    :header-rows: 1
    :widths: 16 14 20 20 16 14
 
@@ -57,24 +57,26 @@ The tolerance is 20 ps. A model that is right still differs from the flat timing
      - Figures over 20 ps, of 1,216
    * - ss_100C_1v60
      - func, shift
-     - -0.139 / +0.125 ns
-     - -0.012 / +0.011 ns
-     - +0.004 ns
-     - 171
+     - -0.119 / -0.341 ns
+     - -0.038 / +0.034 ns
+     - +0.003 ns
+     - 326
    * - tt_025C_1v80
      - func, shift
-     - -0.080 / +0.072 ns
-     - -0.007 / +0.007 ns
-     - +0.001 ns
-     - 111
+     - -0.066 / -0.194 ns
+     - -0.023 / +0.021 ns
+     - -0.003 ns
+     - 242
    * - ff_n40C_1v95
      - func, shift
-     - -0.055 / +0.050 ns
-     - -0.003 / +0.003 ns
-     - -0.001 ns
-     - 64
+     - -0.041 / -0.122 ns
+     - -0.010 / +0.009 ns
+     - -0.008 ns
+     - 14
 
-The route 2 models fail the check, both modes alike. Every output and every clock's insertion agree within 12 ps, and 254 of the 304 pins within the tolerance. The 50 input pins out of tolerance at ss_100C_1v60 (22 of ``cfg_wdata``, 18 of ``fm_rsp_data``, four of ``cfg_addr``, three of ``scan_in``, ``cfg_we``, ``fm_req_ready`` and ``fm_rsp_valid``) are those whose nets run far inside the block before their first cell. On ``fm_rsp_data[2]`` the timer reduces the net of 0.157 pF to 0.021 pF at the pin and 0.136 pF behind 0.91 kOhm. The buf_4 adds about 3 ns per pF at ss_100C_1v60, and with the whole 0.157 pF lumped at the pin the model makes it 0.139 ns slower than the flat timing does. A parent timed with these models therefore sees setup on these pins up to 0.139 ns worse than it is and hold up to 0.125 ns better than it is. Until the models account for the nets' resistance, a parent must keep that much hold margin on these pins at ss_100C_1v60, 0.072 ns at tt_025C_1v80 and 0.050 ns at ff_n40C_1v95.
+The route 8 models fail the check, both modes alike, on the clk_cfg ports and on ``fm_req_ready``; every other pin agrees within the tolerance, and the LEF agrees with the GDS. Every clk_cfg port (``cfg_*``, ``scan_in[7]``, ``scan_out[7]``) differs by 0.034 to 0.038 ns at ss_100C_1v60 and 0.020 to 0.023 ns at tt_025C_1v80, in the sign of a later clk_cfg arrival at the registers with the models, while the insertion from the pin agrees within 0.003 ns. The clk_cfg pin's net carries 0.250 pF before the first cell of its tree (clk_core's and clk_vid's about 0.03 pF), since the tree's first repeaters stand halfway to the register file, about 1 mm from the pin. The models lump that capacitance at the pin, so the parent's clkbuf_8 is slower with them than in flat timing, where the net's resistance shields it. Until the clk_cfg tree gets its first buffer at the pin, a parent timed with these models sees clk_cfg ports up to 0.04 ns from the block's own timing at ss_100C_1v60. ``cfg_addr[8]`` to ``cfg_addr[11]``, ``cfg_wdata[11]``, ``cfg_wdata[14]`` (hold, up to 0.341 ns at ss_100C_1v60) and ``fm_req_ready`` (setup, 0.119 ns) differ by more and have not been traced; a parent must keep that much margin on them.
+
+For comparison, route 2's models, on the previous floorplan, failed the check in both modes on long input nets lumped at the pin. There every output and every clock's insertion agreed within 12 ps, and 254 of the 304 pins within the tolerance. The 50 input pins out of tolerance at ss_100C_1v60 (22 of ``cfg_wdata``, 18 of ``fm_rsp_data``, four of ``cfg_addr``, three of ``scan_in``, ``cfg_we``, ``fm_req_ready`` and ``fm_rsp_valid``) are those whose nets run far inside the block before their first cell. On ``fm_rsp_data[2]`` the timer reduces the net of 0.157 pF to 0.021 pF at the pin and 0.136 pF behind 0.91 kOhm. The buf_4 adds about 3 ns per pF at ss_100C_1v60, and with the whole 0.157 pF lumped at the pin the model makes it 0.139 ns slower than the flat timing does. A parent timed with these models therefore sees setup on these pins up to 0.139 ns worse than it is and hold up to 0.125 ns better than it is. Until the models account for the nets' resistance, a parent must keep that much hold margin on these pins at ss_100C_1v60, 0.072 ns at tt_025C_1v80 and 0.050 ns at ff_n40C_1v95.
 
 Pins
 ====
@@ -465,7 +467,7 @@ The workload is the testbench's workload run: two fields of 1920 x 40 samples at
 Open items
 ==========
 
-The block is not signed off. The timing items pass in "signoff 3": setup and hold in both modes at every corner, with a worst setup slack of +0.414 ns (``func``, ss_100C_1v60) and a worst hold slack of +0.004 ns (ff_n40C_1v95, ``scan_in[3]`` to its first flop). The items below stand open in ``signoff/pending``, and the testbench has none. Each figure is from "signoff 3".
+The block is not signed off. In route 8's sign-off (release 1.0), hold passes in both modes at every corner (worst +0.094 ns at ff_n40C_1v95), setup passes everywhere but one endpoint, and slew, capacitance, port buffers, clock insertion and skew, port skew, IR drop, DRC and LVS pass. The items below stand open in ``signoff/pending``, each with route 8's figure (runs/release_1_0.rst).
 
 .. list-table::
    :header-rows: 1
@@ -474,19 +476,14 @@ The block is not signed off. The timing items pass in "signoff 3": setup and hol
    * - Item in ``signoff/pending``
      - Figure
      - Cause
-   * - ``electrical:slew``, func and shift, ss_100C_1v60
-     - 650 pins over 0.75 ns, worst 0.98 ns
-     - nets that carry antenna diodes after routing, and the ``fm_rsp_data`` input nets, repaired on estimated wires only, because route 2 had no repair after routing
-   * - ``electrical:capacitance``, func and shift, ss_100C_1v60
-     - ``u_cache.u_cache_bank1.u_macro/dout1[1]`` at 28.0 fF against 27.56 fF
+   * - ``slack:setup``, func, ss_100C_1v60
+     - -0.113 ns, ``scan_in[4]`` to the first scan-data pin of chain 4
+     - the functional constraints timed the scan inputs at the core period, 3.3 ns for 2 mm from the south edge; the interface gives the scan ports no functional budget, and the next run takes them as false for setup in ``func``
+   * - ``eco-check``, the repair stage's check
+     - the same endpoint
      - the same
-   * - ``electrical:port_buffers``
-     - ``scan_in[3]`` and ``scan_in[4]`` reach their chains' first flops with no buffer
-     - the chains are stitched after the ports are buffered, and these two ports had no load before stitching
-   * - ``clock-report``, the project's clock report
-     - clk_core insertion 3.997 ns against 3.5 ns
-     - the far leaves' distance from the clk_core pin (below)
+   * - ``check-views``, the view check
+     - up to 0.038 ns on every clk_cfg port, 0.341 ns on ``cfg_addr[11]`` hold and 0.119 ns on ``fm_req_ready`` setup at ss_100C_1v60
+     - the clk_cfg pin's net, 0.250 pF before the first cell of its tree, is lumped at the pin in the models (above); the two inputs have not been traced
 
-The clock report of route 2 also misses one target. The latest clk_core arrival is 3.997 ns against the specification's 3.5 ns at ss_100C_1v60, while the skew of 0.532 ns meets its limit. The far clk_core leaves lie 2.3 to 2.8 mm from the clk_core pin, and every path to them takes six or seven stages of 0.45 to 0.8 ns at the slow corner. Three different clock trees have missed this limit.
-
-``scan_in[3]`` meets hold inside the block by 0.004 ns at the fast corner, and it and ``scan_in[4]`` have no input buffer, so their capacitance, setup and hold in the models will change when each gets one. The models and the mean insertions will move when these items close.
+In the models of release 1.0, the scan inputs carry setup arcs timed at the core period in ``func``; a parent should time the scan ports in ``shift`` only, as the next views will have them.
