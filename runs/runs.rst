@@ -429,7 +429,7 @@ Each run was made from a clean build folder of the commit named, at four threads
      - signed: GDS, hand-off views, ``signoff run`` in both modes at every corner, own checks
      - -0.113 ns in func at ss (sign-off, ``scan_in[4]`` to its chain's first scan-data pin); +0.038 ns on every other path; -0.404 ns extracted before the repair stage
      - 1 endpoint (sign-off); 59 before the repair stage
-     - +0.41 ns or more in func at ss (sign-off)
+     - +0.41 ns in func at ss (the repair stage's check)
      - +0.094 ns at ff (sign-off, both modes)
      - 0 after 31 extra iterations (15.34%)
      - 0 (router); DRC and LVS pass
@@ -437,7 +437,7 @@ Each run was made from a clean build folder of the commit named, at four threads
      - Routes 7 and 8: the SRAM read nets' buffer chains
    * - route 9
      - 07a41ec (clean clone, ``make signoff``)
-     - started; scan inputs false for setup in func, ports timed again in the repair stage
+     - global routing passed, detailed routing under way; scan inputs false for setup in func, ports timed again in the repair stage
      - not read
      - not read
      - not read
