@@ -9,7 +9,10 @@ set db [ord::get_db]
 set leaf_sinks [expr {[info exists ::env(CLOCK_LEAF_SINKS)] ? $::env(CLOCK_LEAF_SINKS) : 40}]
 set core_fanouts [expr {[info exists ::env(CLOCK_CORE_FANOUTS)] ? $::env(CLOCK_CORE_FANOUTS) : {4 4 3}}]
 set vid_fanouts [expr {[info exists ::env(CLOCK_VID_FANOUTS)] ? $::env(CLOCK_VID_FANOUTS) : {sides 3}}]
-set cfg_fanouts [expr {[info exists ::env(CLOCK_CFG_FANOUTS)] ? $::env(CLOCK_CFG_FANOUTS) : {2}}]
+# clk_cfg: one branch from a buffer at the pin, then two; with two branches
+# from the pin, each first buffer stood halfway to the register file, and the
+# pin's net held 0.250 pF (route 8), which the hand-off models lump at the pin
+set cfg_fanouts [expr {[info exists ::env(CLOCK_CFG_FANOUTS)] ? $::env(CLOCK_CFG_FANOUTS) : {1 2}}]
 set ::trunk_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
 set ::leaf_master [$db findMaster [expr {[info exists ::env(CLOCK_LEAF_BUFFER)] ? $::env(CLOCK_LEAF_BUFFER) : "sky130_fd_sc_hd__clkbuf_16"}]]
 set ::leaf_flops [expr {[info exists ::env(CLOCK_LEAF_FLOPS)] ? $::env(CLOCK_LEAF_FLOPS) : 16}]
