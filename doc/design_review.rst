@@ -360,7 +360,7 @@ Route 3 (clean checkout of 70efeca) and route 4 (the flow of 1e54624) were read 
      - Setup slack at the tree stage was +0.003 ns on placement parasitics, so the repair after routing carries the whole margin.
      - minor
      - The margin was lost to the repair after placement, which buffered each SRAM read-data net at the macro's 27.6 fF output limit over its whole length (18 buffers on 1.4 mm, about 4.2 ns of a 6.67 ns half cycle, runs/back_12.rst). A buffer now stands beside each SRAM pin ahead of that repair. Route 8 then met setup after its tree stage, ended global routing at -0.051 ns on one scan-data endpoint (route 6: -1.465 ns on 20), and read -0.404 ns extracted before its repair stage, in the lookup's tag compare, with the SRAM read paths at -0.272 ns; its scan inputs' hold at ff on the routed database is +0.296 ns or more.
-     - The ten worst setup and hold paths by class of route 8's repaired database, at ss and ff in both modes, with each scan input's hold (+0.298 ns or more at ff), in runs/back_12.rst. Route 8 missed setup by 0.113 ns on one path, from ``scan_in[4]`` to its chain's first scan-data pin, which the functional constraints timed at the core period and which the repair stage read from stale port references; route 9 takes the scan inputs as false for setup in ``func`` and times ports again in the repair stage.
+     - The ten worst setup and hold paths by class of route 8's repaired database, at ss and ff in both modes, with each scan input's hold (+0.298 ns or more at ff), in runs/back_12.rst. Route 8 missed setup by 0.113 ns on one path, from ``scan_in[4]`` to its chain's first scan-data pin, which the functional constraints timed at the core period and which the repair stage read from stale port references; route 10 takes the scan inputs as false for setup in ``func`` and times ports again in the repair stage.
    * - G5
      - The view check's flat side took each clock's mean insertion from a procedure inside the Tcl file that the sign-off command supplies for constraints (``::clock_arrival::latencies``). The command does not document it, so a change inside the command could move or break the check's insertion figures with nothing changed in the project.
      - minor

@@ -433,7 +433,21 @@ The own checks ended at 23:25 UTC (``make signoff`` exit 2): provenance, scan sh
 - ``check-views``, in ``signoff/pending``: 326 of 1,216 slacks differ from flat timing by more than 20 ps at ss_100C_1v60, every one on a clk_cfg port (0.034 to 0.038 ns) or on ``fm_req_ready`` (0.119 ns), worst ``cfg_addr[11]`` hold at 0.341 ns; the LEF matches the GDS (runs/release_1_0.rst).
 - ``eco-check``, on the setup endpoint; now in ``signoff/pending``.
 
-Route 9
--------
+Routes 9 and 10
+---------------
 
-Route 9 is ``make signoff`` in a fresh clone of main at commit 07a41ec (``/var/cache/cobarin_run9``), started at 22:02 UTC with an empty build folder, at the flow's pinned thread counts. It carries the two changes for the setup miss (the scan inputs false for setup in ``func``, backed by the scan-input check; ports timed again in the repair stage) and the named report of the antenna step's fallback route. Its own checks will run with the floorplan check of f7cf518, which changes no stage input. Its tree stage ended at 22:26 and its global routing at 22:56; its detailed routing was under way when this record was written.
+Route 9 is ``make signoff`` in a fresh clone of main at commit 07a41ec (``/var/cache/cobarin_run9``), started at 22:02 UTC with an empty build folder, at the flow's pinned thread counts. It carries the two changes for the setup miss (the scan inputs false for setup in ``func``, backed by the scan-input check; ports timed again in the repair stage) and the named report of the antenna step's fallback route. Its tree stage ended at 22:26 (setup repaired to +0.075 ns on placement parasitics, 82 hold buffers) and its global routing at 22:56.
+
+The view check's clk_cfg offset then pointed at the clk_cfg tree. ``flow/clock_trunk.tcl`` built it with two branches from the pin, each with one repeater halfway to the register file in the logic block (``clk_cfg_trunk_0_r1`` and ``clk_cfg_trunk_1_r1`` at about y = 1,140 um, the pin at the south edge), so the pin's net ran about 1.1 mm to each: 0.243 pF on route 9's tree-stage database with the flow's wire RC, against 0.250 pF in route 8's models. On route 8's final database, under the block's own constraints at ss_100C_1v60, the clk_cfg pin sees a 0.654 ns slew. The tree stage was run again on a copy of route 9's placed database with ``CLOCK_CFG_FANOUTS="1 2"`` (one branch from a buffer at the pin, then two), on placement parasitics at ss_100C_1v60:
+
+==========================================  ==============  ==============
+Figure                                      Two branches    One, then two
+==========================================  ==============  ==============
+clk_cfg pin net                             0.243 pF        0.016 pF
+delay at the pin (clkbuf_8 driver)          0.524 ns        0.047 ns
+clk_cfg at the last trunk buffer            2.104 ns        1.662 ns
+setup after the stage's repair              +0.075 ns       +0.075 ns
+hold buffers inserted                       82              51
+==========================================  ==============  ==============
+
+Commit 5c97eb0 makes that the default. It changes the tree stage, which route 9 had passed, so route 9 was stopped in detailed routing at 23:49 UTC and route 10 started from an empty build folder at 5c97eb0 (``/var/cache/cobarin_run10``) at 23:49, with all three changes. Its own checks will run with the floorplan check of f7cf518, which is in its commit.

@@ -273,7 +273,7 @@ Open items
      - Cause
    * - Setup, func, ss_100C_1v60 (``signoff/pending``)
      - -0.113 ns on 1 of 15,797 endpoints, ``scan_in[4]`` to ``u_out.storage[15][4]/SCD``
-     - the functional constraints timed the scan inputs at the core period with a 10 ns input delay, 3.3 ns for 2 mm from the south edge, though the interface budgets no scan port in ``func``; the repair stage timed ports from reference pins written before routing, 0.133 ns off the routed mean on this path. Route 9 (07a41ec) takes the scan inputs as false for setup in ``func`` and times ports again in the repair stage
+     - the functional constraints timed the scan inputs at the core period with a 10 ns input delay, 3.3 ns for 2 mm from the south edge, though the interface budgets no scan port in ``func``; the repair stage timed ports from reference pins written before routing, 0.133 ns off the routed mean on this path. Route 10 (5c97eb0) takes the scan inputs as false for setup in ``func`` and times ports again in the repair stage
    * - The repair stage's check (``eco-check``)
      - the same endpoint
      - as above

@@ -6,7 +6,7 @@ Cobarin-WRP is the displacement-map warp engine for one channel of a broadcast D
 
 The picture is the final database of route 8 (`6_final.odb`), the decisive `make signoff` run of commit eb1fc9b (runs/back_12.rst), drawn by `flow/picture.tcl` and `flow/picture.py`: the standard cells (blue) in one block under the north edge around the clk_core, clk_vid and frame-memory pins, with the clock tree's buffers and gates (orange) among them and along the macros' clock pins; the cache banks as a 2x2 group south of it with a 200 um middle channel and a 100 um row channel (shaded, where placement is held to 40% density); the pixel FIFO macros under the cache banks and the line buffers in columns at the west and east edges. Macro pins are red, signal pins green, and the supply pins (purple) line the west and east edges.
 
-**Status: not signed off.** Release 1.0 is route 8's hand-off, with one setup endpoint and the view check open. Route 8 ran `make signoff` from an empty build folder in a fresh clone, to GDS, hand-off views, `signoff run` in both modes at every corner and the own checks (runs/back_12.rst, runs/release_1_0.rst). Sign-off fails on one design item: setup in `func` at ss_100C_1v60 misses by 0.113 ns on one of 15,797 endpoints, from `scan_in[4]` to the first scan-data pin of chain 4, 2 mm from the scan pins on the south edge; every other path has +0.038 ns or more. Its other failures were bookkeeping that the new floorplan left stale: pending rows for slew, capacitance and port buffers, which now pass and are removed, and the record of route 2's figures, renewed from route 8 in `runs/signoff.csv`. Hold, slew, capacitance, port buffers, clock insertion and skew, port skew, IR drop, DRC, LVS, antennas and the logic checks pass. Of the own checks, the view check fails on the clk_cfg ports, whose pin net the models lump at the pin, and the floorplan check failed for want of a walk through the built tree (fixed since). Route 9 (commit 07a41ec) carries the fix of the setup miss and runs in its own clone: the interface budgets no scan port in `func`, so the functional constraints take the scan inputs as false for setup, which the scan check backs by failing on a scan input that reaches anything but scan-data pins; and the repair stage times ports from the routed tree's mean clock arrival, as its check does.
+**Status: not signed off.** Release 1.0 is route 8's hand-off, with one setup endpoint and the view check open. Route 8 ran `make signoff` from an empty build folder in a fresh clone, to GDS, hand-off views, `signoff run` in both modes at every corner and the own checks (runs/back_12.rst, runs/release_1_0.rst). Sign-off fails on one design item: setup in `func` at ss_100C_1v60 misses by 0.113 ns on one of 15,797 endpoints, from `scan_in[4]` to the first scan-data pin of chain 4, 2 mm from the scan pins on the south edge; every other path has +0.038 ns or more. Its other failures were bookkeeping that the new floorplan left stale: pending rows for slew, capacitance and port buffers, which now pass and are removed, and the record of route 2's figures, renewed from route 8 in `runs/signoff.csv`. Hold, slew, capacitance, port buffers, clock insertion and skew, port skew, IR drop, DRC, LVS, antennas and the logic checks pass. Of the own checks, the view check fails on the clk_cfg ports, whose pin net the models lump at the pin, and the floorplan check failed for want of a walk through the built tree (fixed since). Route 10 (commit 5c97eb0), `make signoff` from an empty build folder in its own clone, carries the fixes: the interface budgets no scan port in `func`, so the functional constraints take the scan inputs as false for setup, which the scan check backs by failing on a scan input that reaches anything but scan-data pins; the repair stage times ports from the routed tree's mean clock arrival, as its check does; and the clk_cfg tree starts with a buffer at its pin. Route 9, started with the first two, was stopped in detailed routing for it.
 
 The RTL was frozen at commit 74114d6 and changed twice since, each for a reason from a report or a review: the lookup's stall is registered behind a one-entry skid register (signoff 2's worst setup path), and the map reader realigns map lines on `map_line_start` (review of the first routed pass). Both are recorded in `runs/freeze.rst`. The outline goal in the limits is a die area of at most 7,690,000 um2, derived in the specification (Floorplan); the die is 3,274.74 x 2,339.2 um (1.400:1, 7,660,272 um2).
 
@@ -67,13 +67,13 @@ Three trees missed the clk_core insertion limit on the previous floorplan, each 
 Closed, on route 8's final database: hold in both modes at every corner; slew, capacitance and port buffers, which route 2 missed (its 650 slew pins came from diodes added after the slew repair and from input nets far from their buffers; the repair stage now repairs slew again on its own extraction after its antenna rounds, and every input has a buffer at its pin); clk_core insertion (3.247 ns against 3.5 ns), which three trees missed on the previous floorplan before the floorplan was redesigned around the clk_core pin (runs/floorplan_1.rst); clk_vid insertion (1.822 ns against 3.0 ns) with its pin on the north edge; both skews; the port registers against the mean; IR drop, DRC, LVS, antennas, equivalence, crossings, structure, bench, coverage and mutants. The floorplan check holds the macro sides, clock pin budgets, register reach and the 1.400:1 outline in CI. The half-cycle SRAM read paths, which missed by up to 1.465 ns on route 6, have +0.057 ns: the repair after placement had buffered each read net at the SRAM output's limit over its whole length, and a buffer beside each SRAM pin now comes first (runs/back_12.rst).
 
 Open:
-- Setup in `func` at ss_100C_1v60: -0.113 ns from `scan_in[4]` to the first scan-data pin of chain 4 (`signoff/pending`). The functional constraints timed the scan inputs at the core period with a 10 ns input delay, which leaves 3.3 ns for 2 mm from the south edge; the interface gives the scan ports no functional budget. The repair stage did not see the path, because it timed ports from reference pins written before routing, 0.133 ns off the routed tree's mean on this path. Both are changed for route 9 (commit 07a41ec): the scan inputs are false for setup in `func` (hold stays checked, and the scan check fails if a scan input reaches anything but scan-data pins), and the repair stage times ports again from the routed tree. Route 9 started from an empty build folder and continues in its own clone.
+- Setup in `func` at ss_100C_1v60: -0.113 ns from `scan_in[4]` to the first scan-data pin of chain 4 (`signoff/pending`). The functional constraints timed the scan inputs at the core period with a 10 ns input delay, which leaves 3.3 ns for 2 mm from the south edge; the interface gives the scan ports no functional budget. The repair stage did not see the path, because it timed ports from reference pins written before routing, 0.133 ns off the routed tree's mean on this path. Both are changed for route 10 (commit 5c97eb0): the scan inputs are false for setup in `func` (hold stays checked, and the scan check fails if a scan input reaches anything but scan-data pins), and the repair stage times ports again from the routed tree. Route 10 started from an empty build folder and continues in its own clone.
 - The repair stage's check fails on the same path (`eco-check` in `signoff/pending`).
 - The sign-off run's record check fails against route 2's figures, which the new floorplan moved (cell area +11%, wire length +29%, power +8%, setup slack); `runs/signoff.csv` now holds route 8's figures, renewed with `signoff run --record` on its database.
 - Routing in the logic block: global routing needs 31 to 37 extra iterations to remove overflow there (route 8: 31 and 33), while the cache group's channels read 0.5 to 0.8 of their capacity (doc/figures/congestion.png).
 - Margins are thin: +0.038 ns on the lookup's allocation paths and +0.057 ns on the SRAM read data at ss_100C_1v60, +0.094 ns of hold at ff_n40C_1v95.
 - The global router writes a congestion report under a freed file name when a route names none; the antenna step's fallback route now names its report (route 9 on).
-- The hand-off views fail the view check on the clk_cfg ports and two inputs (above; `signoff/pending`). The clk_cfg pin's net carries 0.250 pF before the first cell of its tree (clk_core's 0.028 pF), which the models lump at the pin, so the parent's clock driver is slower with the models than in flat timing; the clk_cfg tree needs its first buffer at its pin, a change to the tree stage that neither route 8 nor route 9 has. `cfg_addr[11]` and `fm_req_ready` have not been traced.
+- The hand-off views fail the view check on the clk_cfg ports and two inputs (above; `signoff/pending`). The clk_cfg pin's net carries 0.250 pF before the first cell of its tree (clk_core's 0.028 pF), which the models lump at the pin, so the parent's clock driver is slower with the models than in flat timing; route 10's clk_cfg tree starts with a buffer at the pin, which at the tree stage of route 9's placed database cut the pin's net to 0.016 pF. `cfg_addr[11]` and `fm_req_ready` have not been traced.
 - The own floorplan check failed on the final database for want of a walk through the tree; fixed, and passing when run directly, but not yet in a whole `make signoff`.
 
 ## Release 1.0
