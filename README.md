@@ -72,7 +72,7 @@ Open:
 - The sign-off run's record check fails against route 2's figures, which the new floorplan moved (cell area +11%, wire length +29%, power +8%, setup slack); `runs/signoff.csv` now holds route 8's figures, renewed with `signoff run --record` on its database.
 - Routing in the logic block: global routing needs 31 to 37 extra iterations to remove overflow there (route 8: 31 and 33), while the cache group's channels read 0.5 to 0.8 of their capacity (doc/figures/congestion.png).
 - Margins are thin: +0.038 ns on the lookup's allocation paths and +0.057 ns on the SRAM read data at ss_100C_1v60, +0.094 ns of hold at ff_n40C_1v95.
-- The global router writes a congestion report under a freed file name when a route names none; the antenna step's fallback route now names its report (route 9 on).
+- The global router writes a congestion report under a freed file name when a route names none; the antenna step's fallback route names its report from commit 07a41ec on.
 - The hand-off views fail the view check on the clk_cfg ports and two inputs (above; `signoff/pending`). The clk_cfg pin's net carries 0.250 pF before the first cell of its tree (clk_core's 0.028 pF), which the models lump at the pin, so the parent's clock driver is slower with the models than in flat timing; route 10's clk_cfg tree starts with a buffer at the pin, which at the tree stage of route 9's placed database cut the pin's net to 0.016 pF. `cfg_addr[11]` and `fm_req_ready` have not been traced.
 - The own floorplan check failed on the final database for want of a walk through the tree; fixed, and passing when run directly, but not yet in a whole `make signoff`.
 
