@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is the hand-off of route 8, the decisive ``make signoff`` run of the closure's third round (runs/back_12.rst), made from an empty build folder in a fresh clone of main (``/var/cache/cobarin_run8``), at the flow's pinned thread counts. Its database is ``6_final.odb`` with SHA-1 5d6b22a466905c6badbdca421de7b659ffe87269. The hand-off record names commit eb1fc9b; every stage's inputs in the record equal that commit's files. The own checks ran at 7d9d0ad, which differs from eb1fc9b only in the scan check and documents.
+Release 1.0 is the hand-off of route 8, the decisive ``make signoff`` run of the closure's third round (runs/back_12.rst), made from an empty build folder in a fresh clone of main (``/var/cache/cobarin_run8``), at the flow's pinned thread counts. Its database is ``6_final.odb`` with SHA-1 5d6b22a466905c6badbdca421de7b659ffe87269. The hand-off record names commit eb1fc9b; every stage's inputs in the record equal that commit's files. The own checks ran at 7d9d0ad, which differs from eb1fc9b only in the scan check and documents. ``make check-views VIEWS_RUN=/var/cache/cobarin_run8/build`` in a checkout of eb1fc9b itself, from 23:54 to 23:57 UTC, compared the run's record with that checkout, took the run's own views and gave the same verdict and figures as the own check (1,164 failing lines, worst -0.341 ns), so the hand-off and the view check stand at one commit, eb1fc9b.
 
 The release is not signed off. ``signoff run --release`` ends in SIGNOFF FAIL, on one setup endpoint in ``func`` at ss_100C_1v60 and on the record and pending rows that the new floorplan left behind. Everything below is from route 8.
 

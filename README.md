@@ -78,7 +78,7 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is route 8's hand-off: the views of `6_final.odb` (SHA-1 5d6b22a4) made at commit eb1fc9b, with `signoff run --release` and the own checks on the same database (runs/release_1_0.rst, which lists each view's checksum). It is not signed off: the release run ends in SIGNOFF FAIL on the setup endpoint and the stale pending rows and record described above, and the view check fails on the clk_cfg ports. `git checkout eb1fc9b && make signoff` rebuilds it from a clean checkout; route 8 ran for about 7 hours 10 minutes at the flow's pinned thread counts, of which about 2 hours went to stage attempts that stopped and were repeated, so a run without a stop takes about 5 hours 10 minutes (runs/release_1_0.rst).
+Release 1.0 is route 8's hand-off: the views of `6_final.odb` (SHA-1 5d6b22a4) made by `make handoff` at commit eb1fc9b and checked by `make check-views VIEWS_RUN=...` at the same commit, with `signoff run --release` and the own checks on the same database (runs/release_1_0.rst, which lists each view's checksum). It is not signed off: the release run ends in SIGNOFF FAIL on the setup endpoint and the stale pending rows and record described above, and the view check fails on the clk_cfg ports. `git checkout eb1fc9b && make signoff` rebuilds it from a clean checkout; route 8 ran for about 7 hours 10 minutes at the flow's pinned thread counts, of which about 2 hours went to stage attempts that stopped and were repeated, so a run without a stop takes about 5 hours 10 minutes (runs/release_1_0.rst).
 
 Run records are in `runs/`, with the table of runs in `runs/runs.rst`.
 
