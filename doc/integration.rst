@@ -176,7 +176,7 @@ The three clocks are asynchronous to each other. The block's constraints drive e
 
 Every port budget counts from the mean arrival of the port's clock at the block's registers, not from the clock pin. The mean from the pin is the average over all registers of the clock of the midpoint between early and late arrival, with the constraints' 5% derates. It is the same in both modes. The constraints' own mean adds the clkbuf_8 that they put ahead of the pin.
 
-.. list-table:: Mean insertion (route 2, the models' clock tree paths; with driver: "signoff 3")
+.. list-table:: Mean insertion (route 8, release 1.0: the models' clock tree paths; with driver: route 8's sign-off)
    :header-rows: 1
    :widths: 16 28 14 14 14 14
 
@@ -188,42 +188,42 @@ Every port budget counts from the mean arrival of the port's clock at the block'
      - Registers
    * - clk_core
      - from the pin
-     - 3.492 ns
-     - 1.919 ns
-     - 1.262 ns
+     - 2.856 ns
+     - 1.554 ns
+     - 1.021 ns
      - 5,289 flops
    * - clk_core
      - with the clkbuf_8
-     - 3.553 ns
-     - 1.957 ns
-     - 1.288 ns
+     - 2.927 ns
+     - 1.595 ns
+     - 1.051 ns
      -
    * - clk_vid
      - from the pin
-     - 1.963 ns
-     - 1.111 ns
-     - 0.745 ns
+     - 1.513 ns
+     - 0.851 ns
+     - 0.569 ns
      - 695 flops
    * - clk_vid
      - with the clkbuf_8
-     - 2.019 ns
-     - 1.145 ns
-     - 0.769 ns
+     - 1.587 ns
+     - 0.895 ns
+     - 0.601 ns
      -
    * - clk_cfg
      - from the pin
-     - 1.201 ns
-     - 0.677 ns
-     - 0.452 ns
+     - 2.347 ns
+     - 1.296 ns
+     - 0.834 ns
      - 236 flops
    * - clk_cfg
      - with the clkbuf_8
-     - 1.418 ns
-     - 0.806 ns
-     - 0.541 ns
+     - 2.788 ns
+     - 1.571 ns
+     - 1.037 ns
      -
 
-The clock report of route 2 gives the spread around these means at the slow corner, as the latest arrival with the late derate and the clkbuf_8: clk_core 3.488 to 3.997 ns over all regions (the frame-memory port registers 3.534 to 3.997 ns), clk_vid 2.075 to 2.233 ns and clk_cfg 1.436 to 1.570 ns. The clk_core skew of 0.532 ns meets the specification's limit of 0.6 ns, but the latest clk_core arrival misses its insertion limit of 3.5 ns and stands in the open items. Of the clk_core flops, 97.1% are behind a regional clock gate.
+The clock report of route 8 gives the spread around these means at the slow corner, as the latest arrival with the late derate and the clkbuf_8: clk_core 2.838 to 3.247 ns over all regions (the frame-memory port registers 2.862 to 3.240 ns), clk_vid 1.505 to 1.822 ns and clk_cfg 2.842 to 3.038 ns. The clk_core skew of 0.409 ns and the clk_vid skew of 0.317 ns meet the specification's limits of 0.6 and 0.5 ns, and the latest arrivals meet the insertion limits of 3.5 and 3.0 ns. Of the clk_core flops, 97.1% are behind a regional clock gate. clk_cfg takes 0.44 ns at ss_100C_1v60 from the clkbuf_8 to the pin, against 0.07 ns for clk_core, because its pin's net carries 0.250 pF (Hand-off views); route 10 buffers it at the pin.
 
 The parent's clock tree must deliver each clock to the registers on the far side of each interface at the block's pin arrival plus the mean insertion from the pin: the frame-memory arbiter's request and response registers on clk_core, the video source's and the output receiver's registers on clk_vid, and the register master's on clk_cfg. A difference between the two arrivals comes straight out of the port budget, in setup one way and in hold the other. The timing models carry the mean from the pin as both the minimum and the maximum clock tree path of each clock pin, because a tree builder that balances a macro's clock pin by its clock tree path (OpenROAD's does) then aligns the parent's registers to the block's mean.
 
