@@ -140,7 +140,7 @@ Signal pins are 1.0 um long and straddle the outline by 0.5 um, as the flow plac
 
 The obstruction covers the whole outline on li1 and met1 to met5, because the block's cells, macros and routing fill met1 to met4 and its supply straps run on met5. Each pin keeps a gap of its layer's spacing in the obstruction so that the parent can reach it from outside. Nothing can be routed over the block. Input pins carry the gate area and output pins the diffusion area of the cells on their nets for the parent's antenna check.
 
-An input pin's capacitance in the models is that of its whole net inside the block, wire included. It reaches 0.21 pF on ``cfg_wdata`` and ``cfg_addr``, 0.16 pF on ``fm_rsp_data``, 0.13 pF on ``fm_rsp_valid`` and 0.10 pF on ``scan_in`` at ss_100C_1v60 (route 2), because several input nets run far from their pins before the first cell.
+An input pin's capacitance in the models is that of its whole net inside the block, wire included. With a buffer at every data pin it is at most 0.041 pF on route 8 (``cfg_addr[6]``; 0.005 to 0.03 pF on the others), and 0.028 pF on ``clk_core`` and 0.029 pF on ``clk_vid``, but 0.250 pF on ``clk_cfg``, whose tree starts 1.1 mm from its pin (Hand-off views). On route 2 it reached 0.21 pF on ``cfg_wdata`` and ``cfg_addr``, whose nets ran far from their pins before the first cell.
 
 ``fm_req_addr[7:0]`` are tied to 0.
 
