@@ -450,4 +450,4 @@ setup after the stage's repair              +0.075 ns       +0.075 ns
 hold buffers inserted                       82              51
 ==========================================  ==============  ==============
 
-Commit 5c97eb0 makes that the default. It changes the tree stage, which route 9 had passed, so route 9 was stopped in detailed routing at 23:49 UTC and route 10 started from an empty build folder at 5c97eb0 (``/var/cache/cobarin_run10``) at 23:49, with all three changes. Its own checks will run with the floorplan check of f7cf518, which is in its commit.
+Commit 5c97eb0 makes that the default. It changes the tree stage, which route 9 had passed, so route 9 was stopped in detailed routing at 23:49 UTC and route 10 started from an empty build folder at 5c97eb0 (``/var/cache/cobarin_run10``) at 23:49, with all three changes. Its own checks will run with the floorplan check of f7cf518, which is in its commit. Its tree stage ended at 00:14 on 2026-12-22 with the test's figures (51 hold buffers, the clk_cfg trunk from a buffer at the pin), and its global routing was under way when this record was written.

@@ -448,12 +448,12 @@ Each run was made from a clean build folder of the commit named, at four threads
      - Routes 7 and 8: the SRAM read nets' buffer chains
    * - route 10
      - 5c97eb0 (clean clone, ``make signoff``)
-     - started; scan inputs false for setup in func, ports timed again in the repair stage, clk_cfg buffer at its pin
-     - not read
-     - not read
+     - tree stage passed, global routing under way; scan inputs false for setup in func, ports timed again in the repair stage, clk_cfg buffer at its pin
+     - +0.075 ns at the tree stage (placement parasitics)
+     - 0 at the tree stage
      - not read
      - not read
      - not read
      - not run
-     - not read
+     - 51 hold buffers at the tree stage
      - Routes 7 and 8: the SRAM read nets' buffer chains
