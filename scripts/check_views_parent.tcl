@@ -43,10 +43,15 @@ proc parent_constraints {sdc} {
 
 # {pin clock rf side} -> slack in ns, for every signal pin of the block
 # instance: inputs at the parent's driver, keyed by the launching clock, and
-# outputs at the parent's register, keyed by the block's clock
+# outputs at the parent's register, keyed by the block's clock.
+# Each figure is the worst endpoint slack of the timing checks on paths
+# through the parent's pin, as report_checks gives it. The required times
+# that the timer keeps at the parent's pin are not used: on route 8's flat
+# parent they put cfg_addr[11]'s hold 0.303 ns and fm_req_ready's setup
+# 0.113 ns above the worst path that report_checks found through the same
+# pin. Bounds by set_max_delay are left out, as the model leaves them out.
 proc parent_figures {instance} {
     sta::worst_slack_cmd max
-    sta::find_requireds
     set clock_names [lmap clock [all_clocks] {get_property $clock name}]
     set figures {}
     foreach pin [get_pins $instance/*] {
@@ -65,25 +70,42 @@ proc parent_figures {instance} {
         if {[llength $outside] != 1 || [sta::is_clock [lindex $outside 0]]} {
             continue
         }
+        set outside [lindex $outside 0]
         set port [get_property $pin lib_pin_name]
-        foreach vertex [[lindex $outside 0] vertices] {
+        # the clocks that launch paths through the pin, from its arrivals
+        set launches {}
+        foreach vertex [$outside vertices] {
             foreach rf {rise fall} {
                 foreach side {max min} {
                     set paths [$vertex path_iterator $rf $side]
                     while {[$paths has_next]} {
-                        set path [$paths next]
-                        set clock [lindex [$path tag] 3]
-                        set required [$path required]
-                        if {$clock ni $clock_names || abs($required) > 1.0} {
-                            continue
-                        }
-                        set slack [expr {1e9 * ($side eq "max" ? $required - [$path arrival] : [$path arrival] - $required)}]
-                        set key [list $port $clock $rf [expr {$side eq "max" ? "setup" : "hold"}]]
-                        if {![dict exists $figures $key] || $slack < [dict get $figures $key]} {
-                            dict set figures $key $slack
+                        set clock [lindex [[$paths next] tag] 3]
+                        if {$clock in $clock_names && $clock ni $launches} {
+                            lappend launches $clock
                         }
                     }
                     $paths finish
+                }
+            }
+        }
+        # find_timing_paths finds nothing with -from a clock and -through a
+        # pin, so the launching clock is read from each path; a pin that
+        # more than one clock reaches gets more paths to each endpoint
+        set count [expr {[llength $launches] > 1 ? 20 : 1}]
+        foreach rf {rise fall} {
+            foreach side {max min} {
+                set ends [find_timing_paths -${rf}_through $outside -path_delay $side \
+                    -group_path_count 5 -endpoint_path_count $count]
+                foreach end $ends {
+                    set clock [lindex [[$end path] tag] 3]
+                    if {$clock ni $launches || ![$end is_check] || [$end is_path_delay]} {
+                        continue
+                    }
+                    set slack [expr {1e9 * [$end slack]}]
+                    set key [list $port $clock $rf [expr {$side eq "max" ? "setup" : "hold"}]]
+                    if {![dict exists $figures $key] || $slack < [dict get $figures $key]} {
+                        dict set figures $key $slack
+                    }
                 }
             }
         }
