@@ -45,7 +45,7 @@ The tolerance is 20 ps. A model that is right still differs from the flat timing
 
 ``make check-views-case`` shows the check fail on a pin moved 10 um along its edge in the abstract, on a clk_core period of 15 ns in the functional constraints and on ``out_valid``'s clock-to-output tables made 10% slower in the functional model at ss_100C_1v60, which is 0.36 ns. The check also holds the abstract's outline and pins to the GDS, its obstructions to the outline and the checksums in ``PROVENANCE`` to the files.
 
-.. list-table:: View check on the route 8 views (release 1.0), worst difference, model minus flat
+.. list-table:: View check on the route 8 views (release 1.0), worst difference, model minus flat, check of commit 6d57a43
    :header-rows: 1
    :widths: 16 14 20 20 16 14
 
@@ -57,26 +57,28 @@ The tolerance is 20 ps. A model that is right still differs from the flat timing
      - Figures over 20 ps, of 1,216
    * - ss_100C_1v60
      - func, shift
-     - -0.119 / -0.341 ns
+     - +0.034 / -0.038 ns
      - -0.038 / +0.034 ns
      - +0.003 ns
-     - 326
+     - 324
    * - tt_025C_1v80
      - func, shift
-     - -0.066 / -0.194 ns
+     - +0.021 / -0.023 ns
      - -0.023 / +0.021 ns
      - -0.003 ns
-     - 242
+     - 204
    * - ff_n40C_1v95
      - func, shift
-     - -0.041 / -0.122 ns
+     - +0.009 / -0.010 ns
      - -0.010 / +0.009 ns
      - -0.008 ns
-     - 14
+     - 0
 
-The route 8 models fail the check, both modes alike, on the clk_cfg ports and on ``fm_req_ready``; every other pin agrees within the tolerance, and the LEF agrees with the GDS. Every clk_cfg port (``cfg_*``, ``scan_in[7]``, ``scan_out[7]``) differs by 0.034 to 0.038 ns at ss_100C_1v60 and 0.020 to 0.023 ns at tt_025C_1v80, in the sign of a later clk_cfg arrival at the registers with the models, while the insertion from the pin agrees within 0.003 ns. The clk_cfg pin's net carries 0.250 pF before the first cell of its tree (clk_core's and clk_vid's about 0.03 pF), since the tree's first repeaters stand halfway to the register file, about 1 mm from the pin. The models lump that capacitance at the pin, so the parent's clkbuf_8 is slower with them than in flat timing, where the net's resistance shields it. Until the clk_cfg tree gets its first buffer at the pin, a parent timed with these models sees clk_cfg ports up to 0.04 ns from the block's own timing at ss_100C_1v60. ``cfg_addr[8]`` to ``cfg_addr[11]``, ``cfg_wdata[11]``, ``cfg_wdata[14]`` (hold, up to 0.341 ns at ss_100C_1v60) and ``fm_req_ready`` (setup, 0.119 ns) differ by more and have not been traced; a parent must keep that much margin on them.
+The route 8 models fail the check at ss_100C_1v60 and tt_025C_1v80, both modes alike, on the clk_cfg ports only; every other pin agrees within the tolerance at every corner, ff_n40C_1v95 passes, and the LEF agrees with the GDS. Every clk_cfg port (``cfg_*``, ``scan_in[7]``, ``scan_out[7]``) differs by 0.020 to 0.038 ns at ss_100C_1v60 and up to 0.023 ns at tt_025C_1v80, in the sign of a later clk_cfg arrival at the registers with the models, while the insertion from the pin agrees within 0.003 ns. The clk_cfg pin's net carries 0.250 pF before the first cell of its tree (clk_core's and clk_vid's about 0.03 pF), since the tree's first repeaters stand halfway to the register file, about 1 mm from the pin. The models lump that capacitance at the pin, so the parent's clkbuf_8 is slower with them than in flat timing, where the net's resistance shields it. Until the clk_cfg tree gets its first buffer at the pin, a parent timed with these models sees clk_cfg ports up to 0.04 ns from the block's own timing at ss_100C_1v60.
 
-For comparison, route 2's models, on the previous floorplan, failed the check in both modes on long input nets lumped at the pin. There every output and every clock's insertion agreed within 12 ps, and 254 of the 304 pins within the tolerance. The 50 input pins out of tolerance at ss_100C_1v60 (22 of ``cfg_wdata``, 18 of ``fm_rsp_data``, four of ``cfg_addr``, three of ``scan_in``, ``cfg_we``, ``fm_req_ready`` and ``fm_rsp_valid``) are those whose nets run far inside the block before their first cell. On ``fm_rsp_data[2]`` the timer reduces the net of 0.157 pF to 0.021 pF at the pin and 0.136 pF behind 0.91 kOhm. The buf_4 adds about 3 ns per pF at ss_100C_1v60, and with the whole 0.157 pF lumped at the pin the model makes it 0.139 ns slower than the flat timing does. A parent timed with these models therefore sees setup on these pins up to 0.139 ns worse than it is and hold up to 0.125 ns better than it is. Until the models account for the nets' resistance, a parent must keep that much hold margin on these pins at ss_100C_1v60, 0.072 ns at tt_025C_1v80 and 0.050 ns at ff_n40C_1v95.
+Up to commit 6d57a43 the check took each parent figure from the required time that the timer keeps at the parent's pin, and at release 1.0 it reported ``cfg_addr[8]`` to ``cfg_addr[11]``, ``cfg_wdata[11]`` and ``cfg_wdata[14]`` (hold, up to 0.341 ns at ss_100C_1v60) and ``fm_req_ready`` (setup, 0.119 ns) out of tolerance as well. Traced on route 8's flat parent at ss_100C_1v60, those required times were wrong: they put ``cfg_addr[11]``'s hold at 2.608 ns where ``report_checks`` through the same pin finds 2.305 ns (to ``u_regs.cfg_rdata[30]``), and ``fm_req_ready``'s setup at 13.466 ns where it finds 13.353 ns; the models give 2.267 and 13.350 ns. The check now takes the worst endpoint slack of the timing checks through each parent pin (``find_timing_paths``), on both sides, and with it only the clk_cfg ports remain. The table above is ``make check-views VIEWS_RUN=...`` on route 8's own views in a checkout of eb1fc9b with ``scripts/check_views_parent.tcl`` of 6d57a43.
+
+For comparison, route 2's models, on the previous floorplan and by the check's earlier flat figures, failed the check in both modes on long input nets lumped at the pin. There every output and every clock's insertion agreed within 12 ps, and 254 of the 304 pins within the tolerance. The 50 input pins out of tolerance at ss_100C_1v60 (22 of ``cfg_wdata``, 18 of ``fm_rsp_data``, four of ``cfg_addr``, three of ``scan_in``, ``cfg_we``, ``fm_req_ready`` and ``fm_rsp_valid``) are those whose nets run far inside the block before their first cell. On ``fm_rsp_data[2]`` the timer reduces the net of 0.157 pF to 0.021 pF at the pin and 0.136 pF behind 0.91 kOhm. The buf_4 adds about 3 ns per pF at ss_100C_1v60, and with the whole 0.157 pF lumped at the pin the model makes it 0.139 ns slower than the flat timing does. A parent timed with these models therefore sees setup on these pins up to 0.139 ns worse than it is and hold up to 0.125 ns better than it is. Until the models account for the nets' resistance, a parent must keep that much hold margin on these pins at ss_100C_1v60, 0.072 ns at tt_025C_1v80 and 0.050 ns at ff_n40C_1v95.
 
 Pins
 ====
@@ -483,7 +485,7 @@ The block is not signed off. In route 8's sign-off (release 1.0), hold passes in
      - the same endpoint
      - the same
    * - ``check-views``, the view check
-     - up to 0.038 ns on every clk_cfg port, 0.341 ns on ``cfg_addr[11]`` hold and 0.119 ns on ``fm_req_ready`` setup at ss_100C_1v60
-     - the clk_cfg pin's net, 0.250 pF before the first cell of its tree, is lumped at the pin in the models (above); the two inputs have not been traced
+     - 0.020 to 0.038 ns on every clk_cfg port at ss_100C_1v60, up to 0.023 ns at tt_025C_1v80; ff_n40C_1v95 passes
+     - the clk_cfg pin's net, 0.250 pF before the first cell of its tree, is lumped at the pin in the models (above); the larger figures that release 1.0's check gave on ``cfg_addr[11]`` and ``fm_req_ready`` came from the check's own flat figures (above)
 
 In the models of release 1.0, the scan inputs carry setup arcs timed at the core period in ``func``; a parent should time the scan ports in ``shift`` only, as the next views will have them.

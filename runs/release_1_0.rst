@@ -261,6 +261,8 @@ clk_vid reaches its 695 registers at 1.505 to 1.822 ns (west 0.317 ns of skew, e
      - 14 of 1,216
      - fail
 
+After the release, the check's flat figures were traced (commit 6d57a43). They had been read from the required times that the timer keeps at each parent pin, and on route 8's flat parent at ss_100C_1v60 those put ``cfg_addr[11]``'s hold at 2.608 ns where ``report_checks`` through the same pin finds 2.305 ns, and ``fm_req_ready``'s setup at 13.466 ns where it finds 13.353 ns. With the worst endpoint slack through each pin instead, ``make check-views VIEWS_RUN=/var/cache/cobarin_run8/build`` in a checkout of eb1fc9b with the new ``scripts/check_views_parent.tcl`` gives 324 of 1,216 slacks over 20 ps at ss_100C_1v60 and 204 at tt_025C_1v80, every one on a clk_cfg port (0.020 to 0.038 ns), and none at ff_n40C_1v95 (worst 0.010 ns), in both modes. The tables above are the release's check as it ran.
+
 Open items
 ----------
 

@@ -42,7 +42,7 @@ Figures come from route 8's sign-off (`signoff run -j 8` of `make signoff` at co
 | Scan shift through every chain | pattern out after each chain's length | 8 chains, 6,220 flops through the final netlist, pass; fails on a broken chain, and on a scan input that reaches a functional pin | own checks, route 8 | met |
 | No control output unknown after reset | four-state simulation | no X or Z; fails on a flop without reset | own checks, route 8 | met |
 | Floorplan and outline | the floorplan targets | the own check at 7d9d0ad failed on the final database: it found no clk_core register, reading only the pin's net and the gates' outputs; with the walk through the tree (f7cf518), run directly on that database: pass, 5,289 registers, the furthest 1,415 um from the pin | own checks, route 8 | met; the own check's miss recorded |
-| Hand-off views | views agree with flat timing of a parent within 20 ps, LEF with GDS | 326 of 1,216 slacks at ss_100C_1v60 over 20 ps, on the clk_cfg ports (0.034 to 0.038 ns each, in the sign of a later clk_cfg arrival in the models, while the check's insertion figures agree within 0.003 ns) and on `fm_req_ready` (0.119 ns); worst `cfg_addr[11]` hold, 0.341 ns; LEF pins and outline as in the GDS; the check fails on a moved pin, a wrong clock period and a slowed output arc | `make check-views` in the own checks, route 8 | missed |
+| Hand-off views | views agree with flat timing of a parent within 20 ps, LEF with GDS | route 8: 324 of 1,216 slacks at ss_100C_1v60 and 204 at tt_025C_1v80 over 20 ps, all on the clk_cfg ports (0.020 to 0.038 ns each, in the sign of a later clk_cfg arrival in the models, while the check's insertion figures agree within 0.003 ns); ff_n40C_1v95 within 10 ps; LEF pins and outline as in the GDS; the check fails on a moved pin, a wrong clock period and a slowed output arc | `make check-views` of 6d57a43 on route 8's views | missed |
 | Repair-stage check | no setup, hold, slew or capacitance violation on a fresh extraction | func setup -0.113 ns on the scan input of chain 4; flow and shift pass | own checks, route 8 | missed |
 
 ### Clock report by region
@@ -73,7 +73,7 @@ Open:
 - Routing in the logic block: global routing needs 31 to 37 extra iterations to remove overflow there (route 8: 31 and 33), while the cache group's channels read 0.5 to 0.8 of their capacity (doc/figures/congestion.png).
 - Margins are thin: +0.038 ns on the lookup's allocation paths and +0.057 ns on the SRAM read data at ss_100C_1v60, +0.094 ns of hold at ff_n40C_1v95.
 - The global router writes a congestion report under a freed file name when a route names none; the antenna step's fallback route names its report from commit 07a41ec on.
-- The hand-off views fail the view check on the clk_cfg ports and two inputs (above; `signoff/pending`). The clk_cfg pin's net carries 0.250 pF before the first cell of its tree (clk_core's 0.028 pF), which the models lump at the pin, so the parent's clock driver is slower with the models than in flat timing; route 10's clk_cfg tree starts with a buffer at the pin, which at the tree stage of route 9's placed database cut the pin's net to 0.016 pF. `cfg_addr[11]` and `fm_req_ready` have not been traced.
+- The hand-off views fail the view check on the clk_cfg ports (above; `signoff/pending`). The clk_cfg pin's net carries 0.250 pF before the first cell of its tree (clk_core's 0.028 pF), which the models lump at the pin, so the parent's clock driver is slower with the models than in flat timing; route 10's clk_cfg tree starts with a buffer at the pin, which at the tree stage of route 9's placed database cut the pin's net to 0.016 pF. The larger differences that release 1.0's check reported on `cfg_addr[11]` (0.341 ns) and `fm_req_ready` (0.119 ns) came from the check's flat figures, which read the timer's required times at the parent's pins; the check now reads endpoint slacks (commit 6d57a43; integration notes, View check).
 - The own floorplan check failed on the final database for want of a walk through the tree; fixed, and passing when run directly, but not yet in a whole `make signoff`.
 
 ## Release 1.0
