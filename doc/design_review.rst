@@ -355,7 +355,7 @@ Route 3 (clean checkout of 70efeca) and route 4 (the flow of 1e54624) were read 
      - Global routing of route 4 needed 25 extra iterations; its last overflow lay at the top of the cache group's middle channel and along the upper banks' north edges.
      - major
      - Route 4's extraction showed what the detours cost: its clk_vid trunk, from a pin at the middle of the south edge to registers under the north edge, went round the west side of the cache banks for 3.0 mm and missed the clk_vid insertion limit (3.79 ns), and nets from the channel read up to 2.03 ns of slew. The clk_vid pin moved to the north edge above its registers, and the middle channel widened from 160 to 200 um. Route 5 and route 6 still needed more than 30 iterations, with their last overflow in the gcell rows that the upper banks' north edges cross, where the global router counts no vertical track. Global routing now runs 50 iterations and leaves any last overflow to the detailed router, and the flow's repair after it, whose incremental route stopped on overflow, was replaced by the project's own (runs/back_10.rst, runs/back_11.rst).
-     - The congestion picture of route 8's global route (``make doc/figures/congestion.png``, ``make congestion-case``; no overflow after 31 and 33 extra iterations, runs/back_12.rst), and the clock reports of routes 6 and 8 at their tree stage.
+     - The congestion picture of route 10's global route (``flow/congestion.tcl`` and ``flow/congestion.py`` run directly, the recipe of ``make doc/figures/congestion.png``; ``make congestion-case``; no overflow after 17, 18 and 16 extra iterations, runs/back_13.rst), and the clock reports of routes 6, 8 and 10 at their tree stage.
    * - G4
      - Setup slack at the tree stage was +0.003 ns on placement parasitics, so the repair after routing carries the whole margin.
      - minor

@@ -127,7 +127,7 @@ The clock report of route 8's ``4_cts.odb`` (placement parasitics with the flow'
 
 .. image:: ../doc/figures/congestion.png
 
-The congestion picture is ``flow/congestion.tcl`` and ``flow/congestion.py`` on route 8's ``5_1_grt.odb``, run directly so that no stamp of the run's folder changed. It counts 19 gcells over capacity by its own estimate, where the router ended with none, and 1,315 at capacity, all in the logic block; the cache group's middle channel reads 0.5 to 0.8.
+The congestion picture here was, until route 10 replaced it (runs/back_13.rst), ``flow/congestion.tcl`` and ``flow/congestion.py`` on route 8's ``5_1_grt.odb``, run directly so that no stamp of the run's folder changed. It counts 19 gcells over capacity by its own estimate, where the router ended with none, and 1,315 at capacity, all in the logic block; the cache group's middle channel reads 0.5 to 0.8.
 
 .. image:: ../doc/figures/routed.png
 

@@ -1,0 +1,59 @@
+Route 10: the decisive run of the closure's third round
+=======================================================
+
+Route 10 is ``make signoff`` in a fresh clone of main at commit 5c97eb0 (``/var/cache/cobarin_run10``), started at 23:49:22 UTC on 2026-12-21 with an empty build folder, at the flow's pinned thread counts. Against route 8 (runs/back_12.rst) it carries three changes:
+
+- the functional constraints take the scan inputs as false for setup (``set_false_path -setup -from [get_ports scan_in[*]]``): the interface gives the scan ports no functional budget and ``scan_en`` is 0 in ``func``, and the scan check (``scripts/scan_netlist.tcl``) fails when a scan input reaches anything but scan-data pins;
+- the repair stage sources the functional constraints again after reading the extraction, with the tree built, so that ports are timed from the routed tree's mean arrival, as its check times them;
+- the clk_cfg tree starts with one buffer at its pin and branches twice behind it (``flow/clock_trunk.tcl``), so that the pin's net no longer carries the 0.250 pF that the hand-off models lump at the pin.
+
+Stages and times
+----------------
+
+The run stopped at the end of one session while detailed routing was under way, and ``make signoff`` was started again at 01:05 UTC in the same clone and build folder with no file changed; make resumed at detailed routing, from the global route's database. At 01:51 UTC the clone moved to a1dc28b, which changed only documents, ``signoff/pending`` and the view check's ``scripts/check_views_parent.tcl``, none of them an input of a stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Stage
+     - Time (UTC)
+     - Result
+   * - SRAM views, synthesis
+     - 23:49 to 23:51
+     - 45,143 cells, as route 8
+   * - Floorplan, macros, taps, grid
+     - 23:51 to 23:52
+     - as route 8
+   * - Global placement
+     - 23:52 to 00:03 (11:29)
+     - no clk_core register beyond the reach of 1,450 um (furthest 1,404 um)
+   * - Repair after placement
+     - 00:03 to 00:11 (7:02)
+     - 297 port buffers back at their pins; 1,197 buffers inserted in 741 nets (route 8: 1,180 in 728)
+   * - Detailed placement, clock tree
+     - 00:11 to 00:14 (3:22)
+     - setup +0.075 ns after the tree's repair (placement parasitics); 51 hold buffers (route 8: 107); clk_cfg trunk of one buffer at the pin and two branches
+   * - Global routing
+     - 00:14 to 00:35 (21:08)
+     - no overflow after 17, 18 and 16 extra iterations in its three whole routes (route 8: 31 and 33), 15.42% usage; repair of timing ended at -0.061 ns on 3 endpoints in ``u_lookup``'s compare, 24 hold buffers; the last antenna repair left no violation for the detailed router
+   * - Detailed routing
+     - 00:35 to the session's end, again 01:05 to 02:08 (63:52)
+     - 0 violations after 12 iterations (34,981 after the first); two antenna rounds of the router added 70 diodes and 1, each routed again to 0 violations
+
+The tree stage's clock report (``scripts/clock_report.tcl`` run directly on ``4_cts.odb``, placement parasitics with the flow's wire RC, ss_100C_1v60, estimates)::
+
+    clk_core     gate   count     min    mean     max   count     min    mean     max    skew
+    all             -    5289   2.571   2.727   2.880      20   2.627   2.717   2.812   0.309
+    clk_cfg 236 sinks, insertion 2.147 to 2.333
+    PASS clk_core insertion: latest 2.880 ns, limit 3.5 ns
+    PASS clk_core skew: 0.309 ns over all regions and port registers, limit 0.6 ns
+    PASS clk_vid insertion: latest 1.667 ns, limit 3.0 ns
+    PASS clk_vid skew: west 0.117, east 0.082, whole 0.155 ns, limit 0.5 ns
+    PASS gated share: 97.1%, limit 85%
+
+The same script on route 8's ``4_cts.odb`` in the same session gives route 8's recorded 3.206 ns, so the difference is the tree's: route 10's trunk found its latest leaf at 2.859 ns (route 8: 3.194 ns) and added 180 delay buffers to balance it (route 8: 219). The placement differs from route 8's from global placement on, since the timing-driven placer reads the functional constraints, which now leave the scan inputs' setup out.
+
+.. image:: ../doc/figures/congestion.png
+
+The congestion picture is ``flow/congestion.tcl`` and ``flow/congestion.py`` run directly on route 10's ``5_1_grt.odb``, so that no stamp of the run's folder changed. By its own estimate 13 gcells are over capacity, where the router ended with none, and 1,364 at capacity, all in the logic block north of the cache group; the cache group's middle channel and the row channel read 0.5 to 0.9.
