@@ -276,6 +276,79 @@ proc repair_slew {} {
 repair_slew
 report_eco repaired
 
+# The detailed router can stop on a pin that it finds no access point for
+# (DRT-1231), on a net that the repair did not touch: route 10's first repair
+# stopped so on u_gate_ctrl.field_count[13]/RESET_B, 20% into its route. The
+# nets of each such pin's cell and of the cells beside it (four sites across,
+# one row up or down) then lose their wires too, and the route runs again.
+# When that removes no wire, or after five attempts, every signal wire is
+# removed and the whole design routed again on its guides; a stop after that,
+# or any other error, stops the stage.
+proc route_detailed {} {
+    set block [ord::get_db_block]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set reach_x [expr {4 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+    set whole 0
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set pins [lmap {- name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {set name}]
+        if {![string match *DRT-1231* $message] || ![llength $pins] || $whole} {
+            error $message
+        }
+        set nets [dict create]
+        foreach name $pins {
+            set slash [string last / $name]
+            set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                error "eco: the router names a pin of no cell: $name"
+            }
+            set box [$inst getBBox]
+            set x_low [expr {[$box xMin] - $reach_x}]
+            set x_high [expr {[$box xMax] + $reach_x}]
+            set y_low [expr {[$box yMin] - $row_height}]
+            set y_high [expr {[$box yMax] + $row_height}]
+            foreach other [$block getInsts] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] <= $x_low || [$other_box xMin] >= $x_high
+                    || [$other_box yMax] <= $y_low || [$other_box yMin] >= $y_high} continue
+                foreach term [$other getITerms] {
+                    set net [$term getNet]
+                    if {$net ne "NULL" && ![$net isSpecial]} {
+                        dict set nets [$net getName] $net
+                    }
+                }
+            }
+        }
+        set removed 0
+        dict for {name net} $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr removed
+            }
+        }
+        puts "eco: attempt $attempt, no access point for [join $pins {, }];\
+            [dict size $nets] nets at those cells and beside them, $removed wires removed"
+        # with nothing left to remove there, or after five attempts, the
+        # whole design is routed again
+        if {$removed == 0 || $attempt == 5} {
+            set removed 0
+            foreach net [$block getNets] {
+                if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr removed
+                }
+            }
+            puts "eco: all $removed remaining signal wires removed, the whole design routed again"
+            set whole 1
+        }
+    }
+}
+
 # The cells that a repair added or changed are legalized, and their nets and
 # their neighbours' nets are routed again, with rounds of antenna repair
 proc reroute_changes {} {
@@ -388,13 +461,13 @@ proc reroute_changes {} {
     puts "eco: [expr {[dict size $changed_nets] + [dict size $near_nets]}] nets to reroute,\
         [dict size $changed_nets] changed and [dict size $near_nets] beside, $removed wires removed after the global route"
 
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    route_detailed
 
     # rerouted long nets can break the antenna rule again
     set rounds 0
     while {[check_antennas] && $rounds < 3} {
         repair_antennas
-        detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+        route_detailed
         incr rounds
     }
 }
