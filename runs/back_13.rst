@@ -57,3 +57,15 @@ The same script on route 8's ``4_cts.odb`` in the same session gives route 8's r
 .. image:: ../doc/figures/congestion.png
 
 The congestion picture is ``flow/congestion.tcl`` and ``flow/congestion.py`` run directly on route 10's ``5_1_grt.odb``, so that no stamp of the run's folder changed. By its own estimate 13 gcells are over capacity, where the router ended with none, and 1,364 at capacity, all in the logic block north of the cache group; the cache group's middle channel and the row channel read 0.5 to 0.9.
+
+The repair stage
+----------------
+
+The repair stage started at 02:09 UTC from ``5_route.odb`` and sign-off's extraction of it (maximum rules for ss_100C_1v60, minimum for ff_n40C_1v95). Its first report, with the functional constraints sourced again after the extraction::
+
+    eco before: setup -0.272 ns (62 endpoints), hold -0.003 ns (1 endpoints), slew 71, capacitance 0
+    eco repaired: setup 0.082 ns (0 endpoints), hold 0.022 ns (0 endpoints), slew 0, capacitance 0
+
+Route 8 read -0.404 ns and 37 slew pins at the same point. The repair changed 225 cells, and the reroute took 3,271 nets: 643 whose pins changed or moved and 2,628 of the 1,255 cells beside them. The detailed router stopped 20% into that reroute, at 02:17:53, with ``DRT-1231``: no access point for ``u_gate_ctrl.field_count[13]$_DFFE_PN0P_/RESET_B``. That cell was neither changed nor beside a changed cell; its reset net was rerouted because another of its 46 pins was, while the wires of the cell's other nets and of its neighbours stayed in place.
+
+Commit 0447343 lets the stage go on after such a stop (``route_detailed`` in ``flow/eco.tcl``): the nets of the named pin's cell and of the cells beside it lose their wires and the route runs again; when that removes nothing, or after five attempts, the whole design is routed again on its guides, and any other error still stops the stage. It was tried with a stand-in for the router on route 10's ``5_route.odb`` (one stop, then a clean route; a second stop on the same pin; another error). The clone moved to 0447343 at 02:35 UTC and ``make signoff`` started the repair stage again. The same repair reached the same stop, removed the wires of the 22 nets at the cell and beside it, and the second attempt routed on (15,662 violations after its first iteration, route 8: 14,826).
