@@ -69,3 +69,27 @@ The repair stage started at 02:09 UTC from ``5_route.odb`` and sign-off's extrac
 Route 8 read -0.404 ns and 37 slew pins at the same point. The repair changed 225 cells, and the reroute took 3,271 nets: 643 whose pins changed or moved and 2,628 of the 1,255 cells beside them. The detailed router stopped 20% into that reroute, at 02:17:53, with ``DRT-1231``: no access point for ``u_gate_ctrl.field_count[13]$_DFFE_PN0P_/RESET_B``. That cell was neither changed nor beside a changed cell; its reset net was rerouted because another of its 46 pins was, while the wires of the cell's other nets and of its neighbours stayed in place.
 
 Commit 0447343 lets the stage go on after such a stop (``route_detailed`` in ``flow/eco.tcl``): the nets of the named pin's cell and of the cells beside it lose their wires and the route runs again; when that removes nothing, or after five attempts, the whole design is routed again on its guides, and any other error still stops the stage. It was tried with a stand-in for the router on route 10's ``5_route.odb`` (one stop, then a clean route; a second stop on the same pin; another error). The clone moved to 0447343 at 02:35 UTC and ``make signoff`` started the repair stage again. The same repair reached the same stop, removed the wires of the 22 nets at the cell and beside it, and the second attempt routed on (15,662 violations after its first iteration, route 8: 14,826).
+
+The second attempt routed the 3,271 nets to 0 violations after 12 iterations; one antenna round (8 nets, 14 diodes) and a second route left none. The stage's two extraction rounds then read::
+
+    eco extracted, round 1: setup -0.020 ns (1 endpoints), hold 0.052 ns (0 endpoints), slew 1, capacitance 0
+    eco repaired, round 1: setup 0.117 ns (0 endpoints), hold 0.058 ns (0 endpoints), slew 1, capacitance 0
+    eco extracted, round 2: setup 0.097 ns (0 endpoints), hold 0.051 ns (0 endpoints), slew 1, capacitance 0
+
+The first round's repair changed 26 cells and rerouted 457 nets to 0 violations with no antenna violation. The stage wrote ``5_4_eco.odb`` at 03:51 UTC (76 minutes from its restart, of which the detailed router took about 60). Its check on a fresh extraction, with the flow's, the functional and the shift constraints::
+
+    eco check func: setup +0.097 ns, 0 endpoints; hold +0.046 ns, 0 endpoints
+    eco check func: slew 1 pins, worst 0.7635 ns at clk_cfg_trunk_0_r1/A (limit 0.7500)
+    eco check func: capacitance 0 pins, worst 0.0134 pF at u_cache.u_cache_bank3.u_macro/dout1[27] (limit 0.0276)
+    eco check func: FAIL, setup 0, hold 0, slew 1, capacitance 0
+    eco check shift: setup +19.217 ns, 0 endpoints; hold +0.046 ns, 0 endpoints
+    eco check flow: setup +0.097 ns, 0 endpoints; hold +0.081 ns, 0 endpoints
+
+Setup and hold pass in every mode; the check fails on one clock pin, 13.5 ps over the limit. Fill, final and GDS followed (6_final.gds at 03:58 UTC).
+
+The clk_cfg trunk's first wire
+------------------------------
+
+``clk_cfg_trunk_0_r1/A`` is the end of ``clk_cfg_trunk_0_net``, the wire from the new buffer at the clk_cfg pin (``clk_cfg_trunk_0``, a clkbuf_16 at x 1,085 um on the south edge) to the trunk's one repeater halfway to the register file (x 1,067 um, y 1,140 um): the tree stage's trunk gives a wire a repeater for every 1,500 um (``CLOCK_REPEAT_LENGTH``), and this one is 1.1 mm. Its extracted capacitance is 0.251 pF. The routed database shows why its slew is high: the detailed router of the main flow laid it on met1 and met2 (264 um of met1 along the south edge, 1,071 um of met2 north, then met1 and met3 to the repeater), although global routing keeps clock nets on met3 and met4 (``flow/route.tcl``). Route 8's clk_cfg trunk began at the same repeater, driven through 0.238 pF of wire by the tree builder's buffer, at 0.476 ns.
+
+The repair stage's clock-net step (``flow/eco.tcl``) found the net over the limit on ``5_route.odb`` and split it, but its two loads were the repeater and an antenna diode, and the split moved the diode to the driver's copy: the repeater stayed alone at the end of the same wire. Two changes follow for the next run, neither yet made or tried: the clock step counts no diode as a load, and a clock net over the limit with one load gets a clkbuf_16 at the midpoint of its wire, as signal nets do; and the trunk's repeat length is shortened so that no trunk wire of clk_cfg reaches 1 mm.
