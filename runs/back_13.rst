@@ -93,3 +93,39 @@ The clk_cfg trunk's first wire
 ``clk_cfg_trunk_0_r1/A`` is the end of ``clk_cfg_trunk_0_net``, the wire from the new buffer at the clk_cfg pin (``clk_cfg_trunk_0``, a clkbuf_16 at x 1,085 um on the south edge) to the trunk's one repeater halfway to the register file (x 1,067 um, y 1,140 um): the tree stage's trunk gives a wire a repeater for every 1,500 um (``CLOCK_REPEAT_LENGTH``), and this one is 1.1 mm. Its extracted capacitance is 0.251 pF. The routed database shows why its slew is high: the detailed router of the main flow laid it on met1 and met2 (264 um of met1 along the south edge, 1,071 um of met2 north, then met1 and met3 to the repeater), although global routing keeps clock nets on met3 and met4 (``flow/route.tcl``). Route 8's clk_cfg trunk began at the same repeater, driven through 0.238 pF of wire by the tree builder's buffer, at 0.476 ns.
 
 The repair stage's clock-net step (``flow/eco.tcl``) found the net over the limit on ``5_route.odb`` and split it, but its two loads were the repeater and an antenna diode, and the split moved the diode to the driver's copy: the repeater stayed alone at the end of the same wire. Two changes follow for the next run, neither yet made or tried: the clock step counts no diode as a load, and a clock net over the limit with one load gets a clkbuf_16 at the midpoint of its wire, as signal nets do; and the trunk's repeat length is shortened so that no trunk wire of clk_cfg reaches 1 mm.
+
+Worst paths of the repaired database (G4)
+-----------------------------------------
+
+``scripts/worst_paths.tcl`` run directly on ``5_4_eco.odb`` with the repair stage check's extraction (maximum rules at ss_100C_1v60, minimum at ff_n40C_1v95), one mode and corner a session, at three threads; the logs are kept beside the run (``aside/worst``). ``6_final.odb`` adds only fill cells to this database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Mode, corner, check
+     - Worst
+     - The ten worst, by class
+   * - func, ss, setup
+     - +0.097 ns
+     - 10 logic, all in the lookup's tag compare: ``u_lookup.compare_tile_y[3]`` to ``compare_side[2]`` (+0.097), ``allocate_valid`` to ``allocate_slots[20]`` (+0.110), and ``compare_tile_x_next[2]`` to ``compare_side`` and the skid enables (+0.122 to +0.195)
+   * - func, ss, hold
+     - +0.175 ns
+     - 9 frame-memory port (``fm_rsp_data`` into ``u_fill.response_data``), 1 logic (a reset synchroniser's output to a reset pin, +0.302)
+   * - func, ff, setup
+     - +3.337 ns
+     - 10 frame-memory port (``fm_rsp_data`` into ``u_fill.response_data``)
+   * - func and shift, ff, hold
+     - +0.046 ns
+     - 7 frame-memory port (``fm_rsp_data[105]`` the worst), 3 scan (scan-data pins)
+   * - shift, ss, setup
+     - +19.217 ns
+     - 10 SRAM read data (cache banks 0 and 1, line buffer 3)
+   * - shift, ff, setup
+     - +22.453 ns
+     - 10 SRAM read data
+   * - scan inputs, ff, hold
+     - +0.307 ns
+     - ``scan_in[2]`` the worst, ``scan_in[0]`` the best at +0.824 ns; at ss +0.985 ns or more
+
+No gate-enable, fill-bus or SRAM path is among the ten worst in ``func``; the SRAM read data, which bound route 6, lie behind the lookup's compare. The scan inputs' hold at ff is above the +0.05 ns that review finding G4 asks for. The worst hold at ff, +0.046 ns on ``fm_rsp_data[105]``, is a frame-memory input whose budget the interface sets; the repair stage repaired hold to no violation, not to its 0.1 ns margin.
