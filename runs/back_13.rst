@@ -128,4 +128,4 @@ Worst paths of the repaired database (G4)
      - +0.307 ns
      - ``scan_in[2]`` the worst, ``scan_in[0]`` the best at +0.824 ns; at ss +0.985 ns or more
 
-No gate-enable, fill-bus or SRAM path is among the ten worst in ``func``; the SRAM read data, which bound route 6, lie behind the lookup's compare. The scan inputs' hold at ff is above the +0.05 ns that review finding G4 asks for. The worst hold at ff, +0.046 ns on ``fm_rsp_data[105]``, is a frame-memory input whose budget the interface sets; the repair stage repaired hold to no violation, not to its 0.1 ns margin.
+No gate-enable, fill-bus or SRAM path is among the ten worst in ``func``; the SRAM read data, which bound route 6, lie behind the lookup's compare. The scan inputs' hold at ff is above the +0.05 ns that review finding G4 asks for. The worst hold at ff, +0.046 ns on ``fm_rsp_data[105]``, is a frame-memory input whose budget the interface sets; the repair stage repairs hold with a 0.06 ns margin on its estimates, and the rerouted, extracted database reads less (+0.051 ns in the stage's last round).
