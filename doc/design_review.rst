@@ -350,7 +350,7 @@ Route 3 (clean checkout of 70efeca) and route 4 (the flow of 1e54624) were read 
      - On route 2 the post-route repair left 24 slew pins, each on a net that its own antenna rounds gave a diode after its slew repair (runs/eco_3.rst).
      - major
      - The 24 pins were on one clock net, ``clk_core_trunk_0_3_net``, which repair_design does not touch, and whose antenna diodes came from a lone small clock pin at the end of 1.4 mm of met3. A clock net over the slew limit now gets a copy of its driver for its far loads, driving a second copy beside them, so that the wire ends on a large input. After its antenna rounds, the stage now also extracts the routed database as its check does, repairs slew and capacitance again with the diodes and the extracted wires in place wherever a signal net is still over a limit, and routes the nets concerned again, for at most two rounds.
-     - The repair stage's check on a fresh extraction, and its bad case. On route 8 the stage repaired slew again on its own extraction after its antenna rounds (round 1: 6 slew pins, repaired and rerouted; round 2: none), its check found no slew or capacitance pin in either mode, and sign-off's electrical check passes at every corner (runs/back_12.rst).
+     - The repair stage's check on a fresh extraction, and its bad case. On route 8 the stage repaired slew again on its own extraction after its antenna rounds (round 1: 6 slew pins, repaired and rerouted; round 2: none), its check found no slew or capacitance pin in either mode, and sign-off's electrical check passes at every corner (runs/back_12.rst). On route 10 the same rounds left no signal net over a limit, and the check failed on one clock pin, ``clk_cfg_trunk_0_r1/A`` at 0.7635 ns against 0.75 ns: the clock step split that net, but its second load was an antenna diode, which it moved to the copy, and the repeater stayed alone at the end of 1.1 mm of met1 and met2 (runs/back_13.rst). The clock step's load count and a midpoint repeater for a clock net with one load are the next changes.
    * - G3
      - Global routing of route 4 needed 25 extra iterations; its last overflow lay at the top of the cache group's middle channel and along the upper banks' north edges.
      - major
@@ -360,7 +360,7 @@ Route 3 (clean checkout of 70efeca) and route 4 (the flow of 1e54624) were read 
      - Setup slack at the tree stage was +0.003 ns on placement parasitics, so the repair after routing carries the whole margin.
      - minor
      - The margin was lost to the repair after placement, which buffered each SRAM read-data net at the macro's 27.6 fF output limit over its whole length (18 buffers on 1.4 mm, about 4.2 ns of a 6.67 ns half cycle, runs/back_12.rst). A buffer now stands beside each SRAM pin ahead of that repair. Route 8 then met setup after its tree stage, ended global routing at -0.051 ns on one scan-data endpoint (route 6: -1.465 ns on 20), and read -0.404 ns extracted before its repair stage, in the lookup's tag compare, with the SRAM read paths at -0.272 ns; its scan inputs' hold at ff on the routed database is +0.296 ns or more.
-     - The ten worst setup and hold paths by class of route 8's repaired database, at ss and ff in both modes, with each scan input's hold (+0.298 ns or more at ff), in runs/back_12.rst. Route 8 missed setup by 0.113 ns on one path, from ``scan_in[4]`` to its chain's first scan-data pin, which the functional constraints timed at the core period and which the repair stage read from stale port references; route 10 takes the scan inputs as false for setup in ``func`` and times ports again in the repair stage.
+     - The ten worst setup and hold paths by class of route 8's repaired database, at ss and ff in both modes, with each scan input's hold (+0.298 ns or more at ff), in runs/back_12.rst. Route 8 missed setup by 0.113 ns on one path, from ``scan_in[4]`` to its chain's first scan-data pin, which the functional constraints timed at the core period and which the repair stage read from stale port references; route 10 takes the scan inputs as false for setup in ``func`` and times ports again in the repair stage. Route 10's repaired database, by the same script: func setup +0.097 ns at ss (ten logic paths in the lookup's compare), hold +0.046 ns at ff on a frame-memory input, shift setup +19.217 ns (SRAM read data), scan inputs' hold +0.307 ns or more at ff (runs/back_13.rst).
    * - G5
      - The view check's flat side took each clock's mean insertion from a procedure inside the Tcl file that the sign-off command supplies for constraints (``::clock_arrival::latencies``). The command does not document it, so a change inside the command could move or break the check's insertion figures with nothing changed in the project.
      - minor
