@@ -129,3 +129,31 @@ Worst paths of the repaired database (G4)
      - ``scan_in[2]`` the worst, ``scan_in[0]`` the best at +0.824 ns; at ss +0.985 ns or more
 
 No gate-enable, fill-bus or SRAM path is among the ten worst in ``func``; the SRAM read data, which bound route 6, lie behind the lookup's compare. The scan inputs' hold at ff is above the +0.05 ns that review finding G4 asks for. The worst hold at ff, +0.046 ns on ``fm_rsp_data[105]``, is a frame-memory input whose budget the interface sets; the repair stage repairs hold with a 0.06 ns margin on its estimates, and the rerouted, extracted database reads less (+0.051 ns in the stage's last round).
+
+Clock report of the final database
+----------------------------------
+
+The hand-off's clock report (``build/handoff/clock_report.txt``: ``scripts/clock_report.tcl`` on ``6_final.odb`` with the hand-off's slow-corner SPEF, ss_100C_1v60, maximum RC, late derate)::
+
+                       flops                            SRAM clock pins
+    clk_core     gate   count     min    mean     max   count     min    mean     max    skew
+    map         2.471     857   2.595   2.732   3.028       8   2.576   2.646   2.790   0.452
+    lookup      2.305    1905   2.440   2.846   3.118       0       -       -       -   0.678
+    cache       2.595     974   2.453   2.788   3.039      12   2.593   2.793   2.915   0.587
+    out         2.267    1399   2.554   2.816   3.097       0       -       -       -   0.542
+    ungated         -     154   2.442   2.613   2.777       0       -       -       -   0.335
+    all             -    5289   2.440   2.802   3.118      20   2.576   2.734   2.915   0.678
+
+    fm port        registers     min    mean     max  min-mean  max-mean
+    launch                27   2.764   2.799   2.825    -0.038    +0.023
+    capture              132   2.456   2.811   3.039    -0.346    +0.237
+
+    clk_vid: west 1.540 to 1.707 (skew 0.167), east 1.506 to 1.814 (0.308), whole 0.308 ns
+    clk_cfg 236 sinks, insertion 2.792 to 2.984
+    PASS clk_core insertion: latest 3.118 ns, limit 3.5 ns
+    FAIL clk_core skew: 0.678 ns over all regions and port registers, limit 0.6 ns
+    PASS clk_vid insertion: latest 1.814 ns, limit 3.0 ns
+    PASS clk_vid skew: west 0.167, east 0.308, whole 0.308 ns, limit 0.5 ns
+    PASS gated share: 97.1%, limit 85%
+
+clk_core's skew misses the specification's 0.6 ns by 0.078 ns. The same script on ``5_route.odb`` with the repair stage's first extraction reads 0.709 ns (latest 3.152 ns), so the spread comes from routing, not from the repair stage; the tree stage's estimate was 0.309 ns, and route 8 went from 0.311 ns estimated to 0.409 ns extracted. Timing reports of the two ends on the final database: ``u_lookup.allocate_slots[6]``, among the latest, hangs behind ``clk_core_trunk_2``, a clkdlybuf4s15 of 0.52 ns, ``clk_core_trunk_2_1`` and ``_1_0``, a clkbuf_2 of 0.22 ns and the gate copy ``u_cg_lookup.u_gate_32``; ``u_lookup.g_slot[1].count[7]``, among the earliest, behind ``clk_core_trunk_3``, ``_3_1`` (0.263 pF, 0.60 ns) and ``_3_1_0`` and the gate copy ``u_gate_45``, with no delay cell, 0.61 ns earlier. The trunk's balancing placed the delay cells to even out placement estimates (mean latency 2.605 to 2.833 ns after its third round), and the routed wires have moved the branches apart by more than route 8's did. Which trunk wires the router laid on met1 and met2, as it laid clk_cfg's first wire, has not been checked; that comparison, and balancing the trunk again on the extracted routed database in the repair stage, are the next steps. The item stands in ``signoff/pending`` under ``clock-report``.
