@@ -1,9 +1,14 @@
 # The parent takes from the block's constraints the clocks, their
 # uncertainty, the derates, the mode's case analysis and the exceptions
-# between clocks. Port delays, drivers, loads and exceptions at ports belong
-# to the block's boundary, where the parent's own cells stand instead. The
-# lines that fit neither group are returned.
-proc parent_constraints {sdc} {
+# between clocks. Port delays, drivers, loads and other exceptions at ports
+# belong to the block's boundary, where the parent's own cells stand instead.
+# A false path from input ports is kept, through the instance's pins: the
+# model's input checks are timed under it (route 10's functional constraints
+# take the scan inputs as false for setup, and the model has no setup arc on
+# them), so the flat parent must be too. Outputs are left as they were, since
+# the model's output arcs are delays that no exception shapes. The lines that
+# fit no group are returned.
+proc parent_constraints {sdc {instance u_wrp}} {
     set channel [open $sdc]
     set text [string map [list "\\\n" " "] [read $channel]]
     close $channel
@@ -28,6 +33,11 @@ proc parent_constraints {sdc} {
             set_max_delay - set_false_path {
                 if {![regexp {get_ports} $line]} {
                     uplevel #0 $line
+                } elseif {[regexp {^set_false_path((?:\s+-(?:setup|hold))?)\s+-from\s+(\[.*\])$} $line -> kind from]
+                          && ![regexp -- {\s-(?:to|through|rise_|fall_)} $from]
+                          && ![regexp {get_(?:pins|clocks|cells)} $from]} {
+                    regsub -all {get_ports \{([^\}]+)\}} $from "get_pins \{$instance/\\1\}" from
+                    uplevel #0 [list eval "set_false_path $kind -through $from"]
                 }
             }
             current_design - set_input_delay - set_output_delay - set_driving_cell - set_load -
