@@ -4,7 +4,7 @@ Cobarin-WRP Integration
 
 ``cobarin_wrp`` is one hard macro of 3,274.74 x 2,339.2 um on sky130_fd_sc_hd with ten SRAM macros inside. It has four interfaces, each on its own edge and clock, three asynchronous clocks with a reset each, and two modes, ``func`` and ``shift``. This note gives the chip team what it needs to place, route, clock, supply and time the block. The behaviour at the ports is specified in Cobarin-WRP Interface and the design in Cobarin-WRP Specification.
 
-The block is not signed off. The hand-off views are those of release 1.0, route 8's final database (``6_final.odb``, SHA-1 5d6b22a4, made at commit eb1fc9b), with their checksums in runs/release_1_0.rst. Tables that name route 8 come from that database and its sign-off runs; tables that name route 2 or "signoff 3" are from the previous floorplan and have not yet been measured again. Every figure below comes from the current routed database (run "route 2", ``6_final.odb``), which sign-off run "signoff 3" judged, and each table of measured figures names its run. The tables are laid out so that each figure can be replaced from the signed-off database without other changes. ``make release-text RELEASE_RUN=NAME`` (``scripts/release_text.py``) prints the hand-off record, the clock report and the view check of a run's hand-off in the layout of these tables, with ``RELEASE_FORMAT=rst`` for this note and ``md`` for the README.
+The block is not signed off. Route 10's hand-off (``6_final.odb``, SHA-1 61231da6, runs/back_13.rst) passes the view check, but route 10 is not signed off either and is not released. The hand-off views are those of release 1.0, route 8's final database (``6_final.odb``, SHA-1 5d6b22a4, made at commit eb1fc9b), with their checksums in runs/release_1_0.rst. Tables that name route 8 come from that database and its sign-off runs; tables that name route 2 or "signoff 3" are from the previous floorplan and have not yet been measured again. Every figure below comes from the current routed database (run "route 2", ``6_final.odb``), which sign-off run "signoff 3" judged, and each table of measured figures names its run. The tables are laid out so that each figure can be replaced from the signed-off database without other changes. ``make release-text RELEASE_RUN=NAME`` (``scripts/release_text.py``) prints the hand-off record, the clock report and the view check of a run's hand-off in the layout of these tables, with ``RELEASE_FORMAT=rst`` for this note and ``md`` for the README.
 
 Hand-off views
 ==============
@@ -77,6 +77,8 @@ The tolerance is 20 ps. A model that is right still differs from the flat timing
 The route 8 models fail the check at ss_100C_1v60 and tt_025C_1v80, both modes alike, on the clk_cfg ports only; every other pin agrees within the tolerance at every corner, ff_n40C_1v95 passes, and the LEF agrees with the GDS. Every clk_cfg port (``cfg_*``, ``scan_in[7]``, ``scan_out[7]``) differs by 0.020 to 0.038 ns at ss_100C_1v60 and up to 0.023 ns at tt_025C_1v80, in the sign of a later clk_cfg arrival at the registers with the models, while the insertion from the pin agrees within 0.003 ns. The clk_cfg pin's net carries 0.250 pF before the first cell of its tree (clk_core's and clk_vid's about 0.03 pF), since the tree's first repeaters stand halfway to the register file, about 1 mm from the pin. The models lump that capacitance at the pin, so the parent's clkbuf_8 is slower with them than in flat timing, where the net's resistance shields it. Until the clk_cfg tree gets its first buffer at the pin, a parent timed with these models sees clk_cfg ports up to 0.04 ns from the block's own timing at ss_100C_1v60.
 
 Up to commit 6d57a43 the check took each parent figure from the required time that the timer keeps at the parent's pin, and at release 1.0 it reported ``cfg_addr[8]`` to ``cfg_addr[11]``, ``cfg_wdata[11]`` and ``cfg_wdata[14]`` (hold, up to 0.341 ns at ss_100C_1v60) and ``fm_req_ready`` (setup, 0.119 ns) out of tolerance as well. Traced on route 8's flat parent at ss_100C_1v60, those required times were wrong: they put ``cfg_addr[11]``'s hold at 2.608 ns where ``report_checks`` through the same pin finds 2.305 ns (to ``u_regs.cfg_rdata[30]``), and ``fm_req_ready``'s setup at 13.466 ns where it finds 13.353 ns; the models give 2.267 and 13.350 ns. The check now takes the worst endpoint slack of the timing checks through each parent pin (``find_timing_paths``), on both sides, and with it only the clk_cfg ports remain. The table above is ``make check-views VIEWS_RUN=...`` on route 8's own views in a checkout of eb1fc9b with ``scripts/check_views_parent.tcl`` of 6d57a43.
+
+Route 10's models, whose clk_cfg tree starts with a buffer at the pin, pass the check in both modes at every corner, with the check of commit b277149 (``make check-views VIEWS_RUN=...`` on route 10's own views): worst difference 0.018 ns at ss_100C_1v60 (``cfg_wdata[23]`` fall setup), 0.014 ns at tt_025C_1v80, 0.009 ns at ff_n40C_1v95, every output within 4 ps and each clock's insertion within 1 ps. In ``func`` the check compares 1,200 figures, since the functional constraints take the scan inputs as false for setup: the models carry no setup arc on them, and the check's flat parent keeps that false path, through the instance's pins, since commit b277149. Before it, in route 10's ``make signoff`` (the check of a21023a), those 16 figures stood in flat timing only, and the check was open on them.
 
 For comparison, route 2's models, on the previous floorplan and by the check's earlier flat figures, failed the check in both modes on long input nets lumped at the pin. There every output and every clock's insertion agreed within 12 ps, and 254 of the 304 pins within the tolerance. The 50 input pins out of tolerance at ss_100C_1v60 (22 of ``cfg_wdata``, 18 of ``fm_rsp_data``, four of ``cfg_addr``, three of ``scan_in``, ``cfg_we``, ``fm_req_ready`` and ``fm_rsp_valid``) are those whose nets run far inside the block before their first cell. On ``fm_rsp_data[2]`` the timer reduces the net of 0.157 pF to 0.021 pF at the pin and 0.136 pF behind 0.91 kOhm. The buf_4 adds about 3 ns per pF at ss_100C_1v60, and with the whole 0.157 pF lumped at the pin the model makes it 0.139 ns slower than the flat timing does. A parent timed with these models therefore sees setup on these pins up to 0.139 ns worse than it is and hold up to 0.125 ns better than it is. Until the models account for the nets' resistance, a parent must keep that much hold margin on these pins at ss_100C_1v60, 0.072 ns at tt_025C_1v80 and 0.050 ns at ff_n40C_1v95.
 
@@ -484,7 +486,7 @@ The block is not signed off. In route 8's sign-off (release 1.0), hold passes in
    * - ``eco-check``, the repair stage's check
      - the same endpoint
      - the same
-   * - ``check-views``, the view check
+   * - ``check-views``, the view check (release 1.0's views; route 10's pass)
      - 0.020 to 0.038 ns on every clk_cfg port at ss_100C_1v60, up to 0.023 ns at tt_025C_1v80; ff_n40C_1v95 passes
      - the clk_cfg pin's net, 0.250 pF before the first cell of its tree, is lumped at the pin in the models (above); the larger figures that release 1.0's check gave on ``cfg_addr[11]`` and ``fm_req_ready`` came from the check's own flat figures (above)
 

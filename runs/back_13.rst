@@ -12,6 +12,8 @@ Stages and times
 
 The run stopped at the end of one session while detailed routing was under way, and ``make signoff`` was started again at 01:05 UTC in the same clone and build folder with no file changed; make resumed at detailed routing, from the global route's database. At 01:51 UTC the clone moved to a1dc28b, which changed only documents, ``signoff/pending`` and the view check's ``scripts/check_views_parent.tcl``, none of them an input of a stage.
 
+Later moves, each by a fast-forward of the clone with ``make signoff`` running: to 0447343 at 02:35 UTC, after the repair stage stopped (``flow/eco.tcl``; the stage ran again from ``5_route.odb``); to b901337 at about 04:03 during the hand-off (``signoff/pending``); to 7eac551 at about 04:17, after the record of figures was renewed from this run (``runs/signoff.csv``, the routed picture); to a21023a at about 04:27, before the own checks (``signoff/pending``). Apart from ``flow/eco.tcl``, which changed before its stage ran, none of these changed a stage's input.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 18 52
@@ -157,3 +159,51 @@ The hand-off's clock report (``build/handoff/clock_report.txt``: ``scripts/clock
     PASS gated share: 97.1%, limit 85%
 
 clk_core's skew misses the specification's 0.6 ns by 0.078 ns. The same script on ``5_route.odb`` with the repair stage's first extraction reads 0.709 ns (latest 3.152 ns), so the spread comes from routing, not from the repair stage; the tree stage's estimate was 0.309 ns, and route 8 went from 0.311 ns estimated to 0.409 ns extracted. Timing reports of the two ends on the final database: ``u_lookup.allocate_slots[6]``, among the latest, hangs behind ``clk_core_trunk_2``, a clkdlybuf4s15 of 0.52 ns, ``clk_core_trunk_2_1`` and ``_1_0``, a clkbuf_2 of 0.22 ns and the gate copy ``u_cg_lookup.u_gate_32``; ``u_lookup.g_slot[1].count[7]``, among the earliest, behind ``clk_core_trunk_3``, ``_3_1`` (0.263 pF, 0.60 ns) and ``_3_1_0`` and the gate copy ``u_gate_45``, with no delay cell, 0.61 ns earlier. The trunk's balancing placed the delay cells to even out placement estimates (mean latency 2.605 to 2.833 ns after its third round), and the routed wires have moved the branches apart by more than route 8's did. Which trunk wires the router laid on met1 and met2, as it laid clk_cfg's first wire, has not been checked; that comparison, and balancing the trunk again on the extracted routed database in the repair stage, are the next steps. The item stands in ``signoff/pending`` under ``clock-report``.
+
+Record of figures, hand-off and sign-off
+----------------------------------------
+
+The hand-off ran from 03:59 to about 04:16 UTC. Its record (``build/handoff/PROVENANCE``) names the database ``6_final.odb``, SHA-1 61231da6982729a67d2b7ab81fbf0cc2d7dd61b9. The views written before 04:03 name commit 0447343; those written after the clone moved to b901337 (the pending list) name ``b901337...-modified``, since ``runs/signoff.csv`` in the clone was then being rewritten by the record run below. No view script or stage input differs between those commits.
+
+Since the new constraints and the new tree moved the recorded figures (one exception more, setup and hold slack), ``signoff run --only placement,routing,power,slack,exceptions --record -j 4`` ran on route 10's final database beside the hand-off, from 03:59 to 04:10 UTC, with its own ``--out``. It wrote the figures to ``runs/signoff.csv`` (cell area 582,257 um2, wire 3,336 mm, power 163.8 mW, setup +0.097 ns, hold +0.046 ns, 12 exceptions on 7,878 endpoints), which was committed (7eac551) and brought into the clone before the full run's record check read it. The record run itself failed its slack group only on the setup row of ``signoff/pending`` that it still read, which the clone had dropped by the time the full run started.
+
+``make signoff``'s ``signoff run -j 8`` (about 04:16 to 05:06 UTC, with the clone at a21023a for ``signoff/pending``) ends in::
+
+    OPEN  electrical   17 of 19 items passed
+            fail slew/func/ss_100C_1v60: 1 pins over; worst clk_cfg_trunk_0_r1/A 0.7635 ns (at most 0.75)
+            fail slew/shift/ss_100C_1v60: 1 pins over; worst clk_cfg_trunk_0_r1/A 0.7635 ns (at most 0.75)
+    PASS  slack        45 of 45 items passed
+    PASS  clocks       22 of 22 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF OPEN cobarin_wrp (not signed off): 28 passed; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its figures: setup +0.097 ns (func, ss), +2.801 ns (tt), +3.337 ns (ff), shift +19.217 ns at ss; hold +0.175 ns at ss, +0.082 ns at tt, +0.046 ns at ff in both modes; IR drop 0.56% (10.0 mV); power 163.8 mW, of which 98.6 mW in the SRAM macros (estimate); 0 DRC markers; sign-off's clock skew 0.645 ns and port skew 0.343 ns, within its own limits; clock-pin slew 121 ps at tt; 59,330 placed cells, 45.8% utilization; mutants 86.7% and 90.0% in control logic. The lock check is not applicable beside the clone, as on route 8.
+
+Own checks
+----------
+
+``make signoff``'s own checks (05:06 to 05:25 UTC, the clone at a21023a) on ``6_final.odb``::
+
+    provenance             pass
+    scan-sim               pass
+    scan-sim-case          pass
+    scan-input-case        pass
+    xcheck                 pass
+    xcheck-case            pass
+    clock-report           open
+    clock-report-case      pass
+    check-floorplan        pass
+    check-floorplan-case   pass
+    check-floorplan-outline-case pass
+    check-power-sources    pass
+    check-views            open
+    check-views-case       pass
+    eco-check              open
+    eco-check-case         pass
+
+Scan shift passes through all 8 chains of the final netlist (6,220 flops, 1,138 cycles, 2,884 bits checked), and the four-state reset simulation finds no X or Z in 9,159 output checks. The floorplan check passes with the walk through the built tree (commit f7cf518), its first run inside a whole ``make signoff``: core 1.400:1, die 1.3999:1, 5,289 clk_core registers with the furthest 1,395 um from the pin. The clock report is open on clk_core's skew (above), and the repair stage's check on the slew pin.
+
+The view check was open on 16 figures only, all in ``func``: the setup of the eight scan inputs, which the flat parent timed (``flat 12.436 ns, model none`` for ``scan_in[0]`` at ff) though the functional constraints take them as false for setup, so the models have no arc for them. Every figure that both sides hold agreed within 18 ps: the clk_cfg ports, 0.020 to 0.038 ns off on route 8's views, now agree, with the pin's net of clk_cfg ending at the new buffer. Commit b277149 keeps a false path from input ports in the check's parent, as a false path through the instance's pins. ``make check-views VIEWS_RUN=/var/cache/cobarin_run10/build`` in a checkout of main with that script (05:30 to 05:37 UTC) compared the run's record with the checkout, took the run's own views and passed in both modes at every corner: worst difference 0.018 ns at ss_100C_1v60, 0.014 ns at tt_025C_1v80, 0.009 ns at ff_n40C_1v95, insertion within 1 ps, the LEF as in the GDS. ``make check-views-case`` on the same views with the same script (05:37 to 05:41 UTC) fails, as it must, on the moved pin, on the clock period and on the slowed arc (``out_valid`` setup 0.43 to 0.45 ns off). The ``check-views`` row leaves ``signoff/pending``.
+

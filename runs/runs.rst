@@ -447,13 +447,13 @@ Each run was made from a clean build folder of the commit named, at four threads
      - 82 hold buffers at the tree stage
      - Routes 7 and 8: the SRAM read nets' buffer chains
    * - route 10
-     - 5c97eb0, moved to a1dc28b in detailed routing (clean clone, ``make signoff``)
-     - detailed routing passed, repair stage under way; scan inputs false for setup in func, ports timed again in the repair stage, clk_cfg buffer at its pin
-     - +0.075 ns at the tree stage (placement parasitics); -0.061 ns after global routing's repair
-     - 0 at the tree stage; 3 after global routing's repair
-     - not read
-     - not read
+     - 5c97eb0, moved to a1dc28b in detailed routing, 0447343 before its repair stage ran again, and to later commits of documents, the pending list and the record up to a21023a (clean clone, ``make signoff``)
+     - signed: GDS, hand-off views, ``signoff run`` in both modes at every corner, own checks
+     - +0.097 ns in func at ss (sign-off, the lookup's tag compare); -0.272 ns extracted before the repair stage
+     - 0 (sign-off); 62 before the repair stage
+     - +0.097 ns in func at ss (the repair stage's check)
+     - +0.046 ns at ff (sign-off, both modes)
      - 0 after 17, 18 and 16 extra iterations (15.42%)
-     - 0 (router)
-     - 1,197 buffers from the placement repair; 51 hold buffers at the tree stage
+     - 0 (router); DRC and LVS pass
+     - 582,257 um2 cell area; 1,197 buffers from the placement repair; 2,439 diodes
      - Route 10: the decisive run of the closure's third round

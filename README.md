@@ -2,79 +2,77 @@
 
 Cobarin-WRP is the displacement-map warp engine for one channel of a broadcast DVE processor. A second video, the displacement map, moves each output pixel's sampling point in a stored source picture. The block filters and scales the map, picks one of three prefiltered source levels, fetches 2x2 quads through a 32-tile cache from frame memory and blends luma, chroma and key. It is one flat sky130hd block, `cobarin_wrp`, with ten SRAM macros, a 75 MHz core clock, a 74.25 MHz video clock and a 25 MHz register clock, in modes `func` and `shift`.
 
-![Routed layout of route 8](doc/figures/routed.png)
+![Routed layout of route 10](doc/figures/routed.png)
 
-The picture is the final database of route 8 (`6_final.odb`), the decisive `make signoff` run of commit eb1fc9b (runs/back_12.rst), drawn by `flow/picture.tcl` and `flow/picture.py`: the standard cells (blue) in one block under the north edge around the clk_core, clk_vid and frame-memory pins, with the clock tree's buffers and gates (orange) among them and along the macros' clock pins; the cache banks as a 2x2 group south of it with a 200 um middle channel and a 100 um row channel (shaded, where placement is held to 40% density); the pixel FIFO macros under the cache banks and the line buffers in columns at the west and east edges. Macro pins are red, signal pins green, and the supply pins (purple) line the west and east edges.
+The picture is the final database of route 10 (`6_final.odb`), the decisive `make signoff` run of the closure's third round (runs/back_13.rst), drawn by `flow/picture.tcl` and `flow/picture.py` run directly on it: the standard cells (blue) in one block under the north edge around the clk_core, clk_vid and frame-memory pins, with the clock tree's buffers and gates (orange) among them and along the macros' clock pins; the cache banks as a 2x2 group south of it with a 200 um middle channel and a 100 um row channel (shaded, where placement is held to 40% density); the pixel FIFO macros under the cache banks and the line buffers in columns at the west and east edges. Macro pins are red, signal pins green, and the supply pins (purple) line the west and east edges.
 
-**Status: not signed off.** Release 1.0 is route 8's hand-off, with one setup endpoint and the view check open. Route 8 ran `make signoff` from an empty build folder in a fresh clone, to GDS, hand-off views, `signoff run` in both modes at every corner and the own checks (runs/back_12.rst, runs/release_1_0.rst). Sign-off fails on one design item: setup in `func` at ss_100C_1v60 misses by 0.113 ns on one of 15,797 endpoints, from `scan_in[4]` to the first scan-data pin of chain 4, 2 mm from the scan pins on the south edge; every other path has +0.038 ns or more. Its other failures were bookkeeping that the new floorplan left stale: pending rows for slew, capacitance and port buffers, which now pass and are removed, and the record of route 2's figures, renewed from route 8 in `runs/signoff.csv`. Hold, slew, capacitance, port buffers, clock insertion and skew, port skew, IR drop, DRC, LVS, antennas and the logic checks pass. Of the own checks, the view check fails on the clk_cfg ports, whose pin net the models lump at the pin, and the floorplan check failed for want of a walk through the built tree (fixed since). Route 10 (commit 5c97eb0), `make signoff` from an empty build folder in its own clone, carries the fixes: the interface budgets no scan port in `func`, so the functional constraints take the scan inputs as false for setup, which the scan check backs by failing on a scan input that reaches anything but scan-data pins; the repair stage times ports from the routed tree's mean clock arrival, as its check does; and the clk_cfg tree starts with a buffer at its pin. Route 9, started with the first two, was stopped in detailed routing for it.
+**Status: not signed off.** Route 10 ran `make signoff` from an empty build folder in a fresh clone of commit 5c97eb0, to GDS, hand-off views, `signoff run` in both modes at every corner and the own checks (runs/back_13.rst). During the run its clone moved to later commits that changed only the repair stage's router (0447343, after that stage stopped on a pin without an access point), documents, the pending list and the record of figures; each move and the stage it preceded are in the record. `signoff run` ends in SIGNOFF OPEN: 28 check groups pass and the one that fails, electrical, fails only on rows of `signoff/pending`. Setup passes in both modes at every corner (+0.097 ns in `func` at ss_100C_1v60, in the lookup's tag compare; +19.2 ns in `shift`), and so does hold (+0.046 ns at ff_n40C_1v95); the scan-input path that missed on route 8 is now out of the functional timing, as the interface budgets no scan port in `func`. The one design item that fails is slew at ss_100C_1v60 on one clock pin, `clk_cfg_trunk_0_r1/A` at 0.7635 ns against 0.75 ns: the new buffer at the clk_cfg pin drives the trunk's repeater 1.1 mm away over a wire that the router laid on met1 and met2. Of the own checks, the clock report fails on clk_core skew, 0.678 ns against 0.6 ns on extracted parasitics (0.309 ns estimated at the tree stage), and the repair stage's check on the same slew pin; the view check, open in that run, passes on route 10's own views since commit b277149, which keeps the block's false paths from input ports in the check's flat parent. The clock report and the repair stage's check stand in `signoff/pending` with their figures and what is known of their causes. Release 1.0 (route 8) is still the last release of the hand-off views.
 
 The RTL was frozen at commit 74114d6 and changed twice since, each for a reason from a report or a review: the lookup's stall is registered behind a one-entry skid register (signoff 2's worst setup path), and the map reader realigns map lines on `map_line_start` (review of the first routed pass). Both are recorded in `runs/freeze.rst`. The outline goal in the limits is a die area of at most 7,690,000 um2, derived in the specification (Floorplan); the die is 3,274.74 x 2,339.2 um (1.400:1, 7,660,272 um2).
 
 ## Targets and results
 
-Figures come from route 8's sign-off (`signoff run -j 8` of `make signoff` at commit eb1fc9b, and `signoff run --release` on the same database; runs/back_12.rst) and from its own checks on the final database, unless a row names another run. Timing is on extracted parasitics with 5% derates, both modes, at ss_100C_1v60 with maximum RC, tt_025C_1v80 and ff_n40C_1v95 with minimum RC. SRAM timing and power rest on the macros' typical-only views and are estimates.
+Figures come from route 10's sign-off (`signoff run -j 8` of `make signoff`, with the clone at commit a21023a for the pending list; runs/back_13.rst) and from its own checks on the final database, unless a row names another run. Timing is on extracted parasitics with 5% derates, both modes, at ss_100C_1v60 with maximum RC, tt_025C_1v80 and ff_n40C_1v95 with minimum RC. SRAM timing and power rest on the macros' typical-only views and are estimates.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Setup, both modes, slow corner | positive | -0.113 ns in func at ss_100C_1v60 on 1 of 15,797 endpoints (`scan_in[4]` to its chain's first scan-data pin); +0.038 ns on every other path (the lookup's allocation); shift +18.39 ns | route 8 | missed |
-| Hold, both modes, fast corner | positive | +0.094 ns at ff_n40C_1v95 in both modes (scan stitches in the fill unit); every scan input +0.298 ns or more | route 8 | met |
-| Slew and capacitance | SDC and Liberty limits | no pin over either limit at any corner; worst slew 0.745 ns against 0.75 ns (a clk_vid trunk buffer) | route 8 | met |
-| Port buffers | every port through a buffer | every port | route 8 | met |
-| Clock-pin slew at typical | at most 150 ps (sign-off) | 119 ps | route 8 | met |
-| Throughput (`bench_mpixel_per_s`) | at least 62.2 Mpixel/s | 63.5 | route 8 | met |
-| Insertion delay | clk_core at most 3.5 ns, clk_vid 3.0 ns | clk_core 2.838 to 3.247 ns, clk_vid 1.505 to 1.822 ns (extracted, maximum RC, late derate) | clock report, route 8 | met |
-| Skew | clk_core at most 0.6 ns, clk_vid 0.5 ns | clk_core 0.409 ns over flops, SRAM clock pins and port registers; clk_vid 0.317 ns | clock report, route 8 | met |
-| Port registers against the mean | within the sign-off limit | frame-memory port registers 0.212 ns before to 0.167 ns after the mean of 3.073 ns; sign-off's port skew 0.202 ns; clocks check passes | route 8 | met |
-| Gated clk_core flops | at least 85% | 97.1% (5,135 of 5,289) | clock report, route 8 | met |
-| Gate enable setup and hold | met at every gate | included in setup and hold; no gate enable path misses | route 8 | met |
-| Static IR drop | at most 3% per rail | 0.55% (9.91 mV), fed at the west and east supply pins | route 8 | met |
-| Power | figure | 164.6 mW at tt_025C_1v80 on the bench workload, of which 98.6 mW in the SRAM macros (estimate) | route 8 | recorded |
-| Utilization (cells, taps and macros over the core) | 45% | 45.7% on the final database, with the repair buffers and the clock tree; the outline is sized at 45% | route 8 | met at the outline |
-| Outline | 1.4:1, die area at most 7,690,000 um2 | core 3,183.66 x 2,273.92 um; die 3,274.74 x 2,339.2 um, 1.39994:1, 7,660,272 um2 | route 8, floorplan check | met |
-| Signal and power layers | signals met1 to met4, power met4 and met5 | routing check passes; 3,309 mm of signal wire, none on met5 | route 8 | met |
-| DRC and LVS | no marker, no mismatch | KLayout deck: no marker (SRAMs as the kit's black boxes, density not checked); Magic and Netgen: no mismatch; 0 router violations | route 8 | met |
-| Antennas | no violation | antenna check passes; the repair stage added 7 diodes to the routed database's 650 diodes and 191 jumpers from global routing and 79 from detailed routing | route 8 | met |
-| Equivalence, crossings, structure, RTL | pass | pass | route 8 | met |
-| Cell count | about 44,000 synthesized and 49,000 placed (corrected from trial synthesis, runs/place_3.rst); at most 72,000 synthesized | 45,133 synthesized (sign-off count); 58,325 placed cells in the final database | route 8 | synthesized count within 3% of the corrected size |
-| Bench on RTL and netlists | every run passes | 17 of 17 bench items, 24 of 24 gate-level items | route 8 | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 86.7% and 90.0% | route 8 | met |
-| Coverage | 90% of lines and branches | 100% of lines and branches | route 8, and in CI | met |
-| Scan shift through every chain | pattern out after each chain's length | 8 chains, 6,220 flops through the final netlist, pass; fails on a broken chain, and on a scan input that reaches a functional pin | own checks, route 8 | met |
-| No control output unknown after reset | four-state simulation | no X or Z; fails on a flop without reset | own checks, route 8 | met |
-| Floorplan and outline | the floorplan targets | the own check at 7d9d0ad failed on the final database: it found no clk_core register, reading only the pin's net and the gates' outputs; with the walk through the tree (f7cf518), run directly on that database: pass, 5,289 registers, the furthest 1,415 um from the pin | own checks, route 8 | met; the own check's miss recorded |
-| Hand-off views | views agree with flat timing of a parent within 20 ps, LEF with GDS | route 8: 324 of 1,216 slacks at ss_100C_1v60 and 204 at tt_025C_1v80 over 20 ps, all on the clk_cfg ports (0.020 to 0.038 ns each, in the sign of a later clk_cfg arrival in the models, while the check's insertion figures agree within 0.003 ns); ff_n40C_1v95 within 10 ps; LEF pins and outline as in the GDS; the check fails on a moved pin, a wrong clock period and a slowed output arc | `make check-views` of 6d57a43 on route 8's views | missed |
-| Repair-stage check | no setup, hold, slew or capacitance violation on a fresh extraction | func setup -0.113 ns on the scan input of chain 4; flow and shift pass | own checks, route 8 | missed |
+| Setup, both modes, slow corner | positive | +0.097 ns in func at ss_100C_1v60 (the lookup's tag compare); shift +19.217 ns (SRAM read data) | route 10 | met |
+| Hold, both modes, fast corner | positive | +0.046 ns at ff_n40C_1v95 in both modes (`fm_rsp_data[105]` into the fill unit); every scan input +0.307 ns or more | route 10 | met |
+| Slew and capacitance | SDC and Liberty limits | one pin over the slew limit at ss_100C_1v60, `clk_cfg_trunk_0_r1/A` at 0.7635 ns against 0.75 ns, in both modes; no capacitance pin | route 10 | missed |
+| Port buffers | every port through a buffer | every port | route 10 | met |
+| Clock-pin slew at typical | at most 150 ps (sign-off) | 121 ps | route 10 | met |
+| Throughput (`bench_mpixel_per_s`) | at least 62.2 Mpixel/s | 63.5 | route 10 | met |
+| Insertion delay | clk_core at most 3.5 ns, clk_vid 3.0 ns | clk_core 2.440 to 3.118 ns, clk_vid 1.506 to 1.814 ns (extracted, maximum RC, late derate) | clock report, route 10 | met |
+| Skew | clk_core at most 0.6 ns, clk_vid 0.5 ns | clk_core 0.678 ns over flops, SRAM clock pins and port registers; clk_vid 0.308 ns | clock report, route 10 | clk_core missed, clk_vid met |
+| Port registers against the mean | within the sign-off limit | frame-memory port registers 0.346 ns before to 0.237 ns after the mean of 2.802 ns; sign-off's port skew 0.343 ns and clock skew 0.645 ns, within its limits (clocks check passes) | route 10 | met |
+| Gated clk_core flops | at least 85% | 97.1% (5,135 of 5,289) | clock report, route 10 | met |
+| Gate enable setup and hold | met at every gate | included in setup and hold; no gate enable path misses | route 10 | met |
+| Static IR drop | at most 3% per rail | 0.56% (10.0 mV), fed at the west and east supply pins | route 10 | met |
+| Power | figure | 163.8 mW at tt_025C_1v80 on the bench workload (estimate: the SRAM macros' power is what their views state) | route 10 | recorded |
+| Utilization (cells, taps and macros over the core) | 45% | 45.8% on the final database, with the repair buffers and the clock tree; the outline is sized at 45% | route 10 | met at the outline |
+| Outline | 1.4:1, die area at most 7,690,000 um2 | core 3,183.66 x 2,273.92 um; die 3,274.74 x 2,339.2 um, 1.39994:1, 7,660,272 um2 | route 10, floorplan check | met |
+| Signal and power layers | signals met1 to met4, power met4 and met5 | routing check passes; 3,336 mm of signal wire, none on met5 | route 10 | met |
+| DRC and LVS | no marker, no mismatch | KLayout deck: no marker (SRAMs as the kit's black boxes, density not checked); Magic and Netgen: no mismatch; 0 router violations | route 10 | met |
+| Antennas | no violation | antenna check passes; 2,439 diodes in the final database | route 10 | met |
+| Equivalence, crossings, structure, RTL | pass | pass | route 10 | met |
+| Cell count | about 44,000 synthesized and 49,000 placed (corrected from trial synthesis, runs/place_3.rst); at most 72,000 synthesized | 45,133 synthesized (sign-off count); 59,330 placed cells in the final database (sign-off count), 2,439 of them diodes | route 10 | synthesized count within 3% of the corrected size |
+| Bench on RTL and netlists | every run passes | 17 of 17 bench items, 24 of 24 gate-level items | route 10 | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 86.7% and 90.0% | route 10 | met |
+| Coverage | 90% of lines and branches | 100% of lines and branches | route 10, and in CI | met |
+| Scan shift through every chain | pattern out after each chain's length | 8 chains, 6,220 flops through the final netlist, pass (1,138 cycles, 2,884 bits checked); fails on a broken chain, and on a scan input that reaches a functional pin | own checks, route 10 | met |
+| No control output unknown after reset | four-state simulation | no X or Z (9,159 output checks); fails on a flop without reset | own checks, route 10 | met |
+| Floorplan and outline | the floorplan targets | pass: core 1.400:1, die 1.3999:1, macro sides and grid, 5,289 clk_core registers with the furthest 1,395 um from the pin (the check's walk through the built tree, first run in a whole `make signoff` here) | own checks, route 10 | met |
+| Hand-off views | views agree with flat timing of a parent within 20 ps, LEF with GDS | route 10's views agree with flat timing within 18 ps at ss_100C_1v60, 14 ps at tt_025C_1v80 and 9 ps at ff_n40C_1v95, in both modes (1,200 figures in func, 1,216 in shift), insertion within 1 ps; LEF pins and outline as in the GDS; the check fails on a moved pin, a wrong clock period and a slowed output arc. In `make signoff` (check of a21023a) it was open on the 16 func setup figures of the scan inputs, which the flat parent timed though the block's constraints take them as false | own checks, route 10 | met |
+| Repair-stage check | no setup, hold, slew or capacitance violation on a fresh extraction | setup +0.097 ns and hold +0.046 ns in func, shift and the flow's constraints; one slew pin, `clk_cfg_trunk_0_r1/A` at 0.7635 ns | own checks, route 10 | missed |
 
 ### Clock report by region
 
-From the hand-off's clock report of route 8's final database (`build/handoff/clock_report.txt`, `scripts/clock_report.tcl` with the slow-corner SPEF, ss_100C_1v60, maximum RC, late derate); `make clock-report` in the own checks passes on the same database.
+From the hand-off's clock report of route 10's final database (`build/handoff/clock_report.txt`, `scripts/clock_report.tcl` with the slow-corner SPEF, ss_100C_1v60, maximum RC, late derate).
 
 | clk_core region | Latest gate copy (ns) | Flops | Flops min / mean / max (ns) | SRAM clock pins min / max (ns) | Skew (ns) |
 |---|---|---|---|---|---|
-| map | 2.847 | 857 | 2.861 / 2.999 / 3.240 | 2.865 / 3.166 | 0.379 |
-| lookup | 2.556 | 1,905 | 2.838 / 3.069 / 3.241 | - | 0.403 |
-| cache | 2.854 | 974 | 2.862 / 3.088 / 3.247 | 2.975 / 3.182 | 0.385 |
-| out | 2.542 | 1,399 | 2.986 / 3.116 / 3.235 | - | 0.248 |
-| ungated | - | 154 | 2.975 / 3.054 / 3.106 | - | 0.131 |
-| all | - | 5,289 | 2.838 / 3.073 / 3.247 | 2.865 / 3.182 | 0.409 |
+| map | 2.471 | 857 | 2.595 / 2.732 / 3.028 | 2.576 / 2.790 | 0.452 |
+| lookup | 2.305 | 1,905 | 2.440 / 2.846 / 3.118 | - | 0.678 |
+| cache | 2.595 | 974 | 2.453 / 2.788 / 3.039 | 2.593 / 2.915 | 0.587 |
+| out | 2.267 | 1,399 | 2.554 / 2.816 / 3.097 | - | 0.542 |
+| ungated | - | 154 | 2.442 / 2.613 / 2.777 | - | 0.335 |
+| all | - | 5,289 | 2.440 / 2.802 / 3.118 | 2.576 / 2.915 | 0.678 |
 
-clk_vid reaches its 695 registers at 1.505 to 1.822 ns (west 0.317 ns of skew, east 0.089 ns) and clk_cfg its 236 at 2.842 to 3.038 ns. The frame-memory port registers lie 0.212 ns before to 0.167 ns after the mean clk_core arrival of 3.073 ns.
+clk_vid reaches its 695 registers at 1.506 to 1.814 ns (west 0.167 ns of skew, east 0.308 ns) and clk_cfg its 236 at 2.792 to 2.984 ns. The frame-memory port registers lie 0.346 ns before to 0.237 ns after the mean clk_core arrival of 2.802 ns. At the tree stage the same script on placement estimates gave clk_core 2.571 to 2.880 ns (skew 0.309 ns); routing spread the branches to 0.709 ns before the repair stage (runs/back_13.rst).
 
-Three trees missed the clk_core insertion limit on the previous floorplan, each recorded with its figure: the tree builder's regional trees of the first pass (5.06 ns, runs/clock_1.rst), the tree builder with gate copies and a root buffer under the pin (5.6 to 6.6 ns on placement, runs/clock_2.rst), and the scripted trunk with gate copies and leaf balancing of route 2 (4.00 ns extracted). There the far registers lay 2.3 to 2.8 mm from the clk_core pin behind the macro band. The fourth attempt changed the floorplan instead of the tree: with every clk_core register within 1.45 mm of the pin, the same scripted tree reaches its latest sink at 3.247 ns extracted on route 8.
+Three trees missed the clk_core insertion limit on the previous floorplan, each recorded with its figure: the tree builder's regional trees of the first pass (5.06 ns, runs/clock_1.rst), the tree builder with gate copies and a root buffer under the pin (5.6 to 6.6 ns on placement, runs/clock_2.rst), and the scripted trunk with gate copies and leaf balancing of route 2 (4.00 ns extracted). There the far registers lay 2.3 to 2.8 mm from the clk_core pin behind the macro band. The fourth attempt changed the floorplan instead of the tree: with every clk_core register within 1.45 mm of the pin, the same scripted tree reaches its latest sink at 3.118 ns extracted on route 10 (route 8: 3.247 ns).
 
 ## What is closed and what is open
 
-Closed, on route 8's final database: hold in both modes at every corner; slew, capacitance and port buffers, which route 2 missed (its 650 slew pins came from diodes added after the slew repair and from input nets far from their buffers; the repair stage now repairs slew again on its own extraction after its antenna rounds, and every input has a buffer at its pin); clk_core insertion (3.247 ns against 3.5 ns), which three trees missed on the previous floorplan before the floorplan was redesigned around the clk_core pin (runs/floorplan_1.rst); clk_vid insertion (1.822 ns against 3.0 ns) with its pin on the north edge; both skews; the port registers against the mean; IR drop, DRC, LVS, antennas, equivalence, crossings, structure, bench, coverage and mutants. The floorplan check holds the macro sides, clock pin budgets, register reach and the 1.400:1 outline in CI. The half-cycle SRAM read paths, which missed by up to 1.465 ns on route 6, have +0.057 ns: the repair after placement had buffered each read net at the SRAM output's limit over its whole length, and a buffer beside each SRAM pin now comes first (runs/back_12.rst).
+Closed, on route 10's final database: setup and hold in both modes at every corner, including the scan-input path that route 8 missed (the functional constraints now take the scan inputs as false for setup, backed by the scan check, which fails on a scan input that reaches anything but scan-data pins); capacitance and port buffers; clk_core insertion (3.118 ns against 3.5 ns) and clk_vid insertion and skew; sign-off's clocks check; IR drop, DRC, LVS, antennas, equivalence, crossings, structure, bench, coverage and mutants; and the own checks but two: scan shift through every chain, four-state reset, the floorplan and outline (its walk through the built tree ran in a whole `make signoff` for the first time), the supply feed points and the hand-off views. The views no longer differ on the clk_cfg ports: the buffer at the clk_cfg pin leaves the pin's net short, and the check's figures are endpoint slacks (commit 6d57a43). The floorplan check holds the macro sides, clock pin budgets, register reach and the 1.400:1 outline in CI. Global routing of route 10 needed 16 to 18 extra iterations (route 8: 31 and 33), and its congestion picture (doc/figures/congestion.png) shows no hot spot at the cache group's channels.
 
 Open:
-- Setup in `func` at ss_100C_1v60: -0.113 ns from `scan_in[4]` to the first scan-data pin of chain 4 (`signoff/pending`). The functional constraints timed the scan inputs at the core period with a 10 ns input delay, which leaves 3.3 ns for 2 mm from the south edge; the interface gives the scan ports no functional budget. The repair stage did not see the path, because it timed ports from reference pins written before routing, 0.133 ns off the routed tree's mean on this path. Both are changed for route 10 (commit 5c97eb0): the scan inputs are false for setup in `func` (hold stays checked, and the scan check fails if a scan input reaches anything but scan-data pins), and the repair stage times ports again from the routed tree. Route 10 started from an empty build folder and continues in its own clone.
-- The repair stage's check fails on the same path (`eco-check` in `signoff/pending`).
-- The sign-off run's record check fails against route 2's figures, which the new floorplan moved (cell area +11%, wire length +29%, power +8%, setup slack); `runs/signoff.csv` now holds route 8's figures, renewed with `signoff run --record` on its database.
-- Routing in the logic block: global routing needs 31 to 37 extra iterations to remove overflow there (route 8: 31 and 33), while the cache group's channels read 0.5 to 0.8 of their capacity (doc/figures/congestion.png).
-- Margins are thin: +0.038 ns on the lookup's allocation paths and +0.057 ns on the SRAM read data at ss_100C_1v60, +0.094 ns of hold at ff_n40C_1v95.
-- The global router writes a congestion report under a freed file name when a route names none; the antenna step's fallback route names its report from commit 07a41ec on.
-- The hand-off views fail the view check on the clk_cfg ports (above; `signoff/pending`). The clk_cfg pin's net carries 0.250 pF before the first cell of its tree (clk_core's 0.028 pF), which the models lump at the pin, so the parent's clock driver is slower with the models than in flat timing; route 10's clk_cfg tree starts with a buffer at the pin, which at the tree stage of route 9's placed database cut the pin's net to 0.016 pF. The larger differences that release 1.0's check reported on `cfg_addr[11]` (0.341 ns) and `fm_req_ready` (0.119 ns) came from the check's flat figures, which read the timer's required times at the parent's pins; the check now reads endpoint slacks (commit 6d57a43; integration notes, View check).
-- The own floorplan check failed on the final database for want of a walk through the tree; fixed, and passing when run directly, but not yet in a whole `make signoff`.
+- Slew at ss_100C_1v60, one clock pin (`signoff/pending`, both modes): `clk_cfg_trunk_0_r1/A` at 0.7635 ns against 0.75 ns. The clk_cfg tree now starts with a buffer at its pin (for the view check), and the trunk gives a wire a repeater every 1,500 um, so the first wire runs 1.1 mm to one repeater; the router laid it on met1 and met2 (0.251 pF), though global routing keeps clock nets on met3 and met4. The repair stage's clock step split the net but moved only its antenna diode. Next: no diode counts as a load in that step, a clock net with one load gets a repeater at its midpoint, and clk_cfg's trunk gets a shorter repeat length.
+- clk_core skew 0.678 ns against 0.6 ns on the extracted final database (`clock-report` in `signoff/pending`): the trunk's balancing placed delay cells on placement estimates, and routing moved the branches apart by 0.4 ns more than the estimate (route 8: 0.1 ns). Next: find which trunk wires left the clock layers, and balance the trunk again on the extracted routed database in the repair stage.
+- The repair stage's check fails on the slew pin (`eco-check` in `signoff/pending`).
+- Margins are thin: +0.097 ns on the lookup's compare at ss_100C_1v60 and +0.046 ns of hold at ff_n40C_1v95 on a frame-memory input, below the repair stage's 0.06 ns hold margin on its estimates.
+- The repair stage's detailed router stopped once on a pin without an access point (`DRT-1231`); the stage now removes the wires of the nets at and beside that pin and routes again, which cleared it on the second attempt.
+- Route 10 is not a release: its hand-off views pass the view check, but the block is not signed off. Release 1.0 below is route 8's.
 
 ## Release 1.0
 
