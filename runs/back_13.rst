@@ -12,7 +12,7 @@ Stages and times
 
 The run stopped at the end of one session while detailed routing was under way, and ``make signoff`` was started again at 01:05 UTC in the same clone and build folder with no file changed; make resumed at detailed routing, from the global route's database. At 01:51 UTC the clone moved to a1dc28b, which changed only documents, ``signoff/pending`` and the view check's ``scripts/check_views_parent.tcl``, none of them an input of a stage.
 
-Later moves, each by a fast-forward of the clone with ``make signoff`` running: to 0447343 at 02:35 UTC, after the repair stage stopped (``flow/eco.tcl``; the stage ran again from ``5_route.odb``); to b901337 at about 04:03 during the hand-off (``signoff/pending``); to 7eac551 at about 04:17, after the record of figures was renewed from this run (``runs/signoff.csv``, the routed picture); to a21023a at about 04:27, before the own checks (``signoff/pending``). Apart from ``flow/eco.tcl``, which changed before its stage ran, none of these changed a stage's input.
+Later moves, each by a fast-forward of the clone with ``make signoff`` running: to 0447343 at 02:35 UTC, after the repair stage stopped (``flow/eco.tcl``; the stage ran again from ``5_route.odb``); to b901337 at 04:00 during the hand-off (``signoff/pending``); to 7eac551 at 04:16, during ``signoff run`` and after the record of figures was renewed from this run (``runs/signoff.csv``, the routed picture); to a21023a at 04:20, during ``signoff run`` and before the own checks (``signoff/pending``). Apart from ``flow/eco.tcl``, which changed before its stage ran, none of these changed a stage's input.
 
 .. list-table::
    :header-rows: 1
@@ -163,11 +163,11 @@ clk_core's skew misses the specification's 0.6 ns by 0.078 ns. The same script o
 Record of figures, hand-off and sign-off
 ----------------------------------------
 
-The hand-off ran from 03:59 to about 04:16 UTC. Its record (``build/handoff/PROVENANCE``) names the database ``6_final.odb``, SHA-1 61231da6982729a67d2b7ab81fbf0cc2d7dd61b9. The views written before 04:03 name commit 0447343; those written after the clone moved to b901337 (the pending list) name ``b901337...-modified``, since ``runs/signoff.csv`` in the clone was then being rewritten by the record run below. No view script or stage input differs between those commits.
+The hand-off ran from 03:59 UTC to about 04:14 UTC. Its record (``build/handoff/PROVENANCE``) names the database ``6_final.odb``, SHA-1 61231da6982729a67d2b7ab81fbf0cc2d7dd61b9. The views written before 04:00 name commit 0447343; those written after the clone moved to b901337 (the pending list) name ``b901337...-modified``, since ``runs/signoff.csv`` in the clone was then being rewritten by the record run below. No view script or stage input differs between those commits.
 
 Since the new constraints and the new tree moved the recorded figures (one exception more, setup and hold slack), ``signoff run --only placement,routing,power,slack,exceptions --record -j 4`` ran on route 10's final database beside the hand-off, from 03:59 to 04:10 UTC, with its own ``--out``. It wrote the figures to ``runs/signoff.csv`` (cell area 582,257 um2, wire 3,336 mm, power 163.8 mW, setup +0.097 ns, hold +0.046 ns, 12 exceptions on 7,878 endpoints), which was committed (7eac551) and brought into the clone before the full run's record check read it. The record run itself failed its slack group only on the setup row of ``signoff/pending`` that it still read, which the clone had dropped by the time the full run started.
 
-``make signoff``'s ``signoff run -j 8`` (about 04:16 to 05:06 UTC, with the clone at a21023a for ``signoff/pending``) ends in::
+``make signoff``'s ``signoff run -j 8`` (about 04:14 to 05:06 UTC; it read ``signoff/pending`` of a21023a and ``runs/signoff.csv`` of 7eac551 at its end) ends in::
 
     OPEN  electrical   17 of 19 items passed
             fail slew/func/ss_100C_1v60: 1 pins over; worst clk_cfg_trunk_0_r1/A 0.7635 ns (at most 0.75)
