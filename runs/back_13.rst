@@ -167,7 +167,7 @@ The hand-off ran from 03:59 UTC to about 04:14 UTC. Its record (``build/handoff/
 
 Since the new constraints and the new tree moved the recorded figures (one exception more, setup and hold slack), ``signoff run --only placement,routing,power,slack,exceptions --record -j 4`` ran on route 10's final database beside the hand-off, from 03:59 to 04:10 UTC, with its own ``--out``. It wrote the figures to ``runs/signoff.csv`` (cell area 582,257 um2, wire 3,336 mm, power 163.8 mW, setup +0.097 ns, hold +0.046 ns, 12 exceptions on 7,878 endpoints), which was committed (7eac551) and brought into the clone before the full run's record check read it. The record run itself failed its slack group only on the setup row of ``signoff/pending`` that it still read, which the clone had dropped by the time the full run started.
 
-``make signoff``'s ``signoff run -j 8`` (about 04:14 to 05:06 UTC; it read ``signoff/pending`` of a21023a and ``runs/signoff.csv`` of 7eac551 at its end) ends in::
+``make signoff``'s ``signoff run -j 8`` (about 04:14 to 05:06 UTC; with the slew rows of ``signoff/pending`` in place from b901337 on, and ``runs/signoff.csv`` of 7eac551 read at its end) ends in::
 
     OPEN  electrical   17 of 19 items passed
             fail slew/func/ss_100C_1v60: 1 pins over; worst clk_cfg_trunk_0_r1/A 0.7635 ns (at most 0.75)

@@ -12,7 +12,7 @@ The RTL was frozen at commit 74114d6 and changed twice since, each for a reason 
 
 ## Targets and results
 
-Figures come from route 10's sign-off (`signoff run -j 8` of `make signoff`, with the clone at commit a21023a for the pending list; runs/back_13.rst) and from its own checks on the final database, unless a row names another run. Timing is on extracted parasitics with 5% derates, both modes, at ss_100C_1v60 with maximum RC, tt_025C_1v80 and ff_n40C_1v95 with minimum RC. SRAM timing and power rest on the macros' typical-only views and are estimates.
+Figures come from route 10's sign-off (`signoff run -j 8` of `make signoff`, with the pending list's slew rows in the clone from commit b901337 on; runs/back_13.rst) and from its own checks on the final database, unless a row names another run. Timing is on extracted parasitics with 5% derates, both modes, at ss_100C_1v60 with maximum RC, tt_025C_1v80 and ff_n40C_1v95 with minimum RC. SRAM timing and power rest on the macros' typical-only views and are estimates.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
