@@ -158,7 +158,7 @@ The hand-off's clock report (``build/handoff/clock_report.txt``: ``scripts/clock
     PASS clk_vid skew: west 0.167, east 0.308, whole 0.308 ns, limit 0.5 ns
     PASS gated share: 97.1%, limit 85%
 
-clk_core's skew misses the specification's 0.6 ns by 0.078 ns. The same script on ``5_route.odb`` with the repair stage's first extraction reads 0.709 ns (latest 3.152 ns), so the spread comes from routing, not from the repair stage; the tree stage's estimate was 0.309 ns, and route 8 went from 0.311 ns estimated to 0.409 ns extracted. Timing reports of the two ends on the final database: ``u_lookup.allocate_slots[6]``, among the latest, hangs behind ``clk_core_trunk_2``, a clkdlybuf4s15 of 0.52 ns, ``clk_core_trunk_2_1`` and ``_1_0``, a clkbuf_2 of 0.22 ns and the gate copy ``u_cg_lookup.u_gate_32``; ``u_lookup.g_slot[1].count[7]``, among the earliest, behind ``clk_core_trunk_3``, ``_3_1`` (0.263 pF, 0.60 ns) and ``_3_1_0`` and the gate copy ``u_gate_45``, with no delay cell, 0.61 ns earlier. The trunk's balancing placed the delay cells to even out placement estimates (mean latency 2.605 to 2.833 ns after its third round), and the routed wires have moved the branches apart by more than route 8's did. Which trunk wires the router laid on met1 and met2, as it laid clk_cfg's first wire, has not been checked; that comparison, and balancing the trunk again on the extracted routed database in the repair stage, are the next steps. The item stands in ``signoff/pending`` under ``clock-report``. The layers of all clock nets were then counted in the DEF of each run's ``5_route.odb`` (``write_def``, route segments summed by layer). Route 10's 965 clock nets hold 35.5 mm of met1, 38.5 mm of met2, 24.7 mm of met3 and 21.7 mm of met4; route 8's 1,021 hold 33.7, 38.0, 25.8 and 22.9 mm. Global routing's ``set_routing_layers -clock met3-met4`` (``flow/route.tcl``) therefore holds in neither run: the leaf nets lie wholly on met1 and met2, and the trunk wires partly. On route 10 more trunk wire lies low than on route 8: ``clk_core_trunk_0_1_net`` has 865 of its 1,512 um on met1 and met2, ``clk_core_trunk_0_2_1_net`` 837 of 1,817 um, ``clk_core_trunk_2_0_net`` 695 of 1,550 um and ``clk_cfg_trunk_0_net`` 1,517 of 1,610 um, where route 8's most was 449 of 840 um on a clk_core trunk wire. The tree stage estimates every clock wire with one resistance per unit length, so trunk wires that the router lays on met1 and met2 come out slower than estimated, and the trunk's balance with them. Why the clock layers are not kept is the first thing to find.
+clk_core's skew misses the specification's 0.6 ns by 0.078 ns. The same script on ``5_route.odb`` with the repair stage's first extraction reads 0.709 ns (latest 3.152 ns), so the spread comes from routing, not from the repair stage; the tree stage's estimate was 0.309 ns, and route 8 went from 0.311 ns estimated to 0.409 ns extracted. Timing reports of the two ends on the final database: ``u_lookup.allocate_slots[6]``, among the latest, hangs behind ``clk_core_trunk_2``, a clkdlybuf4s15 of 0.52 ns, ``clk_core_trunk_2_1`` and ``_1_0``, a clkbuf_2 of 0.22 ns and the gate copy ``u_cg_lookup.u_gate_32``; ``u_lookup.g_slot[1].count[7]``, among the earliest, behind ``clk_core_trunk_3``, ``_3_1`` (0.263 pF, 0.60 ns) and ``_3_1_0`` and the gate copy ``u_gate_45``, with no delay cell, 0.61 ns earlier. The trunk's balancing placed the delay cells to even out placement estimates (mean latency 2.605 to 2.833 ns after its third round), and the routed wires have moved the branches apart by more than route 8's did. Which trunk wires the router laid on met1 and met2, as it laid clk_cfg's first wire, has not been checked; that comparison, and balancing the trunk again on the extracted routed database in the repair stage, are the next steps. The item stands in ``signoff/pending`` under ``clock-report``. The layers of all clock nets were then counted in the DEF of each run's ``5_route.odb`` (``write_def``, route segments summed by layer). Route 10's 965 clock nets hold 35.5 mm of met1, 38.5 mm of met2, 24.7 mm of met3 and 21.7 mm of met4; route 8's 1,021 hold 33.7, 38.0, 25.8 and 22.9 mm. Global routing's ``set_routing_layers -clock met3-met4`` (``flow/route.tcl``) therefore holds in neither run: the leaf nets lie wholly on met1 and met2, and the trunk wires partly. On route 10 more trunk wire lies low than on route 8: ``clk_core_trunk_0_1_net`` has 865 of its 1,512 um on met1 and met2, ``clk_core_trunk_0_2_1_net`` 837 of 1,817 um, ``clk_core_trunk_2_0_net`` 695 of 1,550 um and ``clk_cfg_trunk_0_net`` 1,517 of 1,610 um, where route 8's most was 449 of 840 um on a clk_core trunk wire. The tree stage estimates clock wires with about the resistance of met3 and met4 (``flow/rc.tcl``: ``set_wire_rc -clock`` at 0.300e-03 and 0.385e-03 per um, against 1.665e-03 for met1 and met2 in ``set_layer_rc``), so trunk wires that the router lays on met1 and met2 come out slower than estimated, and the trunk's balance moves with them. Why the clock layers are not kept is the first thing to find.
 
 Record of figures, hand-off and sign-off
 ----------------------------------------
