@@ -95,12 +95,234 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 snapshot
 
+# Clock balance on the extracted routed database
+# The tree stage balances clk_core and clk_vid on placement estimates. Route
+# 10's routed tree then read 0.709 ns of clk_core skew on its extraction,
+# against 0.309 ns estimated: the pins behind clk_core_trunk_2 came out about
+# 0.30 ns later than estimated, and those behind clk_core_trunk_3_1 and
+# clk_core_trunk_0_1 about 0.17 ns earlier. Here each clock's register and
+# SRAM clock pins are timed on the extracted wires, and the tree is evened out
+# in steps, each timed again before the next, until its skew is within the
+# window:
+# - a delay cell that the tree stage placed above the latest pin is changed to
+#   the next faster cell of the ladder below, when no pin under it would then
+#   come before the earliest pin of the clock;
+# - otherwise, for each pin earlier than the window below the latest, a delay
+#   cell goes ahead of the highest tree cell above it, under the trunk's first
+#   level, where no pin under that cell would then come after the latest pin.
+# Nets whose pins change are estimated from placement, and the stage routes
+# them again with the cells that its repairs change.
+
+# delay cells from fast to slow, with their delay at the slow corner in a
+# chain, as the tree stage takes them; a delay cell is made faster only down to
+# clkbuf_2, since on route 10's extraction clkbuf_4 and clkbuf_8 in its place
+# made the pins under it later as often as earlier, by their larger input
+set ::rebalance_ladder {
+    sky130_fd_sc_hd__clkbuf_2 0.18
+    sky130_fd_sc_hd__clkdlybuf4s15_1 0.37
+    sky130_fd_sc_hd__clkdlybuf4s25_1 0.55
+    sky130_fd_sc_hd__clkdlybuf4s50_1 0.95
+}
+set ::rebalance_window [expr {[info exists ::env(CLOCK_REBALANCE_WINDOW)] ? $::env(CLOCK_REBALANCE_WINDOW) : 0.45}]
+set ::rebalance_steps [expr {[info exists ::env(CLOCK_REBALANCE_STEPS)] ? $::env(CLOCK_REBALANCE_STEPS) : 12}]
+# room kept at either end of the spread, for the reroute of changed nets
+set ::rebalance_guard 0.04
+set ::rebalance_added 0
+
+# latest rising arrival of a clock at a pin, less its rising edge, in ns; with
+# both corners loaded the latest is the slow corner's
+proc rebalance_arrival {pin_name clock} {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "clock balance: no timing pin $pin_name"
+    }
+    set latest ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {(\S+) \^ \(clock prop\)} [$path tag] -> source] || $source ne $clock} continue
+        if {$latest eq "" || [$path arrival] > $latest} {
+            set latest [$path arrival]
+        }
+    }
+    $paths finish
+    if {$latest eq ""} {
+        error "clock balance: no propagated $clock arrival at $pin_name"
+    }
+    return [expr {($latest - [[sta::find_clock $clock] time rise]) * 1e9}]
+}
+
+proc rebalance_input {inst} {
+    return [expr {[string match *dlclkp* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+}
+
+# the clock's sink pins, each with its tree cells from the port down
+proc rebalance_sinks {clock} {
+    set block [ord::get_db_block]
+    set sinks {}
+    set nets [list [[$block findBTerm $clock] getNet]]
+    set chains [dict create [lindex $nets 0] {}]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        set chain [dict get $chains $net]
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} continue
+            set inst [$term getInst]
+            set master [$inst getMaster]
+            set pin [[$term getMTerm] getName]
+            if {[string match *diode* [$master getName]]} continue
+            if {[$master isBlock]} {
+                lappend sinks [list [$inst getName]/$pin $chain]
+            } elseif {[$master isSequential] && ![string match *dlclkp* [$master getName]]} {
+                lappend sinks [list [$inst getName]/$pin $chain]
+            } else {
+                set out [expr {[string match *dlclkp* [$master getName]] ? "GCLK" : "X"}]
+                set next [[$inst findITerm $out] getNet]
+                if {$next ne "NULL"} {
+                    dict set chains $next [concat $chain [list $inst]]
+                    lappend nets $next
+                }
+            }
+        }
+    }
+    return $sinks
+}
+
+proc rebalance_cell_point {inst} {
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+
+proc rebalance_clock {clock} {
+    set ladder $::rebalance_ladder
+    set cells [dict keys $ladder]
+    for {set step 0} {$step <= $::rebalance_steps} {incr step} {
+        sta::worst_slack_cmd max
+        # arrivals, and the spread under each tree cell
+        set low [dict create]
+        set high [dict create]
+        set earliest ""
+        set latest ""
+        set sinks_timed {}
+        foreach sink [rebalance_sinks $clock] {
+            lassign $sink pin chain
+            set time [rebalance_arrival $pin $clock]
+            lappend sinks_timed [list $time $chain]
+            if {$earliest eq "" || $time < [lindex $earliest 0]} {
+                set earliest [list $time $chain]
+            }
+            if {$latest eq "" || $time > [lindex $latest 0]} {
+                set latest [list $time $chain]
+            }
+            foreach inst $chain {
+                set name [$inst getName]
+                if {![dict exists $low $name] || $time < [dict get $low $name]} {
+                    dict set low $name $time
+                }
+                if {![dict exists $high $name] || $time > [dict get $high $name]} {
+                    dict set high $name $time
+                }
+            }
+        }
+        set first [lindex $earliest 0]
+        set last [lindex $latest 0]
+        puts [format "clock balance %s, step %d: %.3f to %.3f ns, skew %.3f ns" $clock $step $first $last [expr {$last - $first}]]
+        if {$step == 0} {
+            dict set ::rebalance_before $clock [expr {$last - $first}]
+        }
+        dict set ::rebalance_after $clock [expr {$last - $first}]
+        if {$last - $first <= $::rebalance_window || $step == $::rebalance_steps} {
+            return
+        }
+
+        # a faster delay cell above the latest pin, the highest that has room
+        set changes 0
+        foreach inst [lindex $latest 1] {
+            set master [[$inst getMaster] getName]
+            set index [lsearch -exact $cells $master]
+            if {![string match clkdelay_* [$inst getName]] || $index <= 0} continue
+            set faster [lindex $cells [expr {$index - 1}]]
+            set gain [expr {[dict get $ladder $master] - [dict get $ladder $faster]}]
+            if {[dict get $low [$inst getName]] - $gain < $first + $::rebalance_guard} continue
+            replace_cell [$inst getName] $faster
+            puts [format "clock balance %s: %s from %s to %s, about %.2f ns earlier under it" \
+                $clock [$inst getName] $master $faster $gain]
+            incr changes
+            break
+        }
+        if {$changes} continue
+
+        # pins earlier than the window below the latest: a delay cell ahead of
+        # the highest tree cell above each, below the trunk's first level, that
+        # has room for one, once for each such cell in a step
+        set floor [expr {$last - $::rebalance_window}]
+        set padded [dict create]
+        foreach sink $sinks_timed {
+            lassign $sink time chain
+            if {$time >= $floor} continue
+            foreach inst $chain {
+                set name [$inst getName]
+                if {[dict exists $padded $name]} break
+                if {[regexp [format {^%s_trunk_\d+$} $clock] $name]} continue
+                # the fastest cell that lifts the cell's earliest pin to the
+                # window, or else the slowest that fits under the latest pin
+                set room [expr {$last - $::rebalance_guard - [dict get $high $name]}]
+                set need [expr {$floor - [dict get $low $name]}]
+                set pick ""
+                foreach {cell delay} $ladder {
+                    if {$delay <= $room && ($pick eq "" || [dict get $ladder $pick] < $need)} {
+                        set pick $cell
+                    }
+                }
+                if {$pick eq ""} continue
+                set input [rebalance_input $inst]
+                set net [[$inst findITerm $input] getNet]
+                set added clkbalance_[incr ::rebalance_added]
+                insert_buffer -buffer_cell $pick -net [get_nets [$net getName]] \
+                    -load_pins [get_pins [$inst getName]/$input] -location [rebalance_cell_point $inst] \
+                    -buffer_name $added -net_name ${added}_net
+                set new_net [[$inst findITerm $input] getNet]
+                $new_net setSigType CLOCK
+                est::set_parasitics_src placement
+                est::estimate_parasitic_net [sta::find_net [$new_net getName]]
+                est::estimate_parasitic_net [sta::find_net [$net getName]]
+                lappend ::rebalance_nets $new_net $net
+                puts [format "clock balance %s: %s (%s) ahead of %s, about %.2f ns later under it (%.3f to %.3f ns)" \
+                    $clock $added $pick $name [dict get $ladder $pick] [dict get $low $name] [dict get $high $name]]
+                dict set padded $name 1
+                incr changes
+                break
+            }
+        }
+        if {!$changes} {
+            puts "clock balance $clock: no delay cell to change and no room for one"
+            return
+        }
+    }
+}
+
+set ::rebalance_nets {}
+set ::rebalance_before [dict create]
+set ::rebalance_after [dict create]
+foreach clock {clk_core clk_vid} {
+    rebalance_clock $clock
+}
+dict for {clock before} $::rebalance_before {
+    puts [format "clock balance %s: skew %.3f ns before, %.3f ns after, on extracted wires and placement estimates of changed nets" \
+        $clock $before [dict get $::rebalance_after $clock]]
+}
+
 # clock nets over the slew limit
 # repair_design leaves clock nets alone, so the driver gets a copy beside it,
 # on the same input, for the loads nearer the farthest one. The global router
-# takes its clock nets, which it keeps on the clock layers, when it starts, so
-# the split comes first.
+# takes its clock nets when it starts, so the split comes first. Antenna diodes
+# are not loads: on route 10 the one load of clk_cfg_trunk_0_net, over the
+# limit at the end of 1.1 mm of met1 and met2, stayed where it was, and its
+# diode was moved to the copy. A net with one load gets a clkbuf_16 halfway
+# along its wire instead, and the diodes stay with the load.
 set splits {}
+set halved_nets {}
 foreach sta_net [violating_nets] {
     set net [sta::sta_to_db_net $sta_net]
     set name [$net getName]
@@ -110,11 +332,31 @@ foreach sta_net [violating_nets] {
     foreach term [$net getITerms] {
         if {[$term isOutputSignal]} {
             set driver $term
-        } elseif {[$term isInputSignal]} {
+        } elseif {[$term isInputSignal] && ![string match *diode* [[[$term getInst] getMaster] getName]]} {
             lappend loads $term
         }
     }
-    if {$driver eq "" || [llength $loads] < 2} continue
+    if {$driver eq "" || [llength $loads] == 0} continue
+    if {[llength $loads] == 1} {
+        lassign [term_point $driver] x0 y0
+        lassign [term_point [lindex $loads 0]] x1 y1
+        set x [expr {($x0 + $x1) / 2.0 / $dbu}]
+        set y [expr {($y0 + $y1) / 2.0 / $dbu}]
+        set base [plain_name [[$driver getInst] getName]]
+        insert_buffer -net $sta_net -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [list $x $y] \
+            -buffer_name ${base}_half -net_name ${base}_half_net
+        set half [[[[lindex $loads 0] getNet] getFirstOutput] getInst]
+        if {[$half getMaster] ne [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] || $half eq [$driver getInst]} {
+            error "eco: no buffer found halfway on $name"
+        }
+        foreach pin {A X} {
+            set half_net [[$half findITerm $pin] getNet]
+            $half_net setSigType CLOCK
+            lappend halved_nets $half_net
+        }
+        puts "eco: $name has one load, [$half getName] (clkbuf_16) halfway at [format {%.1f %.1f} $x $y]"
+        continue
+    }
     set source [term_point $driver]
     set far [lindex [lsort -real -decreasing -index 0 [lmap term $loads {list [distance $source [term_point $term]] $term}]] 0 1]
     set other [lindex [lsort -real -decreasing -index 0 [lmap term $loads {list [distance [term_point $far] [term_point $term]] $term}]] 0 1]
@@ -185,7 +427,7 @@ estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SLOW_SPEF)
 read_spef -corner fast $::env(ECO_FAST_SPEF)
 est::set_parasitics_src placement
-foreach net $split_nets {
+foreach net [concat $split_nets $halved_nets $::rebalance_nets] {
     est::estimate_parasitic_net [sta::find_net [$net getName]]
 }
 
