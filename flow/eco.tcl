@@ -720,9 +720,13 @@ reroute_changes
 # and on route 2 that left 24 pins over the limit (runs/eco_3.rst). The routed
 # database is therefore extracted here as the stage's check extracts it, and a
 # net still over the slew or capacitance limit is repaired with its diodes and
-# its extracted wire, and routed again, for at most two rounds. Rerouted nets
+# its extracted wire, and routed again, for at most three rounds. Rerouted nets
 # also come out longer than their estimates, so setup and hold are repaired in
-# the same rounds.
+# the same rounds. Route 10 needed two; the clock step's new and changed clock
+# nets are estimated from placement in the first repair, and on route 10's
+# routed database with the clock step the first extraction read -0.210 ns of
+# setup where that repair's estimate read +0.108 ns (runs/back_14.rst), so a
+# third round is allowed. A round is run only while something fails.
 proc extract_routed {label} {
     set stem $::env(OBJECTS_DIR)/5_4_eco_$label
     write_db $stem.odb
@@ -739,7 +743,7 @@ proc extract_routed {label} {
     est::set_parasitics_src placement
     file delete $stem.odb
 }
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
     extract_routed round$round
     report_eco "extracted, round $round"
     report_checks -path_delay max -group_path_count 3 -format end
@@ -759,9 +763,9 @@ for {set round 1} {$round <= 2} {incr round} {
     report_eco "repaired, round $round"
     reroute_changes
 }
-if {$round > 2} {
+if {$round > 3} {
     extract_routed final
-    report_eco "extracted after two rounds"
+    report_eco "extracted after three rounds"
 }
 
 if {[detailed_route_num_drvs] > 0} {
