@@ -457,3 +457,25 @@ Each run was made from a clean build folder of the commit named, at four threads
      - 0 (router); DRC and LVS pass
      - 582,257 um2 cell area; 1,197 buffers from the placement repair; 2,439 diodes
      - Route 10: the decisive run of the closure's third round
+   * - route 11
+     - 412c439, moved to 3f97e98 in global placement (clean clone, ``make signoff``)
+     - lost with its machine in the repair stage; the routed database was written, nothing after it read
+     - as route 10 up to the routed database
+     - as route 10 up to the routed database
+     - not reached
+     - not reached
+     - as route 10
+     - as route 10
+     - not reached
+     - Route 12: the closure's third round, the decisive run after route 11
+   * - route 12
+     - 3f97e98, moved to d26e281 in detailed placement (clean clone on a new machine, ``make signoff``)
+     - stopped at the repair stage's check: five clock nets made by the stage's clock step unrouted; no fill, final, hand-off or sign-off
+     - +0.025 ns on the repair stage's last extraction (not its check; five clock nets open); -0.272 ns extracted before the repair stage
+     - 0 on the stage's last extraction; 62 before the repair stage
+     - no verdict
+     - +0.061 ns on the stage's last extraction
+     - 0, as route 10 (13 gcells over capacity by the picture's estimate)
+     - 0 (router, main flow and repair stage); DRC and LVS not run
+     - as route 10 up to the routed database
+     - Route 12: the closure's third round, the decisive run after route 11
