@@ -98,6 +98,6 @@ The stage's check (``flow/eco_check.tcl``, flow constraints first) stopped witho
 
 Five of the eleven nets that the clock step made, each from a new delay cell to the tree cell it feeds, were never routed: the clock was left open at five subtrees, so none of the stage's own timing figures above hold there, and fill, final, the hand-off and ``signoff run`` did not run. A script run directly on ``5_4_eco.odb`` shows that these five nets have neither a wire nor a route guide; the check found every other net with a wire, and of the six routed clock-step nets the two read (``clkbalance_2``, ``clkbalance_3``) have 9 and 7 guides. Each of the five has both pins inside one 6.9 um gcell (the delay cell sits beside its load), while ``clkbalance_2``'s pins lie on either side of a gcell edge. The clock step runs before ``global_route -start_incremental``, and the detailed router routes only nets with guides. The likely cause, not yet confirmed in OpenROAD's source: the incremental global route gives no guide to a net inside one gcell that it did not see change. A second script, run directly on the same database, reconnected one pin of each of the five nets between ``global_route -start_incremental`` and ``-end_incremental``; the router then reported ``rerouting 0 nets``, and the nets still had no guides.
 
-The fix is for the next session and is not yet made or tried: the repair stage gives every net it reroutes that has two pins or more, no wire and no guide a guide over its pins' gcells, from li1 to met2, before the detailed router runs, and the stage's reroute is tried on ``5_4_eco.odb`` before the stage runs again. Since the stage's script changes after the stage ran, the next decisive run starts from an empty build folder.
+A third script, run directly on ``5_4_eco.odb``, gave the five nets guides over their pins' gcells on li1, met1 and met2 with ``odb::dbGuide_create`` (the only nets in the design with two pins or more and neither wire nor guide); the detailed router was not run on them. The fix is for the next session and is not yet made in the stage or tried with the router: the repair stage gives every net it reroutes that has two pins or more, no wire and no guide a guide over its pins' gcells, from li1 to met2, before the detailed router runs, and the stage's reroute is tried on ``5_4_eco.odb`` before the stage runs again. Since the stage's script changes after the stage ran, the next decisive run starts from an empty build folder.
 
 What was not run on route 12: the stage's check to a verdict, fill, final and GDS, the hand-off, ``signoff run``, the own checks, the clock report and the worst paths of a repaired database. Route 10's figures (runs/back_13.rst) remain the latest signed-off figures of the design.
