@@ -532,6 +532,7 @@ proc route_detailed {} {
     set reach_x [expr {4 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
     set whole 0
     for {set attempt 1} {1} {incr attempt} {
+        guide_local_nets
         utl::teeStringBegin
         set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
         set text [utl::teeStringEnd]
@@ -589,6 +590,70 @@ proc route_detailed {} {
             set whole 1
         }
     }
+}
+
+# Guides for nets that have none
+# On route 12 five of the clock step's new nets, each with both pins inside one
+# gcell, came out of the stage with neither wire nor route guide, and the
+# detailed router routes only nets that have guides, so the stage's check found
+# them open (runs/back_14.rst). Why the incremental global route left them
+# without guides is not traced. Every net with two pins or more and neither
+# wire nor guide is therefore given guides over the gcells around its pins, on
+# li1, met1 and met2, before the detailed router runs. On OpenROAD's small
+# example design, six new nets whose guides were removed were left unrouted by
+# the router, and routed with no violation with these guides
+# (runs/back_15.rst).
+proc guide_local_nets {} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set grid [$block getGCellGrid]
+    set xs [lsort -integer [$grid getGridX]]
+    set ys [lsort -integer [$grid getGridY]]
+    set die [$block getDieArea]
+    lappend xs [$die xMax]
+    lappend ys [$die yMax]
+    set layers [lmap name {li1 met1 met2} {$tech findLayer $name}]
+    set above [lmap name {met1 met2 met2} {$tech findLayer $name}]
+    set guided {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getGuides]]} continue
+        set terms [concat [$net getITerms] [$net getBTerms]]
+        if {[llength $terms] < 2} continue
+        set x1 {}; set y1 {}; set x2 {}; set y2 {}
+        foreach term [$net getITerms] {
+            set box [[$term getInst] getBBox]
+            lappend x1 [$box xMin]; lappend y1 [$box yMin]
+            lappend x2 [$box xMax]; lappend y2 [$box yMax]
+        }
+        foreach term [$net getBTerms] {
+            set box [$term getBBox]
+            lappend x1 [$box xMin]; lappend y1 [$box yMin]
+            lappend x2 [$box xMax]; lappend y2 [$box yMax]
+        }
+        set low_x [tcl::mathfunc::min {*}$x1]
+        set low_y [tcl::mathfunc::min {*}$y1]
+        set high_x [tcl::mathfunc::max {*}$x2]
+        set high_y [tcl::mathfunc::max {*}$y2]
+        # out to the gcell edges around them
+        set gx1 [lindex $xs 0]; set gy1 [lindex $ys 0]
+        foreach x $xs { if {$x <= $low_x} { set gx1 $x } }
+        foreach y $ys { if {$y <= $low_y} { set gy1 $y } }
+        set gx2 [lindex $xs end]; set gy2 [lindex $ys end]
+        foreach x [lreverse $xs] { if {$x >= $high_x} { set gx2 $x } }
+        foreach y [lreverse $ys] { if {$y >= $high_y} { set gy2 $y } }
+        set rect [odb::Rect]
+        $rect init $gx1 $gy1 $gx2 $gy2
+        foreach layer $layers via $above {
+            set guide [odb::dbGuide_create $net $layer $via $rect 0]
+            if {[$layer getName] eq "li1"} {
+                $guide setIsConnectedToTerm 1
+            }
+        }
+        lappend guided [$net getName]
+    }
+    puts "eco: [llength $guided] nets with two or more pins and neither wire nor guide given guides\
+        over their gcells: [join [lrange $guided 0 19] {, }][expr {[llength $guided] > 20 ? ", ..." : ""}]"
+    return $guided
 }
 
 # The cells that a repair added or changed are legalized, and their nets and
