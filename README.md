@@ -8,7 +8,7 @@ The picture is the final database of route 10 (`6_final.odb`), the decisive `mak
 
 **Status: not signed off.** Route 10 ran `make signoff` from an empty build folder in a fresh clone of commit 5c97eb0, to GDS, hand-off views, `signoff run` in both modes at every corner and the own checks (runs/back_13.rst). During the run its clone moved to later commits that changed only the repair stage's router (0447343, after that stage stopped on a pin without an access point), documents, the pending list and the record of figures; each move and the stage it preceded are in the record. `signoff run` ends in SIGNOFF OPEN: 28 check groups pass and the one that fails, electrical, fails only on rows of `signoff/pending`. Setup passes in both modes at every corner (+0.097 ns in `func` at ss_100C_1v60, in the lookup's tag compare; +19.2 ns in `shift`), and so does hold (+0.046 ns at ff_n40C_1v95); the scan-input path that missed on route 8 is now out of the functional timing, as the interface budgets no scan port in `func`. The one design item that fails is slew at ss_100C_1v60 on one clock pin, `clk_cfg_trunk_0_r1/A` at 0.7635 ns against 0.75 ns: the new buffer at the clk_cfg pin drives the trunk's repeater 1.1 mm away over a wire that the router laid on met1 and met2. Of the own checks, the clock report fails on clk_core skew, 0.678 ns against 0.6 ns on extracted parasitics (0.309 ns estimated at the tree stage), and the repair stage's check on the same slew pin; the view check, open in that run, passes on route 10's own views since commit b277149, which keeps the block's false paths from input ports in the check's flat parent. The clock report and the repair stage's check stand in `signoff/pending` with their figures and what is known of their causes. Release 1.0 (route 8) is still the last release of the hand-off views.
 
-Route 12 (runs/back_14.rst), `make signoff` from an empty build folder in a fresh clone of 3f97e98 moved to d26e281 before its repair stage, on a new machine, repeated route 10 up to the routed database and then stopped at the repair stage's check. The stage's new clock step evened clk_core out on the extracted routed database (0.709 to 0.439 ns of skew on its estimate) and put a clkbuf_16 halfway along the clk_cfg wire that broke the slew limit on route 10; its last extraction read setup +0.025 ns, hold +0.061 ns and no slew pin. But five of the eleven nets that the clock step made, each with both pins inside one gcell, got no route guide and no wire, and the check stopped on them without a verdict, so route 12 has no final database, hand-off or sign-off. Route 11, the run before it, was lost with its machine. The figures below are route 10's.
+Route 12 (runs/back_14.rst), `make signoff` from an empty build folder in a fresh clone of 3f97e98 moved to d26e281 before its repair stage, on a new machine, repeated route 10 up to the routed database and then stopped at the repair stage's check. The stage's new clock step evened clk_core out on the extracted routed database (0.709 to 0.439 ns of skew on its estimate) and put a clkbuf_16 halfway along the clk_cfg wire that broke the slew limit on route 10; its last extraction read setup +0.025 ns, hold +0.061 ns and no slew pin. But five of the eleven nets that the clock step made, each with both pins inside one gcell, got no route guide and no wire, and the check stopped on them without a verdict, so route 12 has no final database, hand-off or sign-off. Route 11, the run before it, was lost with its machine. The repair stage now gives every net with two pins or more and neither wire nor guide guides over its pins' gcells before each detailed route (commit 27020af, tried on OpenROAD's small example design, runs/back_15.rst), and route 13, `make signoff` from an empty build folder in a fresh clone of 5c68385 moved to 27020af before its repair stage, is under way. The figures below are route 10's.
 
 The RTL was frozen at commit 74114d6 and changed twice since, each for a reason from a report or a review: the lookup's stall is registered behind a one-entry skid register (signoff 2's worst setup path), and the map reader realigns map lines on `map_line_start` (review of the first routed pass). Both are recorded in `runs/freeze.rst`. The outline goal in the limits is a die area of at most 7,690,000 um2, derived in the specification (Floorplan); the die is 3,274.74 x 2,339.2 um (1.400:1, 7,660,272 um2).
 
@@ -72,7 +72,7 @@ Open:
 - Slew at ss_100C_1v60, one clock pin (`signoff/pending`, both modes): `clk_cfg_trunk_0_r1/A` at 0.7635 ns against 0.75 ns. The clk_cfg tree now starts with a buffer at its pin (for the view check), and the trunk gives a wire a repeater every 1,500 um, so the first wire runs 1.1 mm to one repeater; the router laid it on met1 and met2 (0.251 pF), though global routing keeps clock nets on met3 and met4. The repair stage's clock step split the net but moved only its antenna diode. Next: no diode counts as a load in that step, a clock net with one load gets a repeater at its midpoint, and clk_cfg's trunk gets a shorter repeat length.
 - clk_core skew 0.678 ns against 0.6 ns on the extracted final database (`clock-report` in `signoff/pending`): the trunk's balancing placed delay cells on placement estimates, and routing moved the branches apart by 0.4 ns more than the estimate (route 8: 0.1 ns). Next: find which trunk wires left the clock layers, and balance the trunk again on the extracted routed database in the repair stage.
 - The repair stage's check fails on the slew pin (`eco-check` in `signoff/pending`).
-- The repair stage's clock step (route 12) leaves the nets it makes inside one gcell without a route guide, so they are not routed and the stage's check stops on them without a verdict. Next: give such nets guides before the stage's detailed route, try it on route 12's repaired database, and run `make signoff` again from an empty build folder.
+- The repair stage's clock step (route 12) left five of the nets it made, each inside one gcell, without a route guide, so they were not routed and the stage's check stopped on them without a verdict. The stage now gives such nets guides before each detailed route (commit 27020af); on OpenROAD's small example design, new nets stripped of their guides were left open by the router without it and routed with no violation with it (runs/back_15.rst). Route 12's databases were lost with its machine, so the change was not tried on them; route 13 is its first run in the design.
 - Margins are thin: +0.097 ns on the lookup's compare at ss_100C_1v60 and +0.046 ns of hold at ff_n40C_1v95 on a frame-memory input, below the repair stage's 0.06 ns hold margin on its estimates.
 - The repair stage's detailed router stopped once on a pin without an access point (`DRT-1231`); the stage now removes the wires of the nets at and beside that pin and routes again, which cleared it on the second attempt.
 - Route 10 is not a release: its hand-off views pass the view check, but the block is not signed off. Release 1.0 below is route 8's.
