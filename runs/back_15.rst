@@ -64,3 +64,63 @@ The repair stage
 The repair stage started at 19:42 UTC from ``5_route.odb`` and sign-off's extraction of it. Its first report and its clock step read as route 12's: ``eco before: setup -0.272 ns (62 endpoints), hold -0.003 ns (1 endpoints), slew 71, capacitance 0``; clk_core from 0.709 to 0.439 ns of skew on the extracted wires and placement estimates of the changed nets, in four steps and eleven delay cells (``clkbalance_1`` to ``clkbalance_11``); clk_vid 0.437 ns, unchanged; a clkbuf_16, ``clk_cfg_trunk_0_half37340``, halfway along ``clk_cfg_trunk_0_net``. The first repair read as route 12's (``eco repaired: setup 0.108 ns (0 endpoints), hold 0.067 ns (0 endpoints), slew 0, capacitance 0``; 240 cells new, moved or resized, 1,339 beside them, 3,472 nets to reroute). Ahead of its first detailed route the new step found the five nets that route 12 left open, and no other::
 
     eco: 5 nets with two or more pins and neither wire nor guide given guides over their gcells: clkbalance_6_net37325, clkbalance_10_net37329, clkbalance_9_net37328, clkbalance_4_net37323, clkbalance_1_net37320
+
+With the guides the five nets were routed. The first detailed route stopped once on ``DRT-1231`` at the same pin as on routes 10 and 12 (``u_gate_ctrl.field_count[13]$_DFFE_PN0P_/RESET_B``), and went on after the stage removed the 22 wires there; it ended with 0 violations, and one antenna round (9 nets, 14 diodes) and a second route left none. From there on route 13 differs from route 12, whose five nets were open: its first extraction read slightly worse, and it needed the third round that d26e281 allows::
+
+    eco extracted, round 1: setup -0.223 ns (8 endpoints), hold 0.044 ns (0 endpoints), slew 0, capacitance 0
+    eco repaired, round 1: setup 0.107 ns (0 endpoints), hold 0.060 ns (0 endpoints), slew 0, capacitance 0
+    eco extracted, round 2: setup -0.009 ns (1 endpoints), hold 0.057 ns (0 endpoints), slew 0, capacitance 0
+    eco repaired, round 2: setup 0.104 ns (0 endpoints), hold 0.062 ns (0 endpoints), slew 0, capacitance 0
+    eco extracted, round 3: setup 0.033 ns (0 endpoints), hold 0.062 ns (0 endpoints), slew 0, capacitance 0
+
+Round 1 changed 40 cells and rerouted 732 nets, round 2 changed 9 and rerouted 177, each to 0 violations with no antenna violation; the detailed router of round 1 took about 40 iterations, most of them on one last violation. The stage wrote ``5_4_eco.odb`` at 21:49 UTC, 126 minutes after it started. The guide step found no net without wire and guide after its first call.
+
+The stage's check on a fresh extraction (21:49 to 21:55 UTC), with the flow's, the functional and the shift constraints::
+
+    eco check flow: setup +0.033 ns, 0 endpoints; hold +0.040 ns, 0 endpoints
+    eco check flow: slew 0 pins, worst 0.6741 ns at clk_core_trunk_3_3_0/A (limit 0.7500)
+    eco check flow: capacitance 0 pins, worst 0.0134 pF at u_cache.u_cache_bank3.u_macro/dout1[27] (limit 0.0276)
+    eco check flow: PASS
+    eco check func: setup +0.033 ns, 0 endpoints; hold +0.054 ns, 0 endpoints
+    eco check func: slew 0 pins, worst 0.6741 ns at clk_core_trunk_3_3_0/A (limit 0.7500)
+    eco check func: PASS
+    eco check shift: setup +19.379 ns, 0 endpoints; hold +0.054 ns, 0 endpoints
+    eco check shift: PASS
+
+The check passes in every mode, the first time on this floorplan: no wire is missing, and the clk_cfg pin that broke the slew limit on route 10 (0.7635 ns) is gone; the worst clock pin is now 0.674 ns. The slew rows and the check's row left ``signoff/pending`` at 21:55 UTC (c9e6643), before the hand-off, and the clone moved to that commit.
+
+Worst paths of the repaired database (G4)
+-----------------------------------------
+
+``scripts/worst_paths.tcl`` run directly on ``5_4_eco.odb`` with the repair stage check's extraction (maximum rules at ss_100C_1v60, minimum at ff_n40C_1v95), one mode and corner a session, at three threads, beside the hand-off (the worst-paths target's commands, with the run's paths). ``6_final.odb`` adds only fill cells to this database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Mode, corner, check
+     - Worst
+     - The ten worst, by class
+   * - func, ss, setup
+     - +0.033 ns
+     - 10 logic, all in the lookup: ``u_lookup.allocate_valid`` to ``allocate_slots[20]`` (+0.033), ``[28]`` (+0.106), ``[30]``, ``[31]``, ``[25]``; ``compare_tile_y[0]`` to ``compare_side[2]`` (+0.132) and three more ``compare_side`` bits; ``compare_tile_x[0]`` to ``skid_line_start``'s enable (+0.180)
+   * - func and shift, ss, hold
+     - +0.240 ns
+     - 10 frame-memory port (``fm_rsp_data`` into ``u_fill.response_data``)
+   * - func, ff, setup
+     - +3.326 ns
+     - 10 frame-memory port (``fm_rsp_data`` into ``u_fill.response_data``)
+   * - func and shift, ff, hold
+     - +0.054 ns
+     - 9 frame-memory port (``fm_rsp_data[21]`` and ``[38]`` the worst), 1 scan (``u_fill.response_data[85]`` to a scan-data pin, +0.077)
+   * - shift, ss, setup
+     - +19.379 ns
+     - 10 SRAM read data (cache bank 0, line buffer 3)
+   * - shift, ff, setup
+     - +22.511 ns
+     - 10 SRAM read data
+   * - scan inputs, ff, hold
+     - +0.271 ns
+     - ``scan_in[2]`` the worst, ``scan_in[0]`` the best at +0.798 ns; at ss +0.878 ns or more
+
+No gate-enable, fill-bus or SRAM path is among the ten worst in ``func``. The scan inputs' hold at ff is above the +0.05 ns that review finding G4 asks for. Against route 10, setup is thinner (+0.033 ns against +0.097 ns, the same lookup paths, now behind the clock step's changed branches) and hold at ff wider (+0.054 ns against +0.046 ns).
