@@ -124,3 +124,32 @@ Worst paths of the repaired database (G4)
      - ``scan_in[2]`` the worst, ``scan_in[0]`` the best at +0.798 ns; at ss +0.878 ns or more
 
 No gate-enable, fill-bus or SRAM path is among the ten worst in ``func``. The scan inputs' hold at ff is above the +0.05 ns that review finding G4 asks for. Against route 10, setup is thinner (+0.033 ns against +0.097 ns, the same lookup paths, now behind the clock step's changed branches) and hold at ff wider (+0.054 ns against +0.046 ns).
+
+Clock report of the final database
+----------------------------------
+
+The hand-off's clock report (``build/handoff/clock_report.txt``: ``scripts/clock_report.tcl`` on ``6_final.odb`` with the hand-off's slow-corner SPEF, ss_100C_1v60, maximum RC, late derate)::
+
+                       flops                            SRAM clock pins
+    clk_core     gate   count     min    mean     max   count     min    mean     max    skew
+    map         2.719     857   2.771   2.887   3.042       8   2.769   2.859   3.039   0.273
+    lookup      2.346    1905   2.718   2.934   3.080       0       -       -       -   0.363
+    cache       2.737     974   2.707   2.935   3.042      12   2.783   2.922   3.055   0.349
+    out         2.268    1399   2.750   2.927   3.113       0       -       -       -   0.363
+    ungated         -     154   2.804   2.981   3.138       0       -       -       -   0.335
+    all             -    5289   2.707   2.926   3.138      20   2.769   2.897   3.055   0.432
+
+    fm port        registers     min    mean     max  min-mean  max-mean
+    launch                27   2.933   2.968   2.995    +0.007    +0.069
+    capture              132   2.707   2.921   3.038    -0.219    +0.112
+
+    clk_vid: west 1.541 to 1.707 (skew 0.165), east 1.507 to 1.800 (0.293), whole 0.293 ns
+    clk_cfg 236 sinks, insertion 2.722 to 2.915
+    PASS clk_core insertion: latest 3.138 ns, limit 3.5 ns
+    PASS clk_core skew: 0.432 ns over all regions and port registers, limit 0.6 ns
+    PASS clk_vid insertion: latest 1.800 ns, limit 3.0 ns
+    PASS clk_vid skew: west 0.165, east 0.293, whole 0.293 ns, limit 0.5 ns
+    PASS gated share: 97.1%, limit 85%
+    CLOCK REPORT PASS
+
+clk_core's skew is 0.432 ns on the extracted final database, against route 10's 0.678 ns and the 0.6 ns of the specification: the clock step's estimate on the stage's first extraction (0.439 ns) held through the three reroutes. The earliest clock pin moved from 2.440 ns to 2.707 ns and the latest from 3.118 ns to 3.138 ns. The clock-report row left ``signoff/pending`` at 22:20 UTC (ecd5ccc), with ``signoff run`` under way and before the own checks, and the clone moved to that commit.
