@@ -350,7 +350,7 @@ Route 3 (clean checkout of 70efeca) and route 4 (the flow of 1e54624) were read 
      - On route 2 the post-route repair left 24 slew pins, each on a net that its own antenna rounds gave a diode after its slew repair (runs/eco_3.rst).
      - major
      - The 24 pins were on one clock net, ``clk_core_trunk_0_3_net``, which repair_design does not touch, and whose antenna diodes came from a lone small clock pin at the end of 1.4 mm of met3. A clock net over the slew limit now gets a copy of its driver for its far loads, driving a second copy beside them, so that the wire ends on a large input. After its antenna rounds, the stage now also extracts the routed database as its check does, repairs slew and capacitance again with the diodes and the extracted wires in place wherever a signal net is still over a limit, and routes the nets concerned again, for at most three rounds (two until route 12).
-     - The repair stage's check on a fresh extraction, and its bad case. On route 8 the stage repaired slew again on its own extraction after its antenna rounds (round 1: 6 slew pins, repaired and rerouted; round 2: none), its check found no slew or capacitance pin in either mode, and sign-off's electrical check passes at every corner (runs/back_12.rst). On route 10 the same rounds left no signal net over a limit, and the check failed on one clock pin, ``clk_cfg_trunk_0_r1/A`` at 0.7635 ns against 0.75 ns: the clock step split that net, but its second load was an antenna diode, which it moved to the copy, and the repeater stayed alone at the end of 1.1 mm of met1 and met2 (runs/back_13.rst). The clock step's load count and a midpoint repeater for a clock net with one load are the next changes.
+     - The repair stage's check on a fresh extraction, and its bad case. On route 8 the stage repaired slew again on its own extraction after its antenna rounds (round 1: 6 slew pins, repaired and rerouted; round 2: none), its check found no slew or capacitance pin in either mode, and sign-off's electrical check passes at every corner (runs/back_12.rst). On route 10 the same rounds left no signal net over a limit, and the check failed on one clock pin, ``clk_cfg_trunk_0_r1/A`` at 0.7635 ns against 0.75 ns: the clock step split that net, but its second load was an antenna diode, which it moved to the copy, and the repeater stayed alone at the end of 1.1 mm of met1 and met2 (runs/back_13.rst). The clock step's load count and a midpoint repeater for a clock net with one load are the next changes. On route 13 the stage's clock step counts no diode as a load and gives that net a clkbuf_16 halfway, the stage gives guides to nets that have neither wire nor guide before each detailed route, and its check passes in every mode with no slew or capacitance pin (worst clock pin 0.674 ns; setup +0.033 ns, hold +0.040 ns in the flow's constraints; runs/back_15.rst).
    * - G3
      - Global routing of route 4 needed 25 extra iterations; its last overflow lay at the top of the cache group's middle channel and along the upper banks' north edges.
      - major
