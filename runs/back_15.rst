@@ -1,7 +1,7 @@
 Route 13: the closure's third round, the decisive run after route 12
 ====================================================================
 
-Route 12 stopped at the repair stage's check on five clock-step nets that had neither wire nor route guide (runs/back_14.rst), and the machine that held its build folder was replaced before this session began, so nothing of route 12 was read again. Route 13 is ``make signoff`` in a fresh clone of main at 5c68385 (``/var/cache/cobarin_run13``), started at 17:35:52 UTC on 2026-12-22 with an empty build folder, at the flow's pinned thread counts. At 18:00:13 UTC, during global routing, the clone moved to 27020af, which changes only ``flow/eco.tcl``, the repair stage's script, and adds ``runs/guides_1/repro.tcl``, before the repair stage ran. Every stage before the repair stage has the same inputs as route 12's and route 10's.
+Route 12 stopped at the repair stage's check on five clock-step nets that had neither wire nor route guide (runs/back_14.rst), and the machine that held its build folder was replaced before this session began, so nothing of route 12 was read again. Route 13 is ``make signoff`` in a fresh clone of main at 5c68385 (``/var/cache/cobarin_run13``), started at 17:35:52 UTC on 2026-12-22 with an empty build folder, at the flow's pinned thread counts. At 18:00:13 UTC, during global routing, the clone moved to 27020af, which changes only ``flow/eco.tcl``, the repair stage's script, and adds ``runs/guides_1/repro.tcl``, before the repair stage ran. Every stage before the repair stage has the same inputs as route 12's and route 10's. Later moves, each by a fast-forward of the clone with ``make signoff`` running: to c9e6643 at 21:55:03 UTC, after the repair stage's check and during fill and final (``signoff/pending``, documents); to 5e261a0 at 22:08:44, during the hand-off's Liberty views, after the record of figures was renewed from this run (``runs/signoff.csv``, the routed picture); to ecd5ccc at 22:20:59, during ``signoff run`` and before the own checks (``signoff/pending``). None of these changed a stage's input.
 
 Guides for nets that have none
 ------------------------------
@@ -153,3 +153,20 @@ The hand-off's clock report (``build/handoff/clock_report.txt``: ``scripts/clock
     CLOCK REPORT PASS
 
 clk_core's skew is 0.432 ns on the extracted final database, against route 10's 0.678 ns and the 0.6 ns of the specification: the clock step's estimate on the stage's first extraction (0.439 ns) held through the three reroutes. The earliest clock pin moved from 2.440 ns to 2.707 ns and the latest from 3.118 ns to 3.138 ns. The clock-report row left ``signoff/pending`` at 22:20 UTC (ecd5ccc), with ``signoff run`` under way and before the own checks, and the clone moved to that commit.
+
+Record of figures, hand-off and sign-off
+----------------------------------------
+
+The hand-off ran from about 21:56 to 22:20 UTC. ``signoff run --only placement,routing,power,slack,exceptions --record -j 4`` ran on route 13's final database beside it, with its own ``--out``, from 21:56 to 22:08 UTC, and wrote the figures to ``runs/signoff.csv`` (cell area 582,424 um2, wire 3,336 mm, power 163.8 mW, setup +0.033 ns, hold +0.054 ns, 12 exceptions on 7,878 endpoints); the file was committed (5e261a0) and the clone's copy restored to its commit before the clone moved to it, so that the full run's record check read the committed file.
+
+``make signoff``'s ``signoff run -j 8`` (about 22:18 to 23:17 UTC, with ``signoff/pending`` empty from ecd5ccc on) ends in::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  clocks       22 of 22 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS cobarin_wrp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its figures (``build/signoff/full/report.json``): setup +0.033 ns (func, ss), +2.820 ns (tt), +3.326 ns (ff), shift +19.379 ns at ss; hold +0.240 ns at ss, +0.108 ns at tt, +0.054 ns at ff in both modes; IR drop 0.56% (10.0 mV); power 163.8 mW, of which 98.6 mW in the SRAM macros (estimate); 0 DRC markers and 0 router violations; sign-off's clock skew 0.411 ns and port skew 0.209 ns; clock-pin slew 121 ps at tt; 59,340 placed cells, 45.8% utilization; 3,336 mm of wire (met1 1,001 mm, met2 1,153 mm, met3 761 mm, met4 421 mm); mutants 86.7% and 90.0% in control logic. The lock check is not applicable beside the clone. A script run directly on ``6_final.odb`` counts 2,439 antenna diodes.

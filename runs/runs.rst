@@ -479,3 +479,14 @@ Each run was made from a clean build folder of the commit named, at four threads
      - 0 (router, main flow and repair stage); DRC and LVS not run
      - as route 10 up to the routed database
      - Route 12: the closure's third round, the decisive run after route 11
+   * - route 13
+     - 5c68385, moved to 27020af in global routing, before its repair stage ran, and to later commits of documents, the pending list and the record up to ecd5ccc (clean clone, ``make signoff``)
+     - signed: GDS, hand-off views, ``signoff run`` in both modes at every corner, own checks
+     - +0.033 ns in func at ss (sign-off and the repair stage's check, the lookup's ``allocate_slots``); -0.272 ns extracted before the repair stage
+     - 0 (sign-off); 62 before the repair stage
+     - +0.033 ns in func at ss (the repair stage's check)
+     - +0.054 ns at ff (sign-off, both modes)
+     - 0, as route 10 (13 gcells over capacity by the picture's estimate)
+     - 0 (router, main flow and repair stage); DRC and LVS: see the record
+     - 582,424 um2 cell area
+     - Route 13: the closure's third round, the decisive run after route 12
