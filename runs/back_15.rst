@@ -170,3 +170,29 @@ The hand-off ran from about 21:56 to 22:20 UTC. ``signoff run --only placement,r
     SIGNOFF PASS cobarin_wrp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 Its figures (``build/signoff/full/report.json``): setup +0.033 ns (func, ss), +2.820 ns (tt), +3.326 ns (ff), shift +19.379 ns at ss; hold +0.240 ns at ss, +0.108 ns at tt, +0.054 ns at ff in both modes; IR drop 0.56% (10.0 mV); power 163.8 mW, of which 98.6 mW in the SRAM macros (estimate); 0 DRC markers and 0 router violations; sign-off's clock skew 0.411 ns and port skew 0.209 ns; clock-pin slew 121 ps at tt; 59,340 placed cells, 45.8% utilization; 3,336 mm of wire (met1 1,001 mm, met2 1,153 mm, met3 761 mm, met4 421 mm); mutants 86.7% and 90.0% in control logic. The lock check is not applicable beside the clone. A script run directly on ``6_final.odb`` counts 2,439 antenna diodes.
+
+Own checks
+----------
+
+``make signoff``'s own checks (23:13 to 23:30 UTC, the clone at ecd5ccc) on ``6_final.odb``::
+
+    provenance             pass
+    scan-sim               pass
+    scan-sim-case          pass
+    scan-input-case        pass
+    xcheck                 pass
+    xcheck-case            pass
+    clock-report           pass
+    clock-report-case      pass
+    check-floorplan        pass
+    check-floorplan-case   pass
+    check-floorplan-outline-case pass
+    check-power-sources    pass
+    check-views            pass
+    check-views-case       pass
+    eco-check              pass
+    eco-check-case         FAIL
+
+``make signoff`` ended at 23:30:31 UTC with status 2, on the last row only. Scan shift passes through all 8 chains of the final netlist (6,220 flops, 1,138 cycles, 2,884 bits checked); the four-state reset simulation finds no X or Z in 9,159 output checks; the floorplan check passes (core 1.400:1, die 1.3999:1, 5,289 clk_core registers with the furthest 1,395 um from the pin); the view check passes on route 13's own views in both modes at every corner (worst difference 0.018 ns at ss_100C_1v60, 0.014 ns at tt_025C_1v80, 0.009 ns at ff_n40C_1v95; the LEF as in the GDS), and its bad cases fail on the moved pin, the clock period and the slowed arc.
+
+The miss: ``eco-check-case`` runs the repair stage's check on the database with ``tests/cases/eco_check_bad.tcl`` applied, which makes the buffer of the longest buffered signal net a buf_1, and expects the check to fail on slew. On route 13 it picked ``sram_in_29434369`` ("driving 1067 um"), and the check passed (``eco check flow: setup +0.033 ns ... slew 0 pins ... PASS``), so the case failed before its second part (a net without a wire). The case measures a net's span from the corners of its cells, and this net's span is the SRAM macro's size, not its wire: the buffer stands beside the macro's input. On route 10 the same case picked a net with a long wire and the check failed as it must. The check itself is unchanged and passes; the case is what missed.
