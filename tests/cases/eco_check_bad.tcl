@@ -1,5 +1,6 @@
 # the buffer that drives the longest buffered net (by the half perimeter of its
-# pins) becomes the smallest buffer
+# pins' shapes, not of its cells, since a macro's size is no wire) becomes the
+# smallest buffer
 set longest ""
 set longest_span 0
 foreach net [[ord::get_db_block] getNets] {
@@ -11,9 +12,12 @@ foreach net [[ord::get_db_block] getNets] {
         if {[$term isOutputSignal]} {
             set driver $term
         }
-        set box [[$term getInst] getBBox]
-        lappend xs [$box xMin]
-        lappend ys [$box yMin]
+        lassign [$term getAvgXY] found x y
+        if {!$found} {
+            error "eco check case: no pin shape for [[$term getInst] getName]/[[$term getMTerm] getName]"
+        }
+        lappend xs $x
+        lappend ys $y
     }
     if {$driver eq "" || ![string match sky130_fd_sc_hd__buf_* [[[$driver getInst] getMaster] getName]]} continue
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
