@@ -74,7 +74,7 @@ Open:
 - The repair stage needed all three of its extract-repair-reroute rounds on route 13 (round 2 read -0.009 ns on one endpoint), so it has no round in hand; and its detailed router still stops once on a pin without an access point (`DRT-1231`), which the stage clears by removing the wires there and routing again.
 - Why the incremental global route gave five of the clock step's new nets no guide is not traced; the stage gives such nets guides of its own (tried on OpenROAD's small example design and on route 13, where it found exactly those five nets).
 - Route 13's hand-off views are not a release; no release run (`signoff run --release`) has been made on them. Release 1.0 below is route 8's.
-- A whole `make signoff` takes about 5 hours 40 minutes on this machine (route 13: 17:35 to about 23:40 UTC, of which the repair stage took 126 minutes).
+- A whole `make signoff` takes about 6 hours on this machine (route 13: 17:35 to 23:30 UTC, of which the repair stage took 126 minutes and detailed routing 80), which leaves little of a session around it.
 
 ## Release 1.0
 
