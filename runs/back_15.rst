@@ -196,3 +196,12 @@ Own checks
 ``make signoff`` ended at 23:30:31 UTC with status 2, on the last row only. Scan shift passes through all 8 chains of the final netlist (6,220 flops, 1,138 cycles, 2,884 bits checked); the four-state reset simulation finds no X or Z in 9,159 output checks; the floorplan check passes (core 1.400:1, die 1.3999:1, 5,289 clk_core registers with the furthest 1,395 um from the pin); the view check passes on route 13's own views in both modes at every corner (worst difference 0.018 ns at ss_100C_1v60, 0.014 ns at tt_025C_1v80, 0.009 ns at ff_n40C_1v95; the LEF as in the GDS), and its bad cases fail on the moved pin, the clock period and the slowed arc.
 
 The miss: ``eco-check-case`` runs the repair stage's check on the database with ``tests/cases/eco_check_bad.tcl`` applied, which makes the buffer of the longest buffered signal net a buf_1, and expects the check to fail on slew. On route 13 it picked ``sram_in_29434369`` ("driving 1067 um"), and the check passed (``eco check flow: setup +0.033 ns ... slew 0 pins ... PASS``), so the case failed before its second part (a net without a wire). The case measures a net's span from the corners of its cells, and this net's span is the SRAM macro's size, not its wire: the buffer stands beside the macro's input. On route 10 the same case picked a net with a long wire and the check failed as it must. The check itself is unchanged and passes; the case is what missed.
+
+Commit efa2b7d makes the case measure a net between its pins (``getAvgXY`` of each pin's shapes) and stop on a pin without a shape; nothing else changed. The clone moved to it at 23:34:40 UTC, and ``make own-checks`` ran on route 13's final database (23:34 to 23:51 UTC; provenance compared as before) and passed every row, ``eco-check-case`` included. The case now picks ``wire36190`` ("driving 887 um") and the check fails as it must::
+
+    eco check flow: slew 3 pins, worst 3.3113 ns at u_cg_map.u_gate_31/SCE (limit 0.7500)
+    eco check flow: capacitance 1 pins, worst 0.1815 pF at wire36190/X (limit 0.0815)
+    eco check flow: FAIL, setup 0, hold 0, slew 3, capacitance 1
+    eco check flow: 1 nets without a wire
+
+The own checks of a whole ``make signoff`` have therefore passed in full only in this second run of ``make own-checks`` on the same database, not inside ``make signoff`` itself.

@@ -6,7 +6,7 @@ Cobarin-WRP is the displacement-map warp engine for one channel of a broadcast D
 
 The picture is the final database of route 13 (`6_final.odb`), the decisive `make signoff` run of the closure's third round (runs/back_15.rst), drawn by `flow/picture.tcl` and `flow/picture.py` run directly on it: the standard cells (blue) in one block under the north edge around the clk_core, clk_vid and frame-memory pins, with the clock tree's buffers and gates (orange) among them and along the macros' clock pins; the cache banks as a 2x2 group south of it with a 200 um middle channel and a 100 um row channel (shaded, where placement is held to 40% density); the pixel FIFO macros under the cache banks and the line buffers in columns at the west and east edges. Macro pins are red, signal pins green, and the supply pins (purple) line the west and east edges.
 
-**Status: signed off (SIGNOFF PASS), from route 13.** Route 13 ran `make signoff` from an empty build folder in a fresh clone of commit 5c68385, to GDS, hand-off views, `signoff run` in both modes at every corner and the own checks (runs/back_15.rst). Before its repair stage ran, its clone moved to 27020af, which gives route guides to every net that has two pins or more and neither wire nor guide before each of the stage's detailed routes; later moves changed only documents, the pending list and the record of figures, each listed in the record with its time. `signoff run -j 8` ends in `SIGNOFF PASS cobarin_wrp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`, with `signoff/pending` empty. Setup passes in both modes at every corner (+0.033 ns in `func` at ss_100C_1v60, in the lookup's slot allocation; +19.4 ns in `shift`), hold too (+0.054 ns at ff_n40C_1v95), with no slew or capacitance pin. The repair stage's clock step evened clk_core out on the extracted routed database: the hand-off's clock report reads 0.432 ns of skew against 0.6 ns (route 10: 0.678 ns), and the clk_cfg pin that broke the slew limit on route 10 got a repeater halfway along its wire. Every own check passes on the final database (scan shift, scan inputs, four-state reset, clock report, floorplan and outline, supply feed points, hand-off views, the repair stage's check), and every bad case fails as it must but one: the repair stage check's bad case (`eco-check-case`) did not make the check fail on route 13's database, so `make signoff` ended with status 2 on that one row (below and runs/back_15.rst). Release 1.0 (route 8) is still the last release of the hand-off views; route 13's views have not been released.
+**Status: signed off (SIGNOFF PASS), from route 13.** Route 13 ran `make signoff` from an empty build folder in a fresh clone of commit 5c68385, to GDS, hand-off views, `signoff run` in both modes at every corner and the own checks (runs/back_15.rst). Before its repair stage ran, its clone moved to 27020af, which gives route guides to every net that has two pins or more and neither wire nor guide before each of the stage's detailed routes; later moves changed only documents, the pending list and the record of figures, each listed in the record with its time. `signoff run -j 8` ends in `SIGNOFF PASS cobarin_wrp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`, with `signoff/pending` empty. Setup passes in both modes at every corner (+0.033 ns in `func` at ss_100C_1v60, in the lookup's slot allocation; +19.4 ns in `shift`), hold too (+0.054 ns at ff_n40C_1v95), with no slew or capacitance pin. The repair stage's clock step evened clk_core out on the extracted routed database: the hand-off's clock report reads 0.432 ns of skew against 0.6 ns (route 10: 0.678 ns), and the clk_cfg pin that broke the slew limit on route 10 got a repeater halfway along its wire. Every own check passes on the final database (scan shift, scan inputs, four-state reset, clock report, floorplan and outline, supply feed points, hand-off views, the repair stage's check), and every bad case fails as it must. In `make signoff` the repair stage check's bad case (`eco-check-case`) missed: it picked a buffer beside an SRAM input, whose span was the macro's size, and did not make the check fail, so `make signoff` ended with status 2 on that row. Commit efa2b7d measures a net between its pins; `make own-checks` at efa2b7d on route 13's final database (23:34 to 23:51 UTC) then passes every own check and every bad case, this one included (runs/back_15.rst). Release 1.0 (route 8) is still the last release of the hand-off views; route 13's views have not been released.
 
 Routes 11 and 12 (runs/back_14.rst) did not finish: route 11 was lost with its machine, and route 12 stopped at the repair stage's check on five clock-step nets that had no route guide and no wire. Route 10 (runs/back_13.rst) ended in SIGNOFF OPEN on one slew pin, with clk_core's skew over its limit.
 
@@ -66,10 +66,10 @@ Three trees missed the clk_core insertion limit on the previous floorplan, each 
 
 ## What is closed and what is open
 
-Closed, on route 13's final database: `signoff run` in both modes at every corner ends in SIGNOFF PASS (29 check groups pass; lock, frozen, rebuilt, levels and faults are not applicable: there is no lock beside the clone, and the configuration lists no frozen file, rebuilt view, hardened block or fault). Within it: setup and hold in both modes at every corner, slew and capacitance at every corner, port buffers, clocks, IR drop, DRC, LVS, antennas, equivalence, crossings, structure, bench, coverage, mutants and the record of figures. Of the own checks: scan shift through every chain, four-state reset, the clock report (clk_core insertion and skew, clk_vid insertion and skew, gated share), the floorplan and outline, the supply feed points and the repair stage's check, each beside its bad case. `signoff/pending` is empty. The view check passes on route 13's own views. One bad case missed (open, below).
+Closed, on route 13's final database: `signoff run` in both modes at every corner ends in SIGNOFF PASS (29 check groups pass; lock, frozen, rebuilt, levels and faults are not applicable: there is no lock beside the clone, and the configuration lists no frozen file, rebuilt view, hardened block or fault). Within it: setup and hold in both modes at every corner, slew and capacitance at every corner, port buffers, clocks, IR drop, DRC, LVS, antennas, equivalence, crossings, structure, bench, coverage, mutants and the record of figures. Of the own checks: scan shift through every chain, four-state reset, the clock report (clk_core insertion and skew, clk_vid insertion and skew, gated share), the floorplan and outline, the supply feed points and the repair stage's check, each beside its bad case. `signoff/pending` is empty. The view check passes on route 13's own views.
 
 Open:
-- The repair stage check's bad case (`make eco-check-case`) is a listed miss on route 13: it makes the buffer of the longest buffered signal net a buf_1 and expects the check to fail on slew, but it measures a net's length from the cells' corners, and on route 13 it picked `sram_in_29434369`, a buffer ahead of an SRAM input whose span comes from the macro's size, not its wire, so the check passed (`eco check flow: PASS`) and the case failed. The check itself passes; what is missing is proof, on this database, that it can fail on slew. Its second part (a net without a wire) was not reached.
+- The repair stage check's bad case (`make eco-check-case`) missed in route 13's `make signoff`: it measured a net from its cells' corners and picked a buffer beside an SRAM input, so the check was not made to fail. Since efa2b7d it measures between pins, and the own checks run again on the same database pass with it (the check fails on 3 slew pins and 1 capacitance pin, and on a net without a wire); the own checks of a whole `make signoff` have not yet run with it.
 - Margins are thin: +0.033 ns of setup on the lookup's slot allocation at ss_100C_1v60 (route 10: +0.097 ns; the clock step made the lookup's latest capture branch earlier) and +0.054 ns of hold at ff_n40C_1v95 on a frame-memory input, below the repair stage's 0.06 ns hold margin on its estimates.
 - The repair stage needed all three of its extract-repair-reroute rounds on route 13 (round 2 read -0.009 ns on one endpoint), so it has no round in hand; and its detailed router still stops once on a pin without an access point (`DRT-1231`), which the stage clears by removing the wires there and routing again.
 - Why the incremental global route gave five of the clock step's new nets no guide is not traced; the stage gives such nets guides of its own (tried on OpenROAD's small example design and on route 13, where it found exactly those five nets).
