@@ -360,9 +360,39 @@ Route 3 (clean checkout of 70efeca) and route 4 (the flow of 1e54624) were read 
      - Setup slack at the tree stage was +0.003 ns on placement parasitics, so the repair after routing carries the whole margin.
      - minor
      - The margin was lost to the repair after placement, which buffered each SRAM read-data net at the macro's 27.6 fF output limit over its whole length (18 buffers on 1.4 mm, about 4.2 ns of a 6.67 ns half cycle, runs/back_12.rst). A buffer now stands beside each SRAM pin ahead of that repair. Route 8 then met setup after its tree stage, ended global routing at -0.051 ns on one scan-data endpoint (route 6: -1.465 ns on 20), and read -0.404 ns extracted before its repair stage, in the lookup's tag compare, with the SRAM read paths at -0.272 ns; its scan inputs' hold at ff on the routed database is +0.296 ns or more.
-     - The ten worst setup and hold paths by class of route 8's repaired database, at ss and ff in both modes, with each scan input's hold (+0.298 ns or more at ff), in runs/back_12.rst. Route 8 missed setup by 0.113 ns on one path, from ``scan_in[4]`` to its chain's first scan-data pin, which the functional constraints timed at the core period and which the repair stage read from stale port references; route 10 takes the scan inputs as false for setup in ``func`` and times ports again in the repair stage. Route 10's repaired database, by the same script: func setup +0.097 ns at ss (ten logic paths in the lookup's compare), hold +0.046 ns at ff on a frame-memory input, shift setup +19.217 ns (SRAM read data), scan inputs' hold +0.307 ns or more at ff (runs/back_13.rst).
+     - The ten worst setup and hold paths by class of route 8's repaired database, at ss and ff in both modes, with each scan input's hold (+0.298 ns or more at ff), in runs/back_12.rst. Route 8 missed setup by 0.113 ns on one path, from ``scan_in[4]`` to its chain's first scan-data pin, which the functional constraints timed at the core period and which the repair stage read from stale port references; route 10 takes the scan inputs as false for setup in ``func`` and times ports again in the repair stage. Release 1.0, route 14's repaired database, by the same script run directly at three threads (one mode and corner a session, the repair stage check's extraction): in ``func`` at ss_100C_1v60, setup +0.033 ns, all ten worst logic paths in the lookup (``allocate_valid`` to ``allocate_slots[20]`` the worst, then ``allocate_slots[28]`` at +0.106 ns and ``compare_tile_y[0]`` to ``compare_side[2]`` at +0.132 ns), and hold +0.240 ns on ten frame-memory inputs (``fm_rsp_data`` into ``u_fill.response_data``); at ff_n40C_1v95, setup +3.326 ns on ten frame-memory inputs, and hold +0.054 ns in both modes on nine frame-memory inputs (``fm_rsp_data[21]`` and ``[38]`` the worst) and one scan path (+0.077 ns); in ``shift``, setup +19.379 ns at ss and +22.511 ns at ff, all ten on SRAM read data; the scan inputs' hold +0.271 ns or more at ff and +0.878 ns or more at ss. No gate-enable, fill-bus or SRAM path is among the ten worst in ``func``. Every line equals route 13's (runs/release_1_0.rst, runs/back_15.rst).
    * - G5
      - The view check's flat side took each clock's mean insertion from a procedure inside the Tcl file that the sign-off command supplies for constraints (``::clock_arrival::latencies``). The command does not document it, so a change inside the command could move or break the check's insertion figures with nothing changed in the project.
      - minor
      - The flat side measures the mean in its own session, on the parent timed with propagated clocks: over the block's register clock pins, the midpoint of early and late arrival at the active edge less that edge's time at the source, with the SRAM macros and clock gates left out as in the constraints' mean, and less the same midpoint at the parent's clock driver. The check now depends on the command only through the block's constraints, which use its documented ``at_mean_arrival``.
      - ``make check-views`` on route 2's views gives every insertion and slack figure unchanged (to 0.01 ps, the resolution of the figures) at both modes and three corners, and ``make check-views-case`` still fails on the moved pin, the clock period and the slowed arc.
+
+Review of route 13
+==================
+
+Route 13, the first run whose database passed sign-off (runs/back_15.rst), was read for faults in its run record, the README, the release record of route 8 and this review's earlier rows. The rows below give each finding with the work that answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The README and the release record made route 8's hand-off release 1.0, although ``signoff run --release`` on its database ended in SIGNOFF FAIL.
+     - major
+     - Route 8's record is kept as a withdrawn pre-release record (runs/prerelease_route8.rst), whose first paragraph says that it was recorded as release 1.0 before sign-off passed, why it failed and that it is withdrawn. Release 1.0 is the database of route 14, the release run, and ``signoff run --release`` on that database must end in SIGNOFF PASS.
+     - Route 14 (runs/release_1_0.rst): ``signoff run --release -j 6`` on its final database ends in ``SIGNOFF PASS cobarin_wrp: 30 passed; not applicable: frozen, rebuilt, levels, faults``, the lock included. The README and the integration notes name route 14 at commit 6ecc2a7 as release 1.0, and route 8 only as the withdrawn pre-release.
+   * - H2
+     - Route 13's clone moved to four later commits while ``make signoff`` ran, and ``make signoff`` ended with status 2 on the repair stage check's bad case (``eco-check-case``). The own checks passed in full only in a second ``make own-checks`` on the same database, after commit efa2b7d.
+     - major
+     - The release run is one whole ``make signoff`` at one commit, from an empty build folder, with no move of its clone and with a copy of the locked limits beside it, ending with status 0 and with the own checks, bad cases included, passing inside it.
+     - Route 14 (runs/release_1_0.rst): ``make signoff`` at 6ecc2a7 from 04:22 to 09:34 UTC on 2026-12-23, with no move of its clone, ended with status 0; its ``signoff run -j 8`` passes 30 groups, the lock included, and every own check and bad case passes inside it, ``eco-check-case`` included.
+   * - H3
+     - Row G4 still gave route 10's worst paths, although route 13's had been measured (runs/back_15.rst).
+     - minor
+     - Row G4 takes the release run's worst paths by class, in both modes at ss_100C_1v60 and ff_n40C_1v95.
+     - Row G4, which gives route 14's ten worst setup and hold paths by class in both modes at ss_100C_1v60 and ff_n40C_1v95, and its scan inputs' hold (runs/release_1_0.rst).

@@ -1,79 +1,110 @@
 Release 1.0
 ===========
 
-Release 1.0 is the hand-off of route 8, the decisive ``make signoff`` run of the closure's third round (runs/back_12.rst), made from an empty build folder in a fresh clone of main (``/var/cache/cobarin_run8``), at the flow's pinned thread counts. Its database is ``6_final.odb`` with SHA-1 5d6b22a466905c6badbdca421de7b659ffe87269. The hand-off record names commit eb1fc9b; every stage's inputs in the record equal that commit's files. The own checks ran at 7d9d0ad, which differs from eb1fc9b only in the scan check and documents. ``make check-views VIEWS_RUN=/var/cache/cobarin_run8/build`` in a checkout of eb1fc9b itself, from 23:54 to 23:57 UTC, compared the run's record with that checkout, took the run's own views and gave the same verdict and figures as the own check (1,164 failing lines, worst -0.341 ns), so the hand-off and the view check stand at one commit, eb1fc9b.
+Release 1.0 is the database of route 14, one whole ``make signoff`` at commit 6ecc2a7, the release commit. The run was made in a fresh clone of main (``/var/cache/cobarin_rel/wrp``) with an empty build folder under ``/var/cache`` and a copy of the locked limits beside the clone, so that the lock check applies, at the flow's pinned thread counts (twelve threads in the back end and the repair stage, ``signoff run -j 8``). It started at 04:22:22 UTC on 2026-12-23 and ended at 09:34:28 UTC with status 0. The clone stayed at 6ecc2a7 throughout, and no file of it was changed. Its database is ``6_final.odb`` with SHA-1 34e71e838ed962ec1e30aaac4091d3c7c34fd0f5. Route 13 (runs/back_15.rst) was the first run to sign the block off; route 14 repeats it at one commit, with the lock beside it and with the own checks passing inside the run.
 
-The release is not signed off. ``signoff run --release`` ends in SIGNOFF FAIL, on one setup endpoint in ``func`` at ss_100C_1v60 and on the record and pending rows that the new floorplan left behind. Everything below is from route 8.
+Up to the routed database and through the repair stage every figure read equals route 13's: the synthesized netlist and the final netlist are equal to route 13's once the clone's folder name, which synthesis writes into some net names, is replaced; every line of every stage log up to the routed database differs only in run time, memory and the database checksum, which follows those names; and every line that the repair stage prints is route 13's, from its first report (``eco before: setup -0.272 ns (62 endpoints), hold -0.003 ns (1 endpoints), slew 71, capacitance 0``) through its guides for the same five clock-step nets and its one ``DRT-1231`` retry to its three extraction rounds (-0.223, -0.009 and +0.033 ns of setup) and its check. The hand-off views equal route 13's but for the commit and date in their first lines, the clock report is byte for byte route 13's, and so is the routed picture. The run took less time than route 13: 57 minutes of detailed routing against 80, and 109 minutes of repair stage against 126, since the project's CI ran beside route 13's routing and nothing as heavy ran beside route 14's.
 
-Commit and run
---------------
+Stages and times
+----------------
+
+Times are UTC on 2026-12-23, from the dates of route 14's result and log files, read once a minute while the run went, and from its logs. Beside the run, up to the routed database, only light read-outs ran (OpenSTA sessions at two threads on route 13's views, for the integration notes, from about 04:30 to 05:05 UTC). ``signoff run --release`` ran beside the hand-off and ``make signoff``'s own ``signoff run`` (07:59 to 08:56 UTC), and the worst-path, picture and diode read-outs at three threads beside the latter (09:05 to 09:12 UTC). None of these wrote into the clone's files or its flow folders.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 22 50
+   :widths: 30 20 50
 
-   * - Stage (``make signoff``)
-     - Time (UTC, 2026-12-21)
+   * - Stage
+     - Time (UTC)
      - Result
-   * - Synthesis
-     - 14:03 to 14:04, 1:26
-     - 45,133 cells (sign-off count)
+   * - SRAM views, synthesis
+     - 04:22 to 04:23
+     - 45,133 cells (sign-off count); netlist equal to route 13's
    * - Floorplan, macros, taps, grid
-     - 14:04 to 14:06
+     - 04:23 to 04:24
      - die 3,274.74 x 2,339.2 um, 1.400:1
    * - Global placement
-     - 14:06 to 14:19, 13:25
+     - 04:24 to 04:33 (8:18)
      - scan chains stitched, port buffers at the pins
-   * - Repair after placement
-     - 14:19 to 14:24, 4:39
-     - 730 SRAM pin buffers first, then 1,180 repair buffers
-   * - Detailed placement, clock tree
-     - 14:25 to 14:28, 3:44
-     - clk_core 3.206 ns, skew 0.311 ns; clk_vid 1.640 ns (estimates); no setup violation
-   * - Global routing and antennas
-     - 14:28 to 14:46, stopped (EST-0005); again 15:25 to 15:55, 30:28
-     - no overflow after 31 and 33 extra iterations; 650 diodes and 191 jumpers; moved to 3aec129 before the second attempt
+   * - Repair after placement, detailed placement
+     - 04:33 to 04:37
+     - SRAM pin buffers, then repair buffers
+   * - Clock tree
+     - 04:37 to 04:40 (2:47)
+     - scripted trunk and leaf balancing, hold repair
+   * - Global routing
+     - 04:40 to 05:00 (19:40)
+     - no overflow after 17, 18 and 16 extra iterations in its three routes; 1,629 and 725 diodes in the two antenna repairs
    * - Detailed routing
-     - 15:55 to 17:19, 1:24:24
-     - 0 violations; 79 diodes in its antenna rounds
+     - 05:00 to 05:58 (57:30)
+     - 0 violations (34,981 after the first iteration); the router's antenna rounds added 70 diodes and 1, each routed again to 0 violations
    * - Repair stage
-     - 17:20 to 18:10, stopped (STA-1670); 19:12 to 20:01, stopped (RSZ-0074); 20:33 to 21:38, 65 min
-     - moved to e865a09 and to eb1fc9b between the attempts; -0.404 ns and 37 slew pins before, +0.020 ns and none after two extraction rounds on its own constraints; 7 diodes
+     - 05:59 to 07:49 (109 min)
+     - -0.272 ns and 71 slew pins before; three extract-repair-reroute rounds, +0.033 ns after the third
    * - Repair stage's check
-     - 21:38 to 21:43
-     - FAIL: func setup -0.113 ns on 1 endpoint; flow and shift pass; no slew or capacitance pin
+     - 07:49 to 07:54
+     - PASS in flow, func and shift
    * - Fill, final, GDS
-     - 21:43 to 21:48
-     - 6_final.odb, 6_final.gds
+     - 07:54 to 07:59
+     - ``6_final.odb``, ``6_final.gds``
    * - Hand-off views
-     - 21:48 to 22:10
-     - record names eb1fc9b
-   * - ``signoff run -j 8``
-     - 22:10 to 23:07
-     - SIGNOFF FAIL: slack, electrical
+     - 07:59 to 08:20
+     - record names 6ecc2a7
+   * - ``signoff run --release -j 6`` (beside the rest)
+     - 07:59 to 08:56
+     - SIGNOFF PASS, 30 groups
+   * - ``signoff run -j 8`` of ``make signoff``
+     - 08:20 to 09:14
+     - SIGNOFF PASS, 30 groups
    * - Own checks
-     - 23:07 to 23:25
-     - provenance, scan shift, scan inputs, four-state reset, clock report and supply feed points pass; the floorplan check fails (a limit of the check, fixed since), the view check fails (pending), the repair stage's check fails (the setup endpoint)
-
-The run spans two working sessions: the first ran every stage up to the repair stage's first attempt (14:03 to 18:19 UTC), and the second ran the repair stage again and everything after it (from 19:12 UTC), in the same clone and build folder.
+     - 09:14 to 09:34
+     - every check and bad case passes; ``make signoff`` ends with status 0 at 09:34:28
 
 Verdicts
 --------
 
-``signoff run --release -j 6 --out build/signoff/release``, 21:48 to 22:44::
+``signoff run signoff/cobarin_wrp.toml --release -j 6 --out build/signoff/release`` in the clone, 07:59 to 08:56 UTC, exit status 0::
 
-    SIGNOFF FAIL cobarin_wrp (not signed off): 26 passed; failed: slack, electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS  lock         2 of 2 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  clocks       22 of 22 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS cobarin_wrp: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-``signoff run -j 8 --out build/signoff/full`` of ``make signoff``, 22:10 to 23:07::
+``signoff run -j 8 --out build/signoff/full`` of ``make signoff``, 08:20 to 09:14 UTC::
 
-    SIGNOFF FAIL cobarin_wrp (not signed off): 27 passed; failed: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS cobarin_wrp: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Both fail on the setup endpoint below and on the electrical check's pending rows for slew, capacitance and port buffers, under which nothing fails any more. The release run's record check failed against route 2's record; the record was renewed from route 8's database by ``signoff run --only placement,routing,power,slack,exceptions --record`` from 22:45 to 22:57, and the full run, which read the record at its end, passed that check against the renewed file. The lock check has nothing to compare beside the run's clone; ``signoff lock`` in the working checkout passes.
+The lock check compares the project's limits with the locked copy beside the clone and passes; frozen, rebuilt, levels and faults have nothing to judge, since the configuration lists no frozen file, rebuilt view, hardened block or fault. ``signoff/pending`` is empty. The two runs' reports (``report.json``) give the same 93 figures, but for the wall time of the RTL simulation, and each figure equals route 13's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Route 14 (both runs)
+   * - Setup, func
+     - +0.033 ns at ss_100C_1v60, +2.820 ns at tt_025C_1v80, +3.326 ns at ff_n40C_1v95
+   * - Setup, shift
+     - +19.379 ns at ss_100C_1v60, +21.601 ns at tt_025C_1v80, +22.511 ns at ff_n40C_1v95
+   * - Hold, both modes
+     - +0.240 ns at ss_100C_1v60, +0.108 ns at tt_025C_1v80, +0.054 ns at ff_n40C_1v95
+   * - Clocks
+     - sign-off's clock skew 0.411 ns, port skew 0.209 ns, clock-pin slew 121 ps at tt_025C_1v80
+   * - IR drop, power
+     - 0.56% (10.0 mV); 163.8 mW at tt_025C_1v80 on the bench workload, 98.6 mW of it in the SRAM macros (estimate)
+   * - Layout
+     - 59,340 placed cells, 45.8% utilization, 582,424 um2 of cells, 3,336 mm of wire (met1 1,001 mm, met2 1,153 mm, met3 761 mm, met4 421 mm); 0 DRC markers, 0 router violations, LVS clean
+   * - Function
+     - 45,133 synthesized cells, 63.5 Mpixel/s, 17 of 17 bench items, 24 of 24 gate-level items, 100% lines and branches, mutants 86.7% and 90.0% in control logic
 
 Own checks
 ----------
 
-The own checks of ``make signoff`` (``build/signoff/own.txt``), at commit 7d9d0ad, 23:07 to 23:25 UTC::
+The own checks of ``make signoff`` (``build/signoff/own.txt``), at 6ecc2a7, 09:14 to 09:34 UTC, on ``6_final.odb``::
 
     provenance             pass
     scan-sim               pass
@@ -83,27 +114,123 @@ The own checks of ``make signoff`` (``build/signoff/own.txt``), at commit 7d9d0a
     xcheck-case            pass
     clock-report           pass
     clock-report-case      pass
-    check-floorplan        FAIL
+    check-floorplan        pass
     check-floorplan-case   pass
     check-floorplan-outline-case pass
     check-power-sources    pass
-    check-views            open
+    check-views            pass
     check-views-case       pass
-    eco-check              FAIL
+    eco-check              pass
     eco-check-case         pass
 
-``check-floorplan`` failed on ``register_reach``: it found 0 clk_core registers on the final database, because it read only the clock pin's net and the regional gates' outputs, which on a database with its tree built hold buffers. Commit f7cf518 walks the tree's buffers, delay cells and gate copies; ``scripts/check_floorplan.tcl`` from that commit, run directly on route 8's final database, passes, with 5,289 registers, the furthest 1,415 um from the pin (plan 1,450 + 50 um), and on its placed database finds the same 5,289. It has not been run as an own check of a whole ``make signoff``.
+``make signoff`` ended at 09:34:28 UTC with status 0. The record of stage inputs in the hand-off's ``PROVENANCE`` equals the checkout's. Scan shift passes through all 8 chains of the final netlist (``SCAN SHIFT PASS: 8 chains, 1138 cycles, 2884 bits checked``; 6,220 of 6,220 scan flops, clk_core chains of 881 and 882 flops). The four-state reset simulation finds no X or Z (``XCHECK PASS: 9159 output checks``). The floorplan check passes (die 1.3999:1 against 1.400:1 within 0.001, 5,289 clk_core registers with the furthest 1,395 um from the pin). The view check passes on route 14's own views in both modes at every corner (worst difference 0.018 ns at ss_100C_1v60, 0.014 ns at tt_025C_1v80, 0.009 ns at ff_n40C_1v95; the LEF as in the GDS), and its bad cases fail on the moved pin, the clock period and the slowed arc. The repair stage's check passes, and its bad case, which makes ``wire36190`` (driving 887 um) a buf_1 and removes a wire, makes it fail as it must::
 
-``check-views`` fails and stands in ``signoff/pending``: see Views. ``eco-check`` fails on the setup endpoint below, and now stands in ``signoff/pending``; the own checks read the pending list of 7d9d0ad, which did not yet hold it, so they reported FAIL rather than open.
+    eco check flow: slew 3 pins, worst 3.3113 ns at u_cg_map.u_gate_31/SCE (limit 0.7500)
+    eco check flow: capacitance 1 pins, worst 0.1815 pF at wire36190/X (limit 0.0815)
+    eco check flow: FAIL, setup 0, hold 0, slew 3, capacitance 1
+    eco check flow: 1 nets without a wire
+
+Worst paths
+-----------
+
+``scripts/worst_paths.tcl`` run directly on route 14's ``5_4_eco.odb`` with the repair stage check's extraction (maximum RC at ss_100C_1v60, minimum at ff_n40C_1v95), one mode and corner a session, at three threads, after ``signoff run --release`` ended (the worst-paths target's commands, with the run's paths). ``6_final.odb`` adds only fill cells to this database. Every line printed equals route 13's (runs/back_15.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Mode, corner, check
+     - Worst
+     - The ten worst, by class
+   * - func, ss, setup
+     - +0.033 ns
+     - 10 logic, all in the lookup: ``u_lookup.allocate_valid`` to ``allocate_slots[20]`` (+0.033), ``[28]`` (+0.106), ``[30]``, ``[31]``, ``[25]``; ``compare_tile_y[0]`` to ``compare_side[2]`` (+0.132) and three more ``compare_side`` bits; ``compare_tile_x[0]`` to ``skid_line_start``'s enable (+0.180)
+   * - func and shift, ss, hold
+     - +0.240 ns
+     - 10 frame-memory port (``fm_rsp_data`` into ``u_fill.response_data``)
+   * - func, ff, setup
+     - +3.326 ns
+     - 10 frame-memory port (``fm_rsp_data`` into ``u_fill.response_data``)
+   * - func and shift, ff, hold
+     - +0.054 ns
+     - 9 frame-memory port (``fm_rsp_data[21]`` and ``[38]`` the worst), 1 scan (``u_fill.response_data[85]`` to a scan-data pin, +0.077)
+   * - shift, ss, setup
+     - +19.379 ns
+     - 10 SRAM read data (cache bank 0, line buffer 3)
+   * - shift, ff, setup
+     - +22.511 ns
+     - 10 SRAM read data
+   * - scan inputs, ff, hold
+     - +0.271 ns
+     - ``scan_in[2]`` the worst, ``scan_in[0]`` the best at +0.798 ns; at ss +0.878 ns or more
+
+No gate-enable, fill-bus or SRAM path is among the ten worst in ``func``. The scan inputs' hold at ff is above the +0.05 ns that review finding G4 asks for.
+
+Clock report
+------------
+
+The hand-off's clock report (``build/handoff/clock_report.txt``: ``scripts/clock_report.tcl`` on route 14's ``6_final.odb`` with the hand-off's slow-corner SPEF, ss_100C_1v60, maximum RC, late derate)::
+
+                       flops                            SRAM clock pins
+    clk_core     gate   count     min    mean     max   count     min    mean     max    skew
+    map         2.719     857   2.771   2.887   3.042       8   2.769   2.859   3.039   0.273
+    lookup      2.346    1905   2.718   2.934   3.080       0       -       -       -   0.363
+    cache       2.737     974   2.707   2.935   3.042      12   2.783   2.922   3.055   0.349
+    out         2.268    1399   2.750   2.927   3.113       0       -       -       -   0.363
+    ungated         -     154   2.804   2.981   3.138       0       -       -       -   0.335
+    all             -    5289   2.707   2.926   3.138      20   2.769   2.897   3.055   0.432
+
+    fm port        registers     min    mean     max  min-mean  max-mean
+    launch                27   2.933   2.968   2.995    +0.007    +0.069
+    capture              132   2.707   2.921   3.038    -0.219    +0.112
+
+    clk_vid: west 1.541 to 1.707 (skew 0.165), east 1.507 to 1.800 (0.293), whole 0.293 ns
+    clk_cfg 236 sinks, insertion 2.722 to 2.915
+    PASS clk_core insertion: latest 3.138 ns, limit 3.5 ns
+    PASS clk_core skew: 0.432 ns over all regions and port registers, limit 0.6 ns
+    PASS clk_vid insertion: latest 1.800 ns, limit 3.0 ns
+    PASS clk_vid skew: west 0.165, east 0.293, whole 0.293 ns, limit 0.5 ns
+    PASS gated share: 97.1%, limit 85%
+    CLOCK REPORT PASS
+
+The report is byte for byte route 13's. clk_core's skew is 0.432 ns against the 0.6 ns of the specification, and its latest sink 3.138 ns against 3.5 ns.
+
+Slew, capacitance and antennas
+------------------------------
+
+Sign-off's electrical check (``report.json`` of both runs) counts no pin over its limit at any corner, in either mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 32 32
+
+   * - Corner
+     - Pins over
+     - Worst slew (limit 0.75 ns)
+     - Worst capacitance (limit 27.56 fF)
+   * - ss_100C_1v60
+     - 0 slew, 0 capacitance
+     - 0.1663 ns, ``u_pixel_fifo.u_pixel_fifo0.u_macro/addr1[2]``
+     - 13.37 fF, ``u_cache.u_cache_bank3.u_macro/dout1[27]``
+   * - tt_025C_1v80
+     - 0 slew, 0 capacitance
+     - 0.09778 ns, the same pin
+     - 13.41 fF, the same pin
+   * - ff_n40C_1v95
+     - 0 slew, 0 capacitance
+     - 0.07053 ns, the same pin
+     - 13.07 fF, the same pin
+
+Sign-off names SRAM pins as the worst. The repair stage's check, over every pin of its own extraction, reads the worst slew at 0.6741 ns on a clock buffer's input (``clk_core_trunk_3_3_0/A``) and the worst capacitance at 0.0134 pF on the same SRAM output, at ss_100C_1v60. No port meets logic without a buffer. The final database holds 2,439 antenna diodes (a count of the diode cells in ``6_final.odb``, by a script run directly): 1,629 and 725 from the two global routes' antenna repairs, 71 from the detailed router's rounds and 14 from the repair stage, and sign-off's antenna check finds no net that breaks a rule.
 
 Views
 -----
 
-The tables below are printed by ``make release-text RELEASE_RUN="route 8" RELEASE_FORMAT=rst`` (``scripts/release_text.py``) in route 8's clone after its own checks, from the hand-off record and the view check's results; the database path is the run's own.
+The text and tables below are printed by ``make release-text RELEASE_RUN="route 14" RELEASE_FORMAT=rst`` (``scripts/release_text.py``) in route 14's clone after its view check, from the hand-off record and the view check's results; the database path is the run's own. The abstract has the die of 3,274.74 x 2,339.2 um (1.400:1). The SPEF views are at ss_100C_1v60 (maximum RC), tt_025C_1v80 (nominal) and ff_n40C_1v95 (minimum RC), and each view's timing comes from a session with one corner loaded.
 
-The hand-off views of ``cobarin_wrp`` come from run "route 8", database ``/var/cache/cobarin_run8/wrp/build/flow/results/sky130hd/cobarin_wrp/base/6_final.odb`` (SHA-1 5d6b22a466905c6badbdca421de7b659ffe87269), and were written at commit eb1fc9b. The view check fails: 0 of 6 mode and corner timings agree with the flat timing within 20 ps, the GDS comparison passes and the checksums in ``PROVENANCE`` match the files. The clock report passes. The text and tables here were generated by ``scripts/release_text.py`` from ``build/handoff`` and ``build/views_check/views``.
+The hand-off views of ``cobarin_wrp`` come from run "route 14", database ``/var/cache/cobarin_rel/wrp/build/flow/results/sky130hd/cobarin_wrp/base/6_final.odb`` (SHA-1 34e71e838ed962ec1e30aaac4091d3c7c34fd0f5), and were written at commit 6ecc2a7. The view check passes: 6 of 6 mode and corner timings agree with the flat timing within 20 ps, the GDS comparison passes and the checksums in ``PROVENANCE`` match the files. The clock report passes. The text and tables here were generated by ``scripts/release_text.py`` from ``build/handoff`` and ``build/views_check/views``.
 
-.. list-table:: Hand-off views ("route 8")
+.. list-table:: Hand-off views ("route 14")
    :header-rows: 1
    :widths: 36 22 42
 
@@ -111,52 +238,52 @@ The hand-off views of ``cobarin_wrp`` come from run "route 8", database ``/var/c
      - Commit
      - SHA-1
    * - ``cobarin_wrp.gds``
-     - eb1fc9b
-     - ``7f9a4043d515e7d289058d00fde2ea3854630ae7``
+     - 6ecc2a7
+     - ``bc571ca8928a55d2e80dcdfa8115bceb09298eb1``
    * - ``cobarin_wrp.lef``
-     - eb1fc9b
-     - ``616c30b0943e3c7ea6b0a878328d07b9954a1041``
+     - 6ecc2a7
+     - ``72d27f2c6080c41fdb34eefa41a0ba35da4072a5``
    * - ``cobarin_wrp.v``
-     - eb1fc9b
-     - ``3c0d66266302bf6018c9076d8738e524a70d1083``
+     - 6ecc2a7
+     - ``2ce031f050083479b98b18cc9dd1f9aabd80d319``
    * - ``cobarin_wrp_ss_100C_1v60.spef``
-     - eb1fc9b
-     - ``886322e6f8b65f5fa30ba8513449414768ae501f``
+     - 6ecc2a7
+     - ``5ac3eac2609c7b10ec4bafeed756e2cb8014893d``
    * - ``cobarin_wrp_tt_025C_1v80.spef``
-     - eb1fc9b
-     - ``699c63ed5fa41e7facaeecb4fcfe352bc6deac2b``
+     - 6ecc2a7
+     - ``57598531332ed784008f8cccaaffd8fb76055624``
    * - ``cobarin_wrp_ff_n40C_1v95.spef``
-     - eb1fc9b
-     - ``8a6442e1bcbfaa4d23bd4301bafabccd01dfe761``
+     - 6ecc2a7
+     - ``54ff2c11dddfa18fafe9fec60e45f551f4fd0e12``
    * - ``cobarin_wrp_func_ss_100C_1v60.lib``
-     - eb1fc9b
-     - ``a9a22258dda6bef4ec491cd9b4bcbfa5fcf2a6a9``
+     - 6ecc2a7
+     - ``72e84700f1c0679aa50947614b0da57f168bddaa``
    * - ``cobarin_wrp_func_tt_025C_1v80.lib``
-     - eb1fc9b
-     - ``064e7883e6f4691bffa49f26157197e791539ce0``
+     - 6ecc2a7
+     - ``8bf8358e0b542b1fe1c20e52079054404c73e213``
    * - ``cobarin_wrp_func_ff_n40C_1v95.lib``
-     - eb1fc9b
-     - ``abdb6be936a6dc533ac807f1f49ecc0aa2b709ff``
+     - 6ecc2a7
+     - ``dd3e5b7aa3a45112fee3f0cfd2deeb8908a8ee2a``
    * - ``cobarin_wrp_shift_ss_100C_1v60.lib``
-     - eb1fc9b
-     - ``c71d62feabce2972afb15958ce5ce2c4ff22add6``
+     - 6ecc2a7
+     - ``f732a17cb5ab530579df515c196d16d6308a986b``
    * - ``cobarin_wrp_shift_tt_025C_1v80.lib``
-     - eb1fc9b
-     - ``8679b432916a8803e3b54a6422ed6dba95e3dec5``
+     - 6ecc2a7
+     - ``49a9098eb5f4800618d91780673cef95be4070d4``
    * - ``cobarin_wrp_shift_ff_n40C_1v95.lib``
-     - eb1fc9b
-     - ``e50983af8ab1797a7cbb21dddd285ea5101d5169``
+     - 6ecc2a7
+     - ``d44c9fef307f71975690af25a283005aeca1f141``
    * - ``cobarin_wrp_func.sdc``
-     - eb1fc9b
-     - ``6c211d5c3f40c6ea5a9bb3a32c34b67ccef321fc``
+     - 6ecc2a7
+     - ``cb7bc9a7ce4d6170f3267467546030fc3ffe181b``
    * - ``cobarin_wrp_shift.sdc``
-     - eb1fc9b
-     - ``fbfd19f6bcbfb2ba5deb080c448003191d6b3dcb``
+     - 6ecc2a7
+     - ``c84511951282fa4828fc0eec715e397619486c6f``
    * - ``clock_report.txt``
-     - eb1fc9b
-     - ``37065be5a9bd330a4c44ccc5a1921c55dfbf85f7``
+     - 6ecc2a7
+     - ``8b63e3e576699f27e5f78d2a12d8070bb12c74a0``
 
-.. list-table:: Clock report by region ("route 8", ss_100C_1v60)
+.. list-table:: Clock report by region ("route 14", ss_100C_1v60)
    :header-rows: 1
    :widths: 14 16 10 26 20 14
 
@@ -167,45 +294,45 @@ The hand-off views of ``cobarin_wrp`` come from run "route 8", database ``/var/c
      - SRAM clock pins min / max (ns)
      - Skew (ns)
    * - map
-     - 2.847
+     - 2.719
      - 857
-     - 2.861 / 2.999 / 3.240
-     - 2.865 / 3.166
-     - 0.379
+     - 2.771 / 2.887 / 3.042
+     - 2.769 / 3.039
+     - 0.273
    * - lookup
-     - 2.556
+     - 2.346
      - 1,905
-     - 2.838 / 3.069 / 3.241
+     - 2.718 / 2.934 / 3.080
      - -
-     - 0.403
+     - 0.363
    * - cache
-     - 2.854
+     - 2.737
      - 974
-     - 2.862 / 3.088 / 3.247
-     - 2.975 / 3.182
-     - 0.385
+     - 2.707 / 2.935 / 3.042
+     - 2.783 / 3.055
+     - 0.349
    * - out
-     - 2.542
+     - 2.268
      - 1,399
-     - 2.986 / 3.116 / 3.235
+     - 2.750 / 2.927 / 3.113
      - -
-     - 0.248
+     - 0.363
    * - ungated
      - -
      - 154
-     - 2.975 / 3.054 / 3.106
+     - 2.804 / 2.981 / 3.138
      - -
-     - 0.131
+     - 0.335
    * - all
      - -
      - 5,289
-     - 2.838 / 3.073 / 3.247
-     - 2.865 / 3.182
-     - 0.409
+     - 2.707 / 2.926 / 3.138
+     - 2.769 / 3.055
+     - 0.432
 
-clk_vid reaches its 695 registers at 1.505 to 1.822 ns (west 0.317 ns of skew, east 0.089 ns) and clk_cfg its 236 at 2.842 to 3.038 ns. The frame-memory port registers lie -0.212 to +0.167 ns from the mean of all clk_core sinks, 3.073 ns. Of the clk_core flops, 97.1% (5,135 of 5,289) are behind a regional gate.
+clk_vid reaches its 695 registers at 1.507 to 1.800 ns (west 0.165 ns of skew, east 0.293 ns) and clk_cfg its 236 at 2.722 to 2.915 ns. The frame-memory port registers lie -0.219 to +0.112 ns from the mean of all clk_core sinks, 2.926 ns. Of the clk_core flops, 97.1% (5,135 of 5,289) are behind a regional gate.
 
-.. list-table:: Clock targets ("route 8")
+.. list-table:: Clock targets ("route 14")
    :header-rows: 1
    :widths: 24 60 16
 
@@ -213,22 +340,22 @@ clk_vid reaches its 695 registers at 1.505 to 1.822 ns (west 0.317 ns of skew, e
      - Measured
      - Status
    * - clk_core insertion
-     - latest 3.247 ns, limit 3.5 ns
+     - latest 3.138 ns, limit 3.5 ns
      - met
    * - clk_core skew
-     - 0.409 ns over all regions and port registers, limit 0.6 ns
+     - 0.432 ns over all regions and port registers, limit 0.6 ns
      - met
    * - clk_vid insertion
-     - latest 1.822 ns, limit 3.0 ns
+     - latest 1.800 ns, limit 3.0 ns
      - met
    * - clk_vid skew
-     - west 0.317, east 0.089, whole 0.317 ns, limit 0.5 ns
+     - west 0.165, east 0.293, whole 0.293 ns, limit 0.5 ns
      - met
    * - gated share
      - 97.1%, limit 85%
      - met
 
-.. list-table:: View check ("route 8"), worst difference, model minus flat
+.. list-table:: View check ("route 14"), worst difference, model minus flat
    :header-rows: 1
    :widths: 14 12 18 18 12 14 12
 
@@ -240,53 +367,81 @@ clk_vid reaches its 695 registers at 1.505 to 1.822 ns (west 0.317 ns of skew, e
      - Figures over 20 ps
      - Verdict
    * - ss_100C_1v60
-     - func, shift
-     - -0.119 / -0.341 ns
-     - -0.038 / +0.034 ns
-     - +0.003 ns
-     - 326 of 1,216
-     - fail
+     - func
+     - -0.018 / +0.017 ns
+     - -0.005 / +0.005 ns
+     - +0.002 ns
+     - 0 of 1,200
+     - pass
+   * - ss_100C_1v60
+     - shift
+     - -0.018 / +0.017 ns
+     - -0.005 / +0.005 ns
+     - +0.002 ns
+     - 0 of 1,216
+     - pass
    * - tt_025C_1v80
-     - func, shift
-     - -0.066 / -0.194 ns
-     - -0.023 / +0.021 ns
-     - -0.003 ns
-     - 242 of 1,216
-     - fail
+     - func
+     - -0.014 / +0.013 ns
+     - -0.003 / +0.003 ns
+     - +0.001 ns
+     - 0 of 1,200
+     - pass
+   * - tt_025C_1v80
+     - shift
+     - -0.014 / +0.013 ns
+     - -0.003 / +0.003 ns
+     - +0.001 ns
+     - 0 of 1,216
+     - pass
    * - ff_n40C_1v95
-     - func, shift
-     - -0.041 / -0.122 ns
-     - -0.010 / +0.009 ns
-     - -0.008 ns
-     - 14 of 1,216
-     - fail
-
-After the release, the check's flat figures were traced (commit 6d57a43). They had been read from the required times that the timer keeps at each parent pin, and on route 8's flat parent at ss_100C_1v60 those put ``cfg_addr[11]``'s hold at 2.608 ns where ``report_checks`` through the same pin finds 2.305 ns, and ``fm_req_ready``'s setup at 13.466 ns where it finds 13.353 ns. With the worst endpoint slack through each pin instead, ``make check-views VIEWS_RUN=/var/cache/cobarin_run8/build`` in a checkout of eb1fc9b with the new ``scripts/check_views_parent.tcl`` gives 324 of 1,216 slacks over 20 ps at ss_100C_1v60 and 204 at tt_025C_1v80, every one on a clk_cfg port (0.020 to 0.038 ns), and none at ff_n40C_1v95 (worst 0.010 ns), in both modes. The tables above are the release's check as it ran.
+     - func
+     - -0.009 / +0.008 ns
+     - -0.002 / +0.002 ns
+     - +0.000 ns
+     - 0 of 1,200
+     - pass
+   * - ff_n40C_1v95
+     - shift
+     - -0.009 / +0.008 ns
+     - -0.002 / +0.002 ns
+     - +0.000 ns
+     - 0 of 1,216
+     - pass
 
 Open items
 ----------
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 28 30 42
 
    * - Item
      - Figure
      - Cause
-   * - Setup, func, ss_100C_1v60 (``signoff/pending``)
-     - -0.113 ns on 1 of 15,797 endpoints, ``scan_in[4]`` to ``u_out.storage[15][4]/SCD``
-     - the functional constraints timed the scan inputs at the core period with a 10 ns input delay, 3.3 ns for 2 mm from the south edge, though the interface budgets no scan port in ``func``; the repair stage timed ports from reference pins written before routing, 0.133 ns off the routed mean on this path. Route 10 (5c97eb0) takes the scan inputs as false for setup in ``func`` and times ports again in the repair stage
-   * - The repair stage's check (``eco-check``)
-     - the same endpoint
-     - as above
-   * - Hand-off views (``check-views``, ``signoff/pending``)
-     - 326 of 1,216 slacks over 20 ps at ss_100C_1v60, 242 at tt_025C_1v80, 14 at ff_n40C_1v95; worst ``cfg_addr[11]`` hold, -0.341 ns at ss
-     - every clk_cfg port differs by 0.034 to 0.038 ns at ss in the sign of a later clk_cfg arrival at the registers in the models, while the check's insertion from the pin agrees within 0.003 ns. The clk_cfg pin's net reaches 0.250 pF before the first cell of its tree (clk_core's 0.028 pF, clk_vid's 0.029 pF, from the models' pin capacitances), and the models lump it at the pin, so the parent's clkbuf_8 is slower with the models than in flat timing, where the net's resistance shields it; the tree needs its first buffer at the pin. ``cfg_addr[8]`` to ``[11]``, ``cfg_wdata[11]``, ``[14]`` and ``fm_req_ready`` differ by more and have not been traced
-   * - Margins
-     - +0.038 ns setup on the lookup's allocation paths, +0.057 ns on the SRAM read data, +0.094 ns hold at ff
-     - thin, though met
+   * - Setup margin
+     - +0.033 ns in ``func`` at ss_100C_1v60, ``u_lookup.allocate_valid`` to ``allocate_slots[20]``
+     - met, but thin: the repair stage's clock step evens clk_core out and made the lookup's latest capture branch earlier (route 10, before the step: +0.097 ns on the lookup's compare)
+   * - Hold margin
+     - +0.054 ns at ff_n40C_1v95 in both modes, ``fm_rsp_data[21]`` and ``[38]`` into ``u_fill.response_data``
+     - met, but below the repair stage's 0.06 ns hold margin on its own estimates; the check's flow constraints read +0.040 ns
+   * - Repair stage rounds
+     - all three extract-repair-reroute rounds used (-0.223, then -0.009, then +0.033 ns)
+     - the second round's reroute left one endpoint at -0.009 ns; the stage has no round in hand
+   * - ``DRT-1231`` in the repair stage
+     - one stop in the first detailed route, at ``u_gate_ctrl.field_count[13]$_DFFE_PN0P_/RESET_B``
+     - a pin without an access point after the incremental route; the stage removes the 22 wires there and routes again
+   * - Nets without guides
+     - five clock-step nets (``clkbalance_1``, ``4``, ``6``, ``9``, ``10``) get no guide from the incremental global route
+     - not traced; the stage gives them guides of its own before each detailed route
+   * - SRAM timing and power
+     - 98.6 mW of the 163.8 mW; SRAM read paths in setup
+     - estimates, since the macros have typical views only
+   * - Run time
+     - 5 hours 12 minutes for ``make signoff`` on a 15-core machine, with the release run beside its hand-off and sign-off
+     - detailed routing and the repair stage's three reroutes are most of it
 
 Rebuilding
 ----------
 
-``git checkout eb1fc9b && make signoff`` rebuilds the database and the views from a clean checkout at the flow's pinned thread counts. Route 8 ran for about 7 hours 10 minutes: 14:03 to 14:46, 15:25 to 18:10, 19:12 to 20:01 and 20:33 to 23:25 UTC. About 2 hours of that went to attempts that stopped and were repeated (global routing's first 18 minutes, and the repair stage's first two attempts, 50 and 49 minutes), so a run without a stop takes about 5 hours 10 minutes: about 2 hours 20 minutes to the routed database, 65 minutes for the repair stage, 10 for its check, final and GDS, 22 for the hand-off, 57 for ``signoff run`` and 18 for the own checks. ``make handoff VIEWS_RUN=DIR`` and ``make check-views VIEWS_RUN=DIR`` remake the views and their check from a finished run's build folder without remaking a stage, and stop when the run's record differs from the checkout.
+``git checkout 6ecc2a7 && make signoff`` in a clean checkout, with an empty build folder, rebuilds the database, the views and their checks at the flow's pinned thread counts, and ``signoff run signoff/cobarin_wrp.toml --release -j 6 --out build/signoff/release`` then judges the release. The flow is deterministic at these thread counts: route 14 repeated route 13 figure for figure. The lock check applies where the locked limits stand beside the checkout, as they did here, and is not applicable elsewhere. ``make handoff VIEWS_RUN=DIR`` and ``make check-views VIEWS_RUN=DIR`` remake the views and their check from a finished run's build folder without remaking a stage, and stop when the run's record differs from the checkout.

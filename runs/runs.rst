@@ -490,3 +490,14 @@ Each run was made from a clean build folder of the commit named, at four threads
      - 0 (router, main flow and repair stage); DRC and LVS: see the record
      - 582,424 um2 cell area
      - Route 13: the closure's third round, the decisive run after route 12
+   * - route 14
+     - 6ecc2a7, no move (clean clone, empty build folder, the locked limits beside it, ``make signoff``)
+     - signed and released: GDS, hand-off views, ``signoff run`` in both modes at every corner, own checks, ``signoff run --release``
+     - +0.033 ns in func at ss (sign-off, release run and the repair stage's check, the lookup's ``allocate_slots``); -0.272 ns extracted before the repair stage
+     - 0 (sign-off); 62 before the repair stage
+     - +0.033 ns in func at ss (the repair stage's check)
+     - +0.054 ns at ff (sign-off, both modes)
+     - 0, as route 13
+     - 0 (router, main flow and repair stage); DRC and LVS pass
+     - 582,424 um2 cell area; 2,439 diodes; every figure as route 13
+     - Release 1.0

@@ -2,54 +2,54 @@
 
 Cobarin-WRP is the displacement-map warp engine for one channel of a broadcast DVE processor. A second video, the displacement map, moves each output pixel's sampling point in a stored source picture. The block filters and scales the map, picks one of three prefiltered source levels, fetches 2x2 quads through a 32-tile cache from frame memory and blends luma, chroma and key. It is one flat sky130hd block, `cobarin_wrp`, with ten SRAM macros, a 75 MHz core clock, a 74.25 MHz video clock and a 25 MHz register clock, in modes `func` and `shift`.
 
-![Routed layout of route 13](doc/figures/routed.png)
+![Routed layout of route 14, release 1.0](doc/figures/routed.png)
 
-The picture is the final database of route 13 (`6_final.odb`), the decisive `make signoff` run of the closure's third round (runs/back_15.rst), drawn by `flow/picture.tcl` and `flow/picture.py` run directly on it: the standard cells (blue) in one block under the north edge around the clk_core, clk_vid and frame-memory pins, with the clock tree's buffers and gates (orange) among them and along the macros' clock pins; the cache banks as a 2x2 group south of it with a 200 um middle channel and a 100 um row channel (shaded, where placement is held to 40% density); the pixel FIFO macros under the cache banks and the line buffers in columns at the west and east edges. Macro pins are red, signal pins green, and the supply pins (purple) line the west and east edges.
+The picture is the final database of route 14 (`6_final.odb`), the release run (runs/release_1_0.rst), drawn by `flow/picture.tcl` and `flow/picture.py` run directly on it: the standard cells (blue) in one block under the north edge around the clk_core, clk_vid and frame-memory pins, with the clock tree's buffers and gates (orange) among them and along the macros' clock pins; the cache banks as a 2x2 group south of it with a 200 um middle channel and a 100 um row channel (shaded, where placement is held to 40% density); the pixel FIFO macros under the cache banks and the line buffers in columns at the west and east edges. Macro pins are red, signal pins green, and the supply pins (purple) line the west and east edges.
 
-**Status: signed off (SIGNOFF PASS), from route 13.** Route 13 ran `make signoff` from an empty build folder in a fresh clone of commit 5c68385, to GDS, hand-off views, `signoff run` in both modes at every corner and the own checks (runs/back_15.rst). Before its repair stage ran, its clone moved to 27020af, which gives route guides to every net that has two pins or more and neither wire nor guide before each of the stage's detailed routes; later moves changed only documents, the pending list and the record of figures, each listed in the record with its time. `signoff run -j 8` ends in `SIGNOFF PASS cobarin_wrp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`, with `signoff/pending` empty. Setup passes in both modes at every corner (+0.033 ns in `func` at ss_100C_1v60, in the lookup's slot allocation; +19.4 ns in `shift`), hold too (+0.054 ns at ff_n40C_1v95), with no slew or capacitance pin. The repair stage's clock step evened clk_core out on the extracted routed database: the hand-off's clock report reads 0.432 ns of skew against 0.6 ns (route 10: 0.678 ns), and the clk_cfg pin that broke the slew limit on route 10 got a repeater halfway along its wire. Every own check passes on the final database (scan shift, scan inputs, four-state reset, clock report, floorplan and outline, supply feed points, hand-off views, the repair stage's check), and every bad case fails as it must. In `make signoff` the repair stage check's bad case (`eco-check-case`) missed: it picked a buffer beside an SRAM input, whose span was the macro's size, and did not make the check fail, so `make signoff` ended with status 2 on that row. Commit efa2b7d measures a net between its pins; `make own-checks` at efa2b7d on route 13's final database (23:34 to 23:51 UTC) then passes every own check and every bad case, this one included (runs/back_15.rst). Release 1.0 (route 8) is still the last release of the hand-off views; route 13's views have not been released.
+**Status: release 1.0, signed off (SIGNOFF PASS), from route 14 at commit 6ecc2a7.** Route 14 is one whole `make signoff` in a fresh clone of commit 6ecc2a7, from an empty build folder, with a copy of the locked limits beside the clone and no move of the clone, at the flow's pinned thread counts, from 04:22 to 09:34 UTC on 2026-12-23 (5 hours 12 minutes). It ended with status 0. Its `signoff run -j 8` ends in `SIGNOFF PASS cobarin_wrp: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with `signoff/pending` empty, and every own check and every bad case passes inside it. `signoff run --release` on its final database ends in `SIGNOFF PASS cobarin_wrp: 30 passed; not applicable: frozen, rebuilt, levels, faults`. Setup passes in both modes at every corner (+0.033 ns in `func` at ss_100C_1v60, in the lookup's slot allocation; +19.4 ns in `shift`), hold too (+0.054 ns at ff_n40C_1v95), with no slew or capacitance pin at any corner. Release 1.0's views are route 14's hand-off, checked by the view check inside the same run, with their checksums in runs/release_1_0.rst. Every figure of the run, up to the routed database, through the repair stage and at sign-off, equals route 13's.
 
-Routes 11 and 12 (runs/back_14.rst) did not finish: route 11 was lost with its machine, and route 12 stopped at the repair stage's check on five clock-step nets that had no route guide and no wire. Route 10 (runs/back_13.rst) ended in SIGNOFF OPEN on one slew pin, with clk_core's skew over its limit.
+Route 13 (runs/back_15.rst) was the first run to sign the block off. It ran `make signoff` in a fresh clone of 5c68385; its clone moved to 27020af before the repair stage ran, which gives route guides to every net that has two pins or more and neither wire nor guide before each of the stage's detailed routes, and later to three commits of documents, the pending list and the record. Its `signoff run` ended in SIGNOFF PASS, but `make signoff` ended with status 2 on the repair stage check's bad case, which commit efa2b7d mended; its own checks passed in full only when run again on the same database. The earlier hand-off recorded as release 1.0, route 8's, failed sign-off and is withdrawn (runs/prerelease_route8.rst). Routes 11 and 12 (runs/back_14.rst) did not finish, and route 10 (runs/back_13.rst) ended in SIGNOFF OPEN on one slew pin, with clk_core's skew over its limit.
 
 The RTL was frozen at commit 74114d6 and changed twice since, each for a reason from a report or a review: the lookup's stall is registered behind a one-entry skid register (signoff 2's worst setup path), and the map reader realigns map lines on `map_line_start` (review of the first routed pass). Both are recorded in `runs/freeze.rst`. The outline goal in the limits is a die area of at most 7,690,000 um2, derived in the specification (Floorplan); the die is 3,274.74 x 2,339.2 um (1.400:1, 7,660,272 um2).
 
 ## Targets and results
 
-Figures come from route 13's sign-off (`signoff run -j 8` of `make signoff`, with `signoff/pending` empty; runs/back_15.rst) and from its own checks on the final database, unless a row names another run. Timing is on extracted parasitics with 5% derates, both modes, at ss_100C_1v60 with maximum RC, tt_025C_1v80 and ff_n40C_1v95 with minimum RC. SRAM timing and power rest on the macros' typical-only views and are estimates.
+Figures come from route 14's sign-off (`signoff run -j 8` of `make signoff` and `signoff run --release` on the same database, whose figures are equal, with `signoff/pending` empty; runs/release_1_0.rst) and from the own checks of the same `make signoff`, unless a row names another run. Every figure below is also route 13's (runs/back_15.rst). Timing is on extracted parasitics with 5% derates, both modes, at ss_100C_1v60 with maximum RC, tt_025C_1v80 and ff_n40C_1v95 with minimum RC. SRAM timing and power rest on the macros' typical-only views and are estimates.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Setup, both modes, slow corner | positive | +0.033 ns in func at ss_100C_1v60 (the lookup's `allocate_slots`); +2.820 ns at tt, +3.326 ns at ff; shift +19.379 ns (SRAM read data) | route 13 | met |
-| Hold, both modes, fast corner | positive | +0.054 ns at ff_n40C_1v95 in both modes (`fm_rsp_data` into the fill unit); +0.108 ns at tt, +0.240 ns at ss; every scan input +0.271 ns or more at ff | route 13 | met |
-| Slew and capacitance | SDC and Liberty limits | no pin over either limit at any corner (electrical check, 19 of 19 items); worst clock pin 0.674 ns against 0.75 ns at ss_100C_1v60 (the repair stage's check) | route 13 | met |
-| Port buffers | every port through a buffer | every port | route 13 | met |
-| Clock-pin slew at typical | at most 150 ps (sign-off) | 121 ps | route 13 | met |
-| Throughput (`bench_mpixel_per_s`) | at least 62.2 Mpixel/s | 63.5 | route 13 | met |
-| Insertion delay | clk_core at most 3.5 ns, clk_vid 3.0 ns | clk_core 2.707 to 3.138 ns, clk_vid 1.507 to 1.800 ns (extracted, maximum RC, late derate) | clock report, route 13 | met |
-| Skew | clk_core at most 0.6 ns, clk_vid 0.5 ns | clk_core 0.432 ns over flops, SRAM clock pins and port registers; clk_vid 0.293 ns | clock report, route 13 | met |
-| Port registers against the mean | within the sign-off limit | frame-memory port registers 0.219 ns before to 0.112 ns after the mean of 2.926 ns; sign-off's port skew 0.209 ns and clock skew 0.411 ns (clocks check passes) | route 13 | met |
-| Gated clk_core flops | at least 85% | 97.1% (5,135 of 5,289) | clock report, route 13 | met |
-| Gate enable setup and hold | met at every gate | included in setup and hold; no gate enable path among the worst | route 13 | met |
-| Static IR drop | at most 3% per rail | 0.56% (10.0 mV), fed at the west and east supply pins | route 13 | met |
-| Power | figure | 163.8 mW at tt_025C_1v80 on the bench workload, 98.6 mW of it in the SRAM macros (estimate: the macros' power is what their views state) | route 13 | recorded |
-| Utilization (cells, taps and macros over the core) | 45% | 45.8% on the final database, with the repair buffers and the clock tree; the outline is sized at 45% | route 13 | met at the outline |
-| Outline | 1.4:1, die area at most 7,690,000 um2 | core 3,183.66 x 2,273.92 um; die 3,274.74 x 2,339.2 um, 1.39994:1, 7,660,272 um2 | route 13, floorplan check | met |
-| Signal and power layers | signals met1 to met4, power met4 and met5 | routing check passes; 3,336 mm of signal wire, none on met5 | route 13 | met |
-| DRC and LVS | no marker, no mismatch | KLayout deck: no marker (SRAMs as the kit's black boxes, density not checked); Magic and Netgen: no mismatch; 0 router violations | route 13 | met |
-| Antennas | no violation | antenna check passes | route 13 | met |
-| Equivalence, crossings, structure, RTL | pass | pass | route 13 | met |
-| Cell count | about 44,000 synthesized and 49,000 placed (corrected from trial synthesis, runs/place_3.rst); at most 72,000 synthesized | 45,133 synthesized (sign-off count); 59,340 placed cells in the final database (sign-off count) | route 13 | synthesized count within 3% of the corrected size |
-| Bench on RTL and netlists | every run passes | 17 of 17 bench items, 24 of 24 gate-level items | route 13 | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 86.7% and 90.0% | route 13 | met |
-| Coverage | 90% of lines and branches | 100% of lines and branches | route 13, and in CI | met |
-| Scan shift through every chain | pattern out after each chain's length | 8 chains, 6,220 flops through the final netlist, pass (1,138 cycles, 2,884 bits checked); fails on a broken chain, and on a scan input that reaches a functional pin | own checks, route 13 | met |
-| No control output unknown after reset | four-state simulation | no X or Z (9,159 output checks); fails on a flop without reset | own checks, route 13 | met |
-| Floorplan and outline | the floorplan targets | pass: core 1.400:1, die 1.3999:1, macro sides and grid, 5,289 clk_core registers with the furthest 1,395 um from the pin | own checks, route 13 | met |
-| Hand-off views | views agree with flat timing of a parent within 20 ps, LEF with GDS | route 13's views agree with flat timing within 18 ps at ss_100C_1v60, 14 ps at tt_025C_1v80 and 9 ps at ff_n40C_1v95, in both modes (1,200 figures in func, 1,216 in shift); LEF pins and outline as in the GDS; the check fails on a moved pin, a wrong clock period and a slowed output arc | own checks, route 13 | met |
-| Repair-stage check | no setup, hold, slew or capacitance violation on a fresh extraction | setup +0.033 ns and hold +0.040 ns in the flow's constraints (+0.054 ns in func and shift); no slew or capacitance pin in any mode; no net without a wire | own checks, route 13 | met |
+| Setup, both modes, slow corner | positive | +0.033 ns in func at ss_100C_1v60 (the lookup's `allocate_slots`); +2.820 ns at tt, +3.326 ns at ff; shift +19.379 ns (SRAM read data) | route 14 | met |
+| Hold, both modes, fast corner | positive | +0.054 ns at ff_n40C_1v95 in both modes (`fm_rsp_data` into the fill unit); +0.108 ns at tt, +0.240 ns at ss; every scan input +0.271 ns or more at ff | route 14 | met |
+| Slew and capacitance | SDC and Liberty limits | no pin over either limit at any corner (electrical check, 19 of 19 items); worst clock pin 0.674 ns against 0.75 ns at ss_100C_1v60 (the repair stage's check) | route 14 | met |
+| Port buffers | every port through a buffer | every port | route 14 | met |
+| Clock-pin slew at typical | at most 150 ps (sign-off) | 121 ps | route 14 | met |
+| Throughput (`bench_mpixel_per_s`) | at least 62.2 Mpixel/s | 63.5 | route 14 | met |
+| Insertion delay | clk_core at most 3.5 ns, clk_vid 3.0 ns | clk_core 2.707 to 3.138 ns, clk_vid 1.507 to 1.800 ns (extracted, maximum RC, late derate) | clock report, route 14 | met |
+| Skew | clk_core at most 0.6 ns, clk_vid 0.5 ns | clk_core 0.432 ns over flops, SRAM clock pins and port registers; clk_vid 0.293 ns | clock report, route 14 | met |
+| Port registers against the mean | within the sign-off limit | frame-memory port registers 0.219 ns before to 0.112 ns after the mean of 2.926 ns; sign-off's port skew 0.209 ns and clock skew 0.411 ns (clocks check passes) | route 14 | met |
+| Gated clk_core flops | at least 85% | 97.1% (5,135 of 5,289) | clock report, route 14 | met |
+| Gate enable setup and hold | met at every gate | included in setup and hold; no gate enable path among the worst | route 14 | met |
+| Static IR drop | at most 3% per rail | 0.56% (10.0 mV), fed at the west and east supply pins | route 14 | met |
+| Power | figure | 163.8 mW at tt_025C_1v80 on the bench workload, 98.6 mW of it in the SRAM macros (estimate: the macros' power is what their views state) | route 14 | recorded |
+| Utilization (cells, taps and macros over the core) | 45% | 45.8% on the final database, with the repair buffers and the clock tree; the outline is sized at 45% | route 14 | met at the outline |
+| Outline | 1.4:1, die area at most 7,690,000 um2 | core 3,183.66 x 2,273.92 um; die 3,274.74 x 2,339.2 um, 1.39994:1, 7,660,272 um2 | route 14, floorplan check | met |
+| Signal and power layers | signals met1 to met4, power met4 and met5 | routing check passes; 3,336 mm of signal wire, none on met5 | route 14 | met |
+| DRC and LVS | no marker, no mismatch | KLayout deck: no marker (SRAMs as the kit's black boxes, density not checked); Magic and Netgen: no mismatch; 0 router violations | route 14 | met |
+| Antennas | no violation | antenna check passes | route 14 | met |
+| Equivalence, crossings, structure, RTL | pass | pass | route 14 | met |
+| Cell count | about 44,000 synthesized and 49,000 placed (corrected from trial synthesis, runs/place_3.rst); at most 72,000 synthesized | 45,133 synthesized (sign-off count); 59,340 placed cells in the final database (sign-off count) | route 14 | synthesized count within 3% of the corrected size |
+| Bench on RTL and netlists | every run passes | 17 of 17 bench items, 24 of 24 gate-level items | route 14 | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 86.7% and 90.0% | route 14 | met |
+| Coverage | 90% of lines and branches | 100% of lines and branches | route 14, and in CI | met |
+| Scan shift through every chain | pattern out after each chain's length | 8 chains, 6,220 flops through the final netlist, pass (1,138 cycles, 2,884 bits checked); fails on a broken chain, and on a scan input that reaches a functional pin | own checks, route 14 | met |
+| No control output unknown after reset | four-state simulation | no X or Z (9,159 output checks); fails on a flop without reset | own checks, route 14 | met |
+| Floorplan and outline | the floorplan targets | pass: core 1.400:1, die 1.3999:1, macro sides and grid, 5,289 clk_core registers with the furthest 1,395 um from the pin | own checks, route 14 | met |
+| Hand-off views | views agree with flat timing of a parent within 20 ps, LEF with GDS | route 14's views agree with flat timing within 18 ps at ss_100C_1v60, 14 ps at tt_025C_1v80 and 9 ps at ff_n40C_1v95, in both modes (1,200 figures in func, 1,216 in shift); LEF pins and outline as in the GDS; the check fails on a moved pin, a wrong clock period and a slowed output arc | own checks, route 14 | met |
+| Repair-stage check | no setup, hold, slew or capacitance violation on a fresh extraction | setup +0.033 ns and hold +0.040 ns in the flow's constraints (+0.054 ns in func and shift); no slew or capacitance pin in any mode; no net without a wire | own checks, route 14 | met |
 
 ### Clock report by region
 
-From the hand-off's clock report of route 13's final database (`build/handoff/clock_report.txt`, `scripts/clock_report.tcl` with the slow-corner SPEF, ss_100C_1v60, maximum RC, late derate).
+From the hand-off's clock report of route 14's final database (`build/handoff/clock_report.txt`, `scripts/clock_report.tcl` with the slow-corner SPEF, ss_100C_1v60, maximum RC, late derate).
 
 | clk_core region | Latest gate copy (ns) | Flops | Flops min / mean / max (ns) | SRAM clock pins min / max (ns) | Skew (ns) |
 |---|---|---|---|---|---|
@@ -60,25 +60,29 @@ From the hand-off's clock report of route 13's final database (`build/handoff/cl
 | ungated | - | 154 | 2.804 / 2.981 / 3.138 | - | 0.335 |
 | all | - | 5,289 | 2.707 / 2.926 / 3.138 | 2.769 / 3.055 | 0.432 |
 
-clk_vid reaches its 695 registers at 1.507 to 1.800 ns (west 0.165 ns of skew, east 0.293 ns) and clk_cfg its 236 at 2.722 to 2.915 ns. The frame-memory port registers lie 0.219 ns before to 0.112 ns after the mean clk_core arrival of 2.926 ns. At the tree stage the same script on placement estimates gives clk_core 2.571 to 2.880 ns (skew 0.309 ns); routing spread the branches to 0.709 ns, and the repair stage's clock step brought them back to 0.439 ns on its estimate and 0.432 ns on the final extraction (runs/back_15.rst).
+clk_vid reaches its 695 registers at 1.507 to 1.800 ns (west 0.165 ns of skew, east 0.293 ns) and clk_cfg its 236 at 2.722 to 2.915 ns. The frame-memory port registers lie 0.219 ns before to 0.112 ns after the mean clk_core arrival of 2.926 ns. At the tree stage the same script on placement estimates gives clk_core 2.571 to 2.880 ns (skew 0.309 ns); routing spread the branches to 0.709 ns, and the repair stage's clock step brought them back to 0.439 ns on its estimate and 0.432 ns on the final extraction (runs/back_15.rst, runs/release_1_0.rst).
 
-Three trees missed the clk_core insertion limit on the previous floorplan, each recorded with its figure: the tree builder's regional trees of the first pass (5.06 ns, runs/clock_1.rst), the tree builder with gate copies and a root buffer under the pin (5.6 to 6.6 ns on placement, runs/clock_2.rst), and the scripted trunk with gate copies and leaf balancing of route 2 (4.00 ns extracted). There the far registers lay 2.3 to 2.8 mm from the clk_core pin behind the macro band. The fourth attempt changed the floorplan instead of the tree: with every clk_core register within 1.45 mm of the pin, the same scripted tree reaches its latest sink at 3.138 ns extracted on route 13.
+Three trees missed the clk_core insertion limit on the previous floorplan, each recorded with its figure: the tree builder's regional trees of the first pass (5.06 ns, runs/clock_1.rst), the tree builder with gate copies and a root buffer under the pin (5.6 to 6.6 ns on placement, runs/clock_2.rst), and the scripted trunk with gate copies and leaf balancing of route 2 (4.00 ns extracted). There the far registers lay 2.3 to 2.8 mm from the clk_core pin behind the macro band. The fourth attempt changed the floorplan instead of the tree: with every clk_core register within 1.45 mm of the pin, the same scripted tree reaches its latest sink at 3.138 ns extracted on routes 13 and 14.
 
 ## What is closed and what is open
 
-Closed, on route 13's final database: `signoff run` in both modes at every corner ends in SIGNOFF PASS (29 check groups pass; lock, frozen, rebuilt, levels and faults are not applicable: there is no lock beside the clone, and the configuration lists no frozen file, rebuilt view, hardened block or fault). Within it: setup and hold in both modes at every corner, slew and capacitance at every corner, port buffers, clocks, IR drop, DRC, LVS, antennas, equivalence, crossings, structure, bench, coverage, mutants and the record of figures. Of the own checks: scan shift through every chain, four-state reset, the clock report (clk_core insertion and skew, clk_vid insertion and skew, gated share), the floorplan and outline, the supply feed points and the repair stage's check, each beside its bad case. `signoff/pending` is empty. The view check passes on route 13's own views.
+Closed, on route 14's final database (release 1.0): `signoff run` in both modes at every corner ends in SIGNOFF PASS, and so does `signoff run --release` (30 check groups pass, the lock included; frozen, rebuilt, levels and faults are not applicable, since the configuration lists no frozen file, rebuilt view, hardened block or fault). Within it: the lock, setup and hold in both modes at every corner, slew and capacitance at every corner, port buffers, clocks, IR drop, DRC, LVS, antennas, equivalence, crossings, structure, bench, coverage, mutants and the record of figures. Of the own checks, inside the same `make signoff`: scan shift through every chain, scan inputs, four-state reset, the clock report (clk_core insertion and skew, clk_vid insertion and skew, gated share), the floorplan and outline, the supply feed points, the hand-off views and the repair stage's check, each beside its bad case. `signoff/pending` is empty.
 
 Open:
-- The repair stage check's bad case (`make eco-check-case`) missed in route 13's `make signoff`: it measured a net from its cells' corners and picked a buffer beside an SRAM input, so the check was not made to fail. Since efa2b7d it measures between pins, and the own checks run again on the same database pass with it (the check fails on 3 slew pins and 1 capacitance pin, and on a net without a wire); the own checks of a whole `make signoff` have not yet run with it.
-- Margins are thin: +0.033 ns of setup on the lookup's slot allocation at ss_100C_1v60 (route 10: +0.097 ns; the clock step made the lookup's latest capture branch earlier) and +0.054 ns of hold at ff_n40C_1v95 on a frame-memory input, below the repair stage's 0.06 ns hold margin on its estimates.
-- The repair stage needed all three of its extract-repair-reroute rounds on route 13 (round 2 read -0.009 ns on one endpoint), so it has no round in hand; and its detailed router still stops once on a pin without an access point (`DRT-1231`), which the stage clears by removing the wires there and routing again.
-- Why the incremental global route gave five of the clock step's new nets no guide is not traced; the stage gives such nets guides of its own (tried on OpenROAD's small example design and on route 13, where it found exactly those five nets).
-- Route 13's hand-off views are not a release; no release run (`signoff run --release`) has been made on them. Release 1.0 below is route 8's.
-- A whole `make signoff` takes about 6 hours on this machine (route 13: 17:35 to 23:30 UTC, of which the repair stage took 126 minutes and detailed routing 80), which leaves little of a session around it.
+- Margins are thin: +0.033 ns of setup on the lookup's slot allocation at ss_100C_1v60 (route 10: +0.097 ns; the repair stage's clock step made the lookup's latest capture branch earlier) and +0.054 ns of hold at ff_n40C_1v95 on a frame-memory input, below the repair stage's 0.06 ns hold margin on its estimates.
+- The repair stage needed all three of its extract-repair-reroute rounds (-0.223, then -0.009, then +0.033 ns of setup on its own extractions), so it has no round in hand; and its detailed router still stops once on a pin without an access point (`DRT-1231`), which the stage clears by removing the wires there and routing again.
+- Why the incremental global route gives five of the clock step's new nets no guide is not traced; the stage gives such nets guides of its own (tried on OpenROAD's small example design, and on routes 13 and 14, where it found exactly those five nets).
+- SRAM timing and power rest on the macros' typical-only views and are estimates.
+- A whole `make signoff` takes 5 hours 12 minutes on this machine (route 14, with the release run beside its hand-off and sign-off from 07:59 to 08:56 UTC), of which the repair stage took 109 minutes and detailed routing 57.
 
 ## Release 1.0
 
-Release 1.0 is route 8's hand-off: the views of `6_final.odb` (SHA-1 5d6b22a4) made by `make handoff` at commit eb1fc9b and checked by `make check-views VIEWS_RUN=...` at the same commit, with `signoff run --release` and the own checks on the same database (runs/release_1_0.rst, which lists each view's checksum). It is not signed off: the release run ends in SIGNOFF FAIL on the setup endpoint and the stale pending rows and record described above, and the view check fails on the clk_cfg ports. `git checkout eb1fc9b && make signoff` rebuilds it from a clean checkout; route 8 ran for about 7 hours 10 minutes at the flow's pinned thread counts, of which about 2 hours went to stage attempts that stopped and were repeated, so a run without a stop takes about 5 hours 10 minutes (runs/release_1_0.rst).
+Release 1.0 is route 14's database and hand-off, at commit 6ecc2a7 (runs/release_1_0.rst, with each view's checksum). It rebuilds from a clean checkout with
+
+    git checkout 6ecc2a7 && make signoff
+    signoff run signoff/cobarin_wrp.toml --release -j 6 --out build/signoff/release
+
+at the flow's pinned thread counts. The lock check applies where the locked limits stand beside the checkout, as they did for route 14, and is not applicable elsewhere. On this machine (15 cores) `make signoff` took 5 hours 12 minutes and the release run 57 minutes, started beside the hand-off. The hand-off once recorded as release 1.0, route 8's, failed sign-off and is withdrawn (runs/prerelease_route8.rst).
 
 Run records are in `runs/`, with the table of runs in `runs/runs.rst`.
 
