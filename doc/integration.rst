@@ -158,7 +158,7 @@ The tolerance is 20 ps. A model that is right still differs from the flat timing
      - 0 of 1,216
      - pass
 
-Route 14's own views pass the check in both modes at every corner, inside ``make signoff`` and again in ``make own-checks`` at efa2b7d, whose results the table shows. The worst difference is 0.018 ns at ss_100C_1v60, 0.014 ns at tt_025C_1v80 and 0.009 ns at ff_n40C_1v95, each on ``cfg_wdata[23]`` (fall, setup). Every output agrees within 5 ps and each clock's mean insertion within 2 ps. In ``func`` the check compares 1,200 figures against 1,216 in ``shift``, because the functional constraints take the scan inputs as false for setup and the functional models carry no setup arc on them. The GDS comparison finds all 320 signal pins on their edges and 322 labels, and the obstruction covers the outline on li1 to met4 and 99.9% of it on met5, where the supply pins leave gaps.
+Route 14's own views pass the check in both modes at every corner, inside ``make signoff`` at 6ecc2a7, whose results the table shows. The worst difference is 0.018 ns at ss_100C_1v60, 0.014 ns at tt_025C_1v80 and 0.009 ns at ff_n40C_1v95, each on ``cfg_wdata[23]`` (fall, setup). Every output agrees within 5 ps and each clock's mean insertion within 2 ps. In ``func`` the check compares 1,200 figures against 1,216 in ``shift``, because the functional constraints take the scan inputs as false for setup and the functional models carry no setup arc on them. The GDS comparison finds all 320 signal pins on their edges and 322 labels, and the obstruction covers the outline on li1 to met4 and 99.9% of it on met5, where the supply pins leave gaps.
 
 Pins
 ====

@@ -78,7 +78,7 @@ Verdicts
 
     SIGNOFF PASS cobarin_wrp: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The lock check compares the project's limits with the locked copy beside the clone and passes; frozen, rebuilt, levels and faults have nothing to judge, since the configuration lists no frozen file, rebuilt view, hardened block or fault. ``signoff/pending`` is empty. The two runs' reports (``report.json``) give the same 93 figures, but for the wall time of the RTL simulation, and each figure equals route 13's:
+The lock check compares the project's limits with the locked copy beside the clone and passes; frozen, rebuilt, levels and faults have nothing to judge, since the configuration lists no frozen file, rebuilt view, hardened block or fault. ``signoff lock`` in the working checkout at commit 977fd0a passes (``LOCK PASS``, 0 of 1 locked files missing or changed). ``signoff/pending`` is empty. The two runs' reports (``report.json``) give the same 93 figures, but for the wall time of the RTL simulation, and each figure equals route 13's:
 
 .. list-table::
    :header-rows: 1
