@@ -6,7 +6,7 @@ Cobarin-WRP is the displacement-map warp engine for one channel of a broadcast D
 
 The picture is the final database of route 14 (`6_final.odb`), the release run (runs/release_1_0.rst), drawn by `flow/picture.tcl` and `flow/picture.py` run directly on it: the standard cells (blue) in one block under the north edge around the clk_core, clk_vid and frame-memory pins, with the clock tree's buffers and gates (orange) among them and along the macros' clock pins; the cache banks as a 2x2 group south of it with a 200 um middle channel and a 100 um row channel (shaded, where placement is held to 40% density); the pixel FIFO macros under the cache banks and the line buffers in columns at the west and east edges. Macro pins are red, signal pins green, and the supply pins (purple) line the west and east edges.
 
-**Status: release 1.0, signed off (SIGNOFF PASS), from route 14 at commit 6ecc2a7.** Route 14 is one whole `make signoff` in a fresh clone of commit 6ecc2a7, from an empty build folder, with a copy of the locked limits beside the clone and no move of the clone, at the flow's pinned thread counts, from 04:22 to 09:34 UTC on 2026-12-23 (5 hours 12 minutes). It ended with status 0. Its `signoff run -j 8` ends in `SIGNOFF PASS cobarin_wrp: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with `signoff/pending` empty, and every own check and every bad case passes inside it. `signoff run --release` on its final database ends in `SIGNOFF PASS cobarin_wrp: 30 passed; not applicable: frozen, rebuilt, levels, faults`. Setup passes in both modes at every corner (+0.033 ns in `func` at ss_100C_1v60, in the lookup's slot allocation; +19.4 ns in `shift`), hold too (+0.054 ns at ff_n40C_1v95), with no slew or capacitance pin at any corner. Release 1.0's views are route 14's hand-off, checked by the view check inside the same run, with their checksums in runs/release_1_0.rst. Every figure of the run, up to the routed database, through the repair stage and at sign-off, equals route 13's.
+**Status: release 1.0, signed off (SIGNOFF PASS), from route 14 at commit 6ecc2a7.** Route 14 is one whole `make signoff` in a fresh clone of commit 6ecc2a7, from an empty build folder, with a copy of the locked limits beside the clone and no move of the clone, at the flow's pinned thread counts, from 04:22 to 09:34 UTC on 2026-12-23 (5 hours 12 minutes). It ended with status 0. Its `signoff run -j 8` ends in `SIGNOFF PASS cobarin_wrp: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with `signoff/pending` empty, and every own check and every bad case passes inside it. `signoff run --release` on its final database ends in `SIGNOFF PASS cobarin_wrp: 30 passed; not applicable: frozen, rebuilt, levels, faults`. Setup passes in both modes at every corner (+0.033 ns in `func` at ss_100C_1v60, in the lookup's slot allocation; +19.4 ns in `shift`), hold too (+0.054 ns at ff_n40C_1v95), with no slew or capacitance pin at any corner. Release 1.0's views are route 14's hand-off, checked by the view check inside the same run, with their checksums in runs/release_1_0.rst. Every figure of the run, up to the routed database, through the repair stage and at sign-off, equals route 13's, apart from run times.
 
 Route 13 (runs/back_15.rst) was the first run to sign the block off. It ran `make signoff` in a fresh clone of 5c68385; its clone moved to 27020af before the repair stage ran, which gives route guides to every net that has two pins or more and neither wire nor guide before each of the stage's detailed routes, and later to three commits of documents, the pending list and the record. Its `signoff run` ended in SIGNOFF PASS, but `make signoff` ended with status 2 on the repair stage check's bad case, which commit efa2b7d mended; its own checks passed in full only when run again on the same database. The earlier hand-off recorded as release 1.0, route 8's, failed sign-off and is withdrawn (runs/prerelease_route8.rst). Routes 11 and 12 (runs/back_14.rst) did not finish, and route 10 (runs/back_13.rst) ended in SIGNOFF OPEN on one slew pin, with clk_core's skew over its limit.
 
