@@ -13,4 +13,5 @@ all: place
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
 
-ci: function early check-floorplan check-floorplan-case check-floorplan-outline-case gated-share gated-share-case eco-check-verdict-case
+ci: function early check-floorplan check-floorplan-case check-floorplan-outline-case gated-share gated-share-case eco-check-verdict-case \
+	map-peak-function map-peak-netlist-case

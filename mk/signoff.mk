@@ -1,6 +1,7 @@
 # the whole sign-off: the layout from a clean checkout to GDS and the hand-off
 # views, the signoff command in both modes at every corner, and the project's
-# own checks on the final database, each beside its bad case
+# own checks on the final database, each beside its bad case; then the same
+# for the MAP_PEAK ECO (mk/map_peak.mk)
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 SLOW_SPEF := build/handoff/cobarin_wrp_ss_100C_1v60.spef
 OWN_WORK := build/signoff/own
@@ -83,6 +84,7 @@ signoff: $(FLOW_RESULTS)/6_final.gds handoff
 	status=0; \
 	signoff run $(CONFIG) -j 8 --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory map-peak-signoff || status=1; \
 	exit $$status
 
 # the same, writing the run's figures to runs/signoff.csv
