@@ -396,3 +396,63 @@ Route 13, the first run whose database passed sign-off (runs/back_15.rst), was r
      - minor
      - Row G4 takes the release run's worst paths by class, in both modes at ss_100C_1v60 and ff_n40C_1v95.
      - Row G4, which gives route 14's ten worst setup and hold paths by class in both modes at ss_100C_1v60 and ff_n40C_1v95, and its scan inputs' hold (runs/release_1_0.rst).
+
+Review of the MAP_PEAK change request
+=====================================
+
+The change request for ``MAP_PEAK``, made after netlist freeze as an ECO on release 1.0's routed database, was checked for faults against the requirements alone before the change was made. Rows J1 to J5 are its findings. Rows J6 to J9 were found while the change was made. The fixes are part of the patched copy's Cobarin-WRP Specification (Map FIFO peak, ECO size) and Cobarin-WRP Interface (Map FIFO peak), and of the ECO flow (``mk/map_peak.mk``, ``flow/eco_map_peak.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - A peak whose clear sits on a regional leaf misses it in blanking, since the status capture then reaches no edge of the stopped region.
+     - major
+     - The peak, its capture into ``stat_data[72:67]`` and the restart are in ``wrp_gate_ctrl`` on the ungated clk_core, where ``STATUS`` is captured. The new registers take the clock, reset and scan enable of ``u_gate_ctrl.stat_data[66]``.
+     - The bench's registers and overflow runs read ``MAP_PEAK`` twice in blanking, with every region stopped, and see it restarted (a held field of 20 samples reads 19, then 0); the ECO's clock report counts the new flops as ungated.
+   * - J2
+     - An ECO configuration with only ``files.synth`` moved judges the frozen RTL and bench.
+     - major
+     - ``signoff/cobarin_wrp_map_peak.toml`` names ``build/eco/map_peak/design.json``, which make writes with the patched copy's RTL, bench, model and specification.
+     - ``make map-peak-function`` in CI runs the patched bench (17 items, coverage 100% of lines and branches); the ECO's ``rtl`` check compares its netlist with the patched RTL.
+   * - J3
+     - Twelve new clk_core flops in one chain break the rule that each clock's chains stay within one flop, and the new clk_cfg flop needs a chain.
+     - major
+     - Each of the six clk_core chains takes two of the new flops, ahead of its flop nearest the gate control's status registers, and the clk_cfg chain takes ``u_regs.stat_clear[2]`` ahead of ``u_regs.stat_clear[1]``.
+     - The floorplan check and the scan shift on the ECO's final database (``make map-peak-own-checks``).
+   * - J4
+     - An ECO built outside ``make signoff`` is not rebuilt from a clean checkout.
+     - major
+     - ``make signoff`` builds and signs off the base, then builds the ECO from the base's repaired database and runs its own ``signoff run`` and own checks (``make map-peak-signoff``).
+     - The release run of release 1.1.
+   * - J5
+     - With placement kept, a changed cell that moves, or a reroute of the whole design, is not an ECO.
+     - major
+     - Every base cell stays where it is, locked through each legalization and kept from resizing, and only the new cells are legalized into free sites. The router reroutes the changed nets and the nets of the cells beside new cells, and the stage stops rather than reroute the whole design. The ECO's goals hold cells_moved at 0 and cells_added and nets_rerouted under the ceilings of Cobarin-WRP Specification, ECO size.
+     - The ECO's ``frozen`` and ``goals`` checks.
+   * - J6
+     - The patch's cells read base nets whose other loads lie anywhere, and a repair that buffers such a net meets a locked load and stops (``ODB-1211``, ``RSZ-3006``), which left 47 slew and 25 capacitance pins in a trial run.
+     - major
+     - Every base net that the patch reads, and every scan link that it cuts, reaches the new cells through a buffer of its own placed beside the net's driver, so that repairs only touch new nets.
+     - The ECO stage's repaired figures and its check on extraction (runs/eco_map_peak_1.rst).
+   * - J7
+     - A clk_vid reset moves the write pointer to 0 in one step, so its synchronized copy can show a mixed value, and the level taken from it can read anything.
+     - major
+     - The level counts as 0 while ``core_vid_running`` is low. The write pointer's copy has three stages and ``core_vid_running`` two, so it falls before a mixed value can reach the level.
+     - The planted fault ``peak_ungated``, which the resets run catches (it reads 44 after a clk_vid reset in blanking).
+   * - J8
+     - A restart of the peak at 0 instead of the capture cycle's level differs only when the level falls in the cycle after the capture, which no port sequence can arrange.
+     - minor
+     - None in the design. The difference is listed as a weakness of the bench.
+     - Not covered: such a fault passed every bench run, and the bench may not probe inside the design.
+   * - J9
+     - The specification's 18 to 20 entries for the map FIFO's peak in ordinary fields is not what ``MAP_PEAK`` reads, which is clk_core's view and 9 to 19 in the bench.
+     - minor
+     - The patched specification gives the bench's ``MAP_PEAK`` range, and the interface states how the view lags the write side.
+     - The bench's workload and random runs print the range that they read.

@@ -32,3 +32,5 @@ The stall was formed from the compare and allocate registers and reached every e
 The new control survivor holds the compare stage's data-load condition at 1, which loads data that ``compare_valid`` masks, so no test can catch it. The second routed pass (runs/back_7.rst) was built with this change, and its sign-off run "signoff 3" meets setup at +0.414 ns, with the worst path now inside the lookup.
 
 A review of the first routed pass found that ``map_line_start`` was read by nothing, so that one map line shorter or longer than ``MAP_SIZE`` shifted every later sample of its field (Cobarin-WRP Design Review, P7). The map reader now checks each line against the line-start bit that the map FIFO already carried: a short line is completed by repeating its last sample, and a long line's extra samples are dropped (Cobarin-WRP Interface, map input). The bench case map_lines sends short, long and overflowing lines and checks every pixel of that field and the next against the reference model. It fails on the old map reader at pixel (43, 1), and with the fill or the dropping taken out alone. The change adds no port and no FIFO bit, and the crossings check of signoff 3 passes on its netlist.
+
+After release 1.0 one functional change was asked for: a register, ``MAP_PEAK``, that reads the highest map FIFO level since its last read, so that control software can see how close each field came to an overflow before ``STATUS.overflow`` reports a lost field, and back a warp off in time (the patched copy's Cobarin-WRP Interface, Map FIFO peak). It also moves the revision in ``ID`` to 0x02. The change is made as an ECO, not in the frozen RTL: ``rtl/``, the bench and the flow scripts stay as they are, so that make still rebuilds release 1.0's database, and the change is a patch in ``eco/map_peak.patch`` that make applies to a copy, with a netlist patch applied to the base's repaired routed database (runs/eco_map_peak_1.rst).

@@ -1,0 +1,45 @@
+MAP_PEAK ECO, first layout trials (eco map_peak 1)
+==================================================
+
+The MAP_PEAK change (the patched copy's Cobarin-WRP Interface, Map FIFO peak) is made as an ECO on release 1.0's repaired routed database, ``5_4_eco.odb`` of route 14, which the unchanged flow rebuilds. The trials below ran in a working build folder that holds a copy of route 14's flow folder, whose recorded stage inputs equal the checkout's, so that ``make`` took the base as current and built only the ECO. They ran at the flow's twelve threads from commit 4bd7d58's scripts and their earlier drafts, with the project's CI beside the third and a three-thread placement probe beside the fourth.
+
+How the netlist patch is made and checked
+-----------------------------------------
+
+``eco/map_peak.patch`` changes ``wrp_regs``, ``wrp_gate_ctrl`` and the top in a copy of the RTL, with the bench, model and documents, and make writes that copy to ``build/eco/map_peak/src`` with a design description that names it. The next-state logic that the change adds to the frozen netlist is written once more, over the nets that it reads there, in ``eco/map_peak/delta.v``: the register side's handshake start and return, the ``ID`` revision bits, the restart bit ``stat_clear[2]``, the peak and its capture. ``scripts/eco_netlist.py`` maps that module with Yosys and ABC onto the typical library and writes it as a list of cells (111 cells: 17 nand2, 9 nand3, 8 o21ai, 8 inv, 8 a21o and others). ``flow/eco_map_peak.tcl`` binds the list's inputs to the base's nets by register and port name, adds the 13 registers under the names that synthesis gives them in the patched RTL (``u_gate_ctrl.map_peak[0]$_DFFE_PN0P_`` and so on), moves the data inputs of the 11 base registers whose next state changes (``cfg_ack``, ``stat_req``, ``stat_wait``, ``stat_clear[1:0]``, ``cfg_rdata[5:0]``) onto the patch's outputs, and stitches the new registers into the chains.
+
+Before placement the stage writes the patched netlist as ``5_5_patched.odb``. The ECO's equivalence check on it, against the flow's synthesis of the patched RTL, passes::
+
+    signoff run signoff/cobarin_wrp_map_peak.toml --only equiv -D stage=5_5_patched -j 4
+    SIGNOFF PARTIAL cobarin_wrp_map_peak (not signed off): 1 passed; ...
+
+The synthesis of the patched RTL has 6,233 flops, 13 more than the base, with the same names as the patch's registers. ``make map-peak-function`` runs the patched bench: 17 of 17 items pass, lines and branches are covered 100%, and ``bench_mpixel_per_s`` is 63.5 as before.
+
+Scan
+----
+
+The chains of the base, traced from each ``scan_in``, hold 881 or 882 clk_core flops (six chains), 695 clk_vid flops and 236 clk_cfg flops. Each clk_core chain takes one ``map_peak`` bit and one ``stat_data`` bit ahead of its flop nearest ``u_gate_ctrl.stat_data[66]``, so that the chains come to 883 or 884, and ``u_regs.stat_clear[2]`` goes ahead of ``u_regs.stat_clear[1]`` in the clk_cfg chain.
+
+Layout trials
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Trial
+     - Change
+     - Result
+   * - 1
+     - every base cell kept from resizing, patch cells at the mean of all pins of their nets
+     - repair_design stopped on the patch's output into ``cfg_ack``, whose only load is a base register that it may not buffer ahead of (``ODB-1211``, ``RSZ-3006``), leaving 47 slew and 25 capacitance pins on estimates; 1,290 nets rerouted; stopped in the router
+   * - 2
+     - the 17 base registers that new cells drive left free; a buffer of its own beside the driver of each base net that the patch reads and of each scan link that it cuts
+     - repaired on estimates to setup +0.033 ns, hold +0.054 ns, no slew or capacitance pin, with 285 new cells (111 patch cells, 56 input buffers, 13 registers, 105 repair buffers) and no base cell moved or resized; 2,183 nets rerouted; the router ended its 64 passes with 4,309 violations (3,020 shorts and 912 spacing violations, mostly on met1 and met2), and the stage was stopped
+   * - 3
+     - cfg inputs taken behind their buffer chains where the driver lies nearest the register side; each new cell drawn to its domain's status registers; a site of padding on each side of the patch's cells
+     - repaired on estimates as trial 2, with 232 new cells (52 repair buffers) and no base cell moved or resized; 1,674 nets rerouted
+
+Trial 2's violations lay over a 500 x 400 um area between the register side (about x = 1,080 um, y = 2,060 um) and the map reader and clk_vid running flag (about x = 1,550 um, y = 1,700 um), with 776 in the 100 um square at x = 1,400, y = 1,800 alone, in the lookup region's routing. Its new cells sat there too, pulled between the drivers that they read, and 62 of its repair buffers made 2 mm nets up from the cfg ports at the south edge, since each cfg input was tapped at the port's own buffer. In trial 3 the new cells sit within about 100 um of the status registers (87 in the 100 um square at x = 1,100, y = 2,000, 49 in the one west of it), and the repair adds 52 buffers instead of 105.
+
+Both trials, like the base's repair stage on routes 13 and 14, stop once on a pin without an access point (``u_lookup.allocate_hits[21]$_DFF_PN0_/RESET_B``, ``DRT-1231``), which the stage clears by removing the wires of that cell's and its neighbours' nets and routing again.

@@ -86,18 +86,27 @@ at the flow's pinned thread counts. The lock check applies where the locked limi
 
 Run records are in `runs/`, with the table of runs in `runs/runs.rst`.
 
+## Release 1.1, the MAP_PEAK ECO (in progress)
+
+Release 1.1 adds ``MAP_PEAK`` at 0x088, the highest map FIFO level since the clk_core reset or the last read, and revision 0x02 in ``ID``, as an ECO on release 1.0's repaired routed database, with its placement kept. The frozen RTL, bench and flow scripts are unchanged, so `make` still rebuilds release 1.0. The change is a patch in `eco/map_peak.patch` that make applies to a copy (`build/eco/map_peak/src`), its next-state logic over the base's nets in `eco/map_peak/delta.v`, mapped to cells by `scripts/eco_netlist.py`, and the layout stage `flow/eco_map_peak.tcl`, with its own sign-off configuration `signoff/cobarin_wrp_map_peak.toml` (the same locked limits, a `[frozen]` table and goals on the frozen figures, seven planted faults). `make signoff` signs off the base and then builds and signs off the ECO (`make map-peak-signoff`).
+
+Status at commit 4bd7d58 and the trials after it (runs/eco_map_peak_1.rst):
+- Closed: the patched bench passes (17 of 17 items, 100% of lines and branches, in CI as `make map-peak-function`), each planted fault fails it when applied by hand to a copy, and the netlist patch passes the ECO's equivalence check against the patched RTL before layout.
+- Open: the layout. The ECO stage places, stitches and repairs the change on estimates with no base cell moved or resized, but its incremental detailed route has not ended without violations yet, so the ECO has no final database, no hand-off views and no sign-off run, and release 1.1 has no release run. The ceilings on cells_added and nets_rerouted in its configuration (400 and 6,000) are provisional until the specification derives them from a finished layout.
+
 ## Building and testing
 
 The test command, which continuous integration runs, is
 
     make -j3 ci
 
-It runs `signoff run signoff/cobarin_wrp.toml --only lock,design,bench,coverage,mutants`, synthesis, floorplan, global placement and repair, `signoff run --early` on the placed database, the floorplan check (`scripts/check_floorplan.tcl`) and the gated-flop share (`scripts/gated_share.tcl`), each with its bad case from `tests/cases/`, on which it must fail, and the repair-stage check's verdict rule on a stand-in (`make eco-check-verdict-case`). Other targets:
+It runs `signoff run signoff/cobarin_wrp.toml --only lock,design,bench,coverage,mutants`, synthesis, floorplan, global placement and repair, `signoff run --early` on the placed database, the floorplan check (`scripts/check_floorplan.tcl`) and the gated-flop share (`scripts/gated_share.tcl`), each with its bad case from `tests/cases/`, on which it must fail, the repair-stage check's verdict rule on a stand-in (`make eco-check-verdict-case`), the MAP_PEAK ECO's patched bench and coverage (`make map-peak-function`) and its netlist patch on a bad case (`make map-peak-netlist-case`). Other targets:
 
 | Target | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | the flow's stages, each saving a database under `build/flow/`; a stage is redone when the checksum of its inputs changes |
 | `make signoff` | the layout to GDS, `signoff run` in both modes at every corner, and the project's own checks on the final database, each beside its bad case (scan shift, scan inputs reaching scan-data pins only, four-state reset simulation, clock report, floorplan and outline, supply feed points, hand-off views, the repair stage's check); a miss of an own check is open only when `signoff/pending` lists it; the own checks (`make own-checks`) never build, and fail when the database's recorded stage inputs differ from the checkout (`make own-checks-case` shows it) |
+| `make map-peak-source`, `make map-peak-synth`, `make map-peak-netlist`, `make map-peak-layout`, `make map-peak-final`, `make map-peak-handoff`, `make map-peak-signoff` | the MAP_PEAK ECO's patched copy, its synthesis for equivalence, its netlist patch, its layout on the base's `5_4_eco.odb` (`build/flow/results/sky130hd/cobarin_wrp/map_peak/5_5_eco.odb`), fill, final and GDS, its hand-off views in `build/eco/map_peak/handoff`, and its `signoff run` with its own checks (`make map-peak-own-checks`); `make map-peak-function` (in CI) runs the patched bench, and `make map-peak-netlist-case` (in CI) shows the netlist patch fail on logic that maps to a constant |
 | `make eco`, `make eco-check`, `make eco-check-case` | the post-route repair on extracted parasitics (sign-off's extraction of `5_route.odb`), with the wires of changed cells and their neighbours rerouted, as `5_4_eco.odb`; its check extracts the result again and fails on any setup, hold, slew or capacitance violation; fill and final wait for its verdict, pass or fail, so that a repair that leaves violations is still finished and signed, and `make eco-check`, one of the own checks of `make signoff`, then fails; a check that ends without a verdict stops the flow; `make eco-check-case` shows the check fail, and `make eco-check-verdict-case` (in CI) shows the verdict rule on a stand-in check |
 | `make handoff` | the hand-off views in `build/handoff`: GDS, LEF, netlist, SPEF for ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, Liberty for each mode at each corner, SDC for both modes, the clock report, and `PROVENANCE` with each view's commit, database and checksum; with `VIEWS_RUN=DIR`, from the final database, SRAM views and stamps of a finished run's build folder, which is never remade, after its record of stage inputs is compared with the checkout |
 | `make check-views`, `make check-views-case` | the view check: a small parent (`tests/views_top.v`) timed in both modes at every corner once flat, with the block's netlist and SPEF, and once with the LEF and Liberty, each corner in a session of its own, compared within 20 ps, and the LEF against the GDS; the case target shows it fail on a moved pin, a wrong clock period and a slowed output arc; with `VIEWS_RUN=DIR`, the run's own views in `DIR/handoff`, after the same comparison |
