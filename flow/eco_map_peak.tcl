@@ -64,14 +64,37 @@ proc pin_net {inst pin} {
     return $net
 }
 
-# an input port's net behind its buffer
-proc port_net {name} {
+# An input port's net, taken behind the port's buffer chain where its
+# driver lies nearest a point. The cfg ports are far from the register
+# side, and a tap at the port's own buffer made a new net of about 2 mm
+# for each bit, which repair_design then split with 60 buffers.
+proc port_net {name point} {
     set net [[[ord::get_db_block] findBTerm $name] getNet]
     set loads [$net getITerms]
     if {[llength $loads] != 1 || ![string match *buf* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         error "eco: port $name does not drive one buffer"
     }
-    return [pin_net [[lindex $loads 0] getInst] X]
+    set best [pin_net [[lindex $loads 0] getInst] X]
+    set best_distance [point_distance [[[lindex $loads 0] getInst] getLocation] $point]
+    set queue [list $best]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {![$term isInputSignal] || ![regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} continue
+            set onward [pin_net $inst X]
+            set distance [point_distance [$inst getLocation] $point]
+            if {$distance < $best_distance} {
+                set best $onward
+                set best_distance $distance
+            }
+            lappend queue $onward
+        }
+    }
+    return $best
+}
+proc point_distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
 # new registers, each beside the base register whose clock, reset and scan
@@ -98,6 +121,7 @@ proc new_output {inst net_name} {
 set core_neighbour [register u_gate_ctrl.stat_data\[66\]]
 set cfg_neighbour [register u_regs.stat_clear\[1\]]
 set anchor [$core_neighbour getLocation]
+set cfg_anchor [$cfg_neighbour getLocation]
 set peak_clear [new_register u_regs.stat_clear\[2\] $cfg_neighbour]
 new_output $peak_clear stat_clear\[2\]
 for {set bit 0} {$bit < 6} {incr bit} {
@@ -110,8 +134,8 @@ for {set bit 0} {$bit < 6} {incr bit} {
 # nets of the base and of the new registers that the next-state logic reads,
 # and the registers whose inputs it drives
 set inputs [dict create \
-    cfg_req [port_net cfg_req] \
-    cfg_we [port_net cfg_we] \
+    cfg_req [port_net cfg_req $cfg_anchor] \
+    cfg_we [port_net cfg_we $cfg_anchor] \
     cfg_ack [pin_net [register u_regs.cfg_ack] Q] \
     port_enable [pin_net [register u_regs.port_enable] Q] \
     stat_req [pin_net [register u_regs.stat_req] Q] \
@@ -132,10 +156,10 @@ set outputs [dict create \
     stat_wait_next [register u_regs.stat_wait] \
     peak_clear_next $peak_clear]
 for {set bit 0} {$bit < 12} {incr bit} {
-    dict set inputs cfg_addr\[$bit\] [port_net cfg_addr\[$bit\]]
+    dict set inputs cfg_addr\[$bit\] [port_net cfg_addr\[$bit\] $cfg_anchor]
 }
 for {set bit 0} {$bit < 2} {incr bit} {
-    dict set inputs cfg_wdata\[$bit\] [port_net cfg_wdata\[$bit\]]
+    dict set inputs cfg_wdata\[$bit\] [port_net cfg_wdata\[$bit\] $cfg_anchor]
     dict set inputs stat_clear_d\[$bit\] [pin_net [register u_regs.stat_clear\[$bit\]] D]
     dict set outputs stat_clear_next\[$bit\] [register u_regs.stat_clear\[$bit\]]
 }
@@ -368,10 +392,39 @@ foreach inst $patch_cells {
     $inst setLocation {*}$anchor
 }
 set movable [lmap inst $new_cells {expr {$inst in $::taps ? [continue] : $inst}}]
+
+# Each new cell is also drawn to its domain's status registers, with the
+# weight of three pins, so that the logic gathers beside them instead of
+# spreading into the lookup region's congested routing, where a trial route
+# of the change ended with 4,309 violations.
+set home [dict create]
+dict for {name flop} $outputs {
+    set point [expr {[string match u_regs.* [$flop getName]] ? $cfg_anchor : $anchor}]
+    set queue [list [[$flop findITerm D] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach term [$net getITerms] {
+            set cell [$term getInst]
+            if {![$term isOutputSignal] || ![dict exists $is_new [$cell getName]] || [dict exists $home [$cell getName]]} continue
+            dict set home [$cell getName] $point
+            foreach input [$cell getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend queue [$input getNet]
+                }
+            }
+        }
+    }
+    dict set home [$flop getName] $point
+}
 for {set round 0} {$round < 30} {incr round} {
     foreach inst $movable {
         set xs {}
         set ys {}
+        if {[dict exists $home [$inst getName]]} {
+            lassign [dict get $home [$inst getName]] x y
+            lappend xs $x $x $x
+            lappend ys $y $y $y
+        }
         foreach term [$inst getITerms] {
             set net [$term getNet]
             if {$net eq "NULL" || [$net isSpecial] || [[$term getMTerm] getName] in {CLK RESET_B SCE}} continue
@@ -392,6 +445,8 @@ for {set round 0} {$round < 30} {incr round} {
 }
 global_connect
 source $::env(FLOW_DIR)/padding.tcl
+# a site clear on either side of each patch cell, for pin access
+set_placement_padding -instances [get_cells ${prefix}_*] -left 1 -right 1
 
 proc legalize_new {} {
     set locked {}
