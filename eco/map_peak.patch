@@ -77,10 +77,10 @@ index 9109f7f..35db23a 100644
       - Map samples are dropped. All ``out_*`` are 0.
       - Both FIFOs are emptied and the field is abandoned. The core completes outstanding fills and discards every pixel it pops until the lookup, pixel FIFO, read and blend stages have drained. The credit stays at 32 throughout. Only then does the map stage take a field start, and the first output pixel is the first pixel of that field, with ``out_field_start``.
 diff --git a/doc/spec.rst b/doc/spec.rst
-index bd508f6..f71e1b0 100644
+index bd508f6..338bf4e 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -480,6 +480,17 @@ Settings are written on clk_cfg and copied into the core once per field, so ever
+@@ -480,6 +480,22 @@ Settings are written on clk_cfg and copied into the core once per field, so ever
  
  The first sample is released about 11 clk_core cycles after the request, and the return half of the handshake finishes about 10 cycles later, behind the field's first samples. The map FIFO's 32 entries absorb the samples that arrive meanwhile, and in the bench runs its level peaks at about 18 to 20 entries, except where a field start is held through a flush (31 entries) or an overflow is forced. If the core sees a clk_cfg reset in step 2 or 3, it issues ``tags_invalidate`` alone and completes the transfer. ``transfer_done`` is issued in every transfer, and the map reader ignores one that it is not waiting for.
  
@@ -94,6 +94,11 @@ index bd508f6..f71e1b0 100644
 +The register side marks a ``MAP_PEAK`` read with ``stat_clear[2]``, which is held with ``stat_req`` like the two ``STATUS`` clear bits and read by the core in the capture cycle. The peak, its capture and ``stat_ack`` are clocked at every clk_core edge, so a read in blanking, with every region stopped, captures and restarts the peak.
 +
 +The change was made after netlist freeze as an ECO on the routed database of release 1.0, with its placement kept. Its size and limits are given under ECO size.
++
++ECO size
++--------
++
++The change is made on release 1.0's repaired routed database with its placement kept, so no base cell may move (cells_moved = 0). Its cells are the 111 cells of the mapped next-state logic, the 13 new registers, one buffer beside the driver of each base net that the logic reads and of each scan link that it cuts (56), and the repair's buffers, at most one for each of the logic's 180 nets and inputs, which gives 360. With 40 more for hold buffers and antenna diodes, cells_added is at most 400. Each new cell has its nets and those of the cells beside it routed again, 7.7 nets a new cell in the first layout trial, and a stop on a pin without an access point adds the nets of about 20 cells each time. At 400 new cells that gives about 3,100 nets, and nets_rerouted is held to 5,000, below a tenth of the block's 57,400 routed signal nets, so that a reroute of the whole design fails.
 +
  Test modes
  ==========

@@ -140,7 +140,7 @@ max = 400
 
 [[goal]]
 figure = "nets_rerouted"
-max = 6000
+max = 5000
 
 # faults planted in the patched copy's RTL, each of which the bench must catch
 [[fault]]
