@@ -38,8 +38,17 @@ Layout trials
      - repaired on estimates to setup +0.033 ns, hold +0.054 ns, no slew or capacitance pin, with 285 new cells (111 patch cells, 56 input buffers, 13 registers, 105 repair buffers) and no base cell moved or resized; 2,183 nets rerouted; the router ended its 64 passes with 4,309 violations (3,020 shorts and 912 spacing violations, mostly on met1 and met2), and the stage was stopped
    * - 3
      - cfg inputs taken behind their buffer chains where the driver lies nearest the register side; each new cell drawn to its domain's status registers; a site of padding on each side of the patch's cells
-     - repaired on estimates as trial 2, with 232 new cells (52 repair buffers) and no base cell moved or resized; 1,674 nets rerouted
+     - repaired on estimates as trial 2, with 232 new cells (52 repair buffers) and no base cell moved or resized; 1,674 nets rerouted; after its ``DRT-1231`` retry the router went from 8,711 violations to 2,834 in nine passes and then held there (2,845, 2,837, 2,834), and the stage was stopped
 
 Trial 2's violations lay over a 500 x 400 um area between the register side (about x = 1,080 um, y = 2,060 um) and the map reader and clk_vid running flag (about x = 1,550 um, y = 1,700 um), with 776 in the 100 um square at x = 1,400, y = 1,800 alone, in the lookup region's routing. Its new cells sat there too, pulled between the drivers that they read, and 62 of its repair buffers made 2 mm nets up from the cfg ports at the south edge, since each cfg input was tapped at the port's own buffer. In trial 3 the new cells sit within about 100 um of the status registers (87 in the 100 um square at x = 1,100, y = 2,000, 49 in the one west of it), and the repair adds 52 buffers instead of 105.
 
 Both trials, like the base's repair stage on routes 13 and 14, stop once on a pin without an access point (``u_lookup.allocate_hits[21]$_DFF_PN0_/RESET_B``, ``DRT-1231``), which the stage clears by removing the wires of that cell's and its neighbours' nets and routing again.
+
+Of trial 2's 4,309 violations, 2,948 lie between two nets of the base and 675 on one base net alone, against 318 between a base net and a new one and 92 on new nets alone; 110 touch a supply net. The failing routes are therefore mostly the base's own nets that the stage rerouted because they belong to cells beside a new cell (1,735 of the 2,183 nets), squeezed among the wires that stay in place in a crowded region. The repair stage of the base reroutes neighbours in the same way and converges, but its cells lie where its repairs put them, and here the new cells add their own pins and nets to the region. Trial 3 halves the neighbours' nets and still stalls.
+
+What was not run
+----------------
+
+No trial reached a routed database without violations, so the ECO has had no extraction, no check of the repair stage's kind, no fill, final or GDS, no hand-off views, no ``signoff run`` beyond the equivalence of the netlist patch and the patched bench, and none of its own checks. The planted faults were each shown to fail the bench on a copy of the patched RTL, run by hand; the sign-off command's ``faults`` group has not run them. ``flow/eco_map_peak.tcl`` repeats the repair stage's routing procedures (guides for local nets, the ``DRT-1231`` retry, the reroute of changed cells), since ``flow/eco.tcl`` belongs to the frozen flow and is not changed.
+
+The next trial routes only the nets whose connections changed, about 300, and leaves the neighbours' wires in place, so that the router does not have to fit rerouted base nets into the crowded region; the ``DRT-1231`` retry still removes the wires around a pin that it cannot reach.
