@@ -526,9 +526,10 @@ report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout}
 report_checks -path_delay min -group_path_count 2
 
 # Routing
-# The new and changed nets are routed, with the nets of every cell within four
-# sites across or one row up or down of a new cell, whose pins the new cells
-# can crowd (DRT-1231 on the repair stage's first routes).
+# Only the nets whose connections changed are routed again. Rerouting the
+# nets of every cell beside a new cell as well, as the repair stage does,
+# left the router with 4,309 and then 2,834 violations, mostly between those
+# base nets, squeezed among the wires that stay (runs/eco_map_peak_1.rst).
 proc guide_local_nets {} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
@@ -635,29 +636,6 @@ proc reroute_changes {} {
             dict set changed $name $inst
         }
     }
-    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-    set reach_x [expr {4 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
-    set neighbours [dict create]
-    dict for {name inst} $changed {
-        set box [$inst getBBox]
-        set x_low [expr {[$box xMin] - $reach_x}]
-        set x_high [expr {[$box xMax] + $reach_x}]
-        set y_low [expr {[$box yMin] - $row_height}]
-        set y_high [expr {[$box yMax] + $row_height}]
-        dict set ::windows $name [list $x_low $y_low $x_high $y_high]
-    }
-    foreach other [$block getInsts] {
-        if {[[$other getMaster] isBlock] || [dict exists $changed [$other getName]]} continue
-        set other_box [$other getBBox]
-        dict for {name window} $::windows {
-            lassign $window x_low y_low x_high y_high
-            if {[$other_box xMax] > $x_low && [$other_box xMin] < $x_high
-                && [$other_box yMax] > $y_low && [$other_box yMin] < $y_high} {
-                dict set neighbours [$other getName] $other
-                break
-            }
-        }
-    }
     set nets [dict create]
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
@@ -672,16 +650,6 @@ proc reroute_changes {} {
             dict set nets $name $net
         }
     }
-    set changed_count [dict size $nets]
-    dict for {name inst} $neighbours {
-        foreach term [$inst getITerms] {
-            set net [$term getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set nets [$net getName] $net
-            }
-        }
-    }
-
     # the incremental route frees the tracks of the nets that it reroutes, so
     # their wires are removed only after it
     global_route -end_incremental -verbose
@@ -693,8 +661,7 @@ proc reroute_changes {} {
             incr removed
         }
     }
-    puts "eco: [dict size $changed] cells new or changed, [dict size $neighbours] beside them;\
-        [dict size $nets] nets to route, $changed_count of them changed, $removed wires removed"
+    puts "eco: [dict size $changed] cells new or changed, [dict size $nets] nets to route, $removed wires removed"
     route_detailed
     set rounds 0
     while {[check_antennas] && $rounds < 3} {
@@ -703,7 +670,6 @@ proc reroute_changes {} {
         incr rounds
     }
 }
-set ::windows [dict create]
 reroute_changes
 
 # Check on extracted wires
@@ -734,7 +700,6 @@ for {set round 1} {$round <= 3} {incr round} {
         && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} break
     if {$round == 3} break
     snapshot
-    set ::windows [dict create]
     global_route -start_incremental
     repair_new
     legalize_new

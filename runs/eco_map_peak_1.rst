@@ -39,6 +39,9 @@ Layout trials
    * - 3
      - cfg inputs taken behind their buffer chains where the driver lies nearest the register side; each new cell drawn to its domain's status registers; a site of padding on each side of the patch's cells
      - repaired on estimates as trial 2, with 232 new cells (52 repair buffers) and no base cell moved or resized; 1,674 nets rerouted; after its ``DRT-1231`` retry the router went from 8,711 violations to 2,834 in nine passes and then held there (2,845, 2,837, 2,834), and the stage was stopped
+   * - 4
+     - only the 294 nets whose connections changed rerouted, the neighbours' wires left in place
+     - the router's first pass ended with 1,996 violations (trial 3: 5,793); after its ``DRT-1231`` retry it went from 3,458 to 2,078 in three passes, and the stage was stopped at the end of the session
 
 Trial 2's violations lay over a 500 x 400 um area between the register side (about x = 1,080 um, y = 2,060 um) and the map reader and clk_vid running flag (about x = 1,550 um, y = 1,700 um), with 776 in the 100 um square at x = 1,400, y = 1,800 alone, in the lookup region's routing. Its new cells sat there too, pulled between the drivers that they read, and 62 of its repair buffers made 2 mm nets up from the cfg ports at the south edge, since each cfg input was tapped at the port's own buffer. In trial 3 the new cells sit within about 100 um of the status registers (87 in the 100 um square at x = 1,100, y = 2,000, 49 in the one west of it), and the repair adds 52 buffers instead of 105.
 
@@ -51,4 +54,4 @@ What was not run
 
 No trial reached a routed database without violations, so the ECO has had no extraction, no check of the repair stage's kind, no fill, final or GDS, no hand-off views, no ``signoff run`` beyond the equivalence of the netlist patch and the patched bench, and none of its own checks. The planted faults were each shown to fail the bench on a copy of the patched RTL, run by hand; the sign-off command's ``faults`` group has not run them. ``flow/eco_map_peak.tcl`` repeats the repair stage's routing procedures (guides for local nets, the ``DRT-1231`` retry, the reroute of changed cells), since ``flow/eco.tcl`` belongs to the frozen flow and is not changed.
 
-The next trial routes only the nets whose connections changed, about 300, and leaves the neighbours' wires in place, so that the router does not have to fit rerouted base nets into the crowded region; the ``DRT-1231`` retry still removes the wires around a pin that it cannot reach.
+Trial 4 routes only the nets whose connections changed and leaves the neighbours' wires in place. Its first pass has a third of trial 3's violations, but it still held near 2,000 after the retry. The wires that stay in place include those of nets that merely cross a new cell's sites, which no trial reroutes: a met1 or li1 wire over a former filler site now meets the new cell's pins and cannot move. That is the cause to test next, by rerouting also every net whose wire crosses a new cell, which the trials' violation reports can confirm before the next run; it is not confirmed yet, since trial 4 was stopped before the router wrote its report.

@@ -92,7 +92,7 @@ Release 1.1 adds ``MAP_PEAK`` at 0x088, the highest map FIFO level since the clk
 
 Status at commit 4bd7d58 and the trials after it (runs/eco_map_peak_1.rst):
 - Closed: the patched bench passes (17 of 17 items, 100% of lines and branches, in CI as `make map-peak-function`), each planted fault fails it when applied by hand to a copy, and the netlist patch passes the ECO's equivalence check against the patched RTL before layout.
-- Open: the layout. The ECO stage places, stitches and repairs the change on estimates with no base cell moved or resized, but its incremental detailed route has not ended without violations yet (the third trial stalled at 2,834 router violations, mostly between rerouted base nets beside the new cells), so the ECO has no final database, no hand-off views and no sign-off run, and release 1.1 has no release run. The ceilings on cells_added and nets_rerouted in its configuration (400 and 5,000, from the patched specification, ECO size) rest on the trials, not yet on a finished layout.
+- Open: the layout. The ECO stage places, stitches and repairs the change on estimates with no base cell moved or resized, but its incremental detailed route has not ended without violations yet (four trials; the second stalled at 4,309 router violations, mostly between rerouted base nets beside the new cells, and the fourth, which reroutes only the 294 changed nets, was near 2,000 when it was stopped), so the ECO has no final database, no hand-off views and no sign-off run, and release 1.1 has no release run. The ceilings on cells_added and nets_rerouted in its configuration (400 and 5,000, from the patched specification, ECO size) rest on the trials, not yet on a finished layout.
 
 ## Building and testing
 
