@@ -55,3 +55,5 @@ What was not run
 No trial reached a routed database without violations, so the ECO has had no extraction, no check of the repair stage's kind, no fill, final or GDS, no hand-off views, no ``signoff run`` beyond the equivalence of the netlist patch and the patched bench, and none of its own checks. The planted faults were each shown to fail the bench on a copy of the patched RTL, run by hand; the sign-off command's ``faults`` group has not run them. ``flow/eco_map_peak.tcl`` repeats the repair stage's routing procedures (guides for local nets, the ``DRT-1231`` retry, the reroute of changed cells), since ``flow/eco.tcl`` belongs to the frozen flow and is not changed.
 
 Trial 4 routes only the nets whose connections changed and leaves the neighbours' wires in place. Its first pass has a third of trial 3's violations, but it still held near 2,000 after the retry. The wires that stay in place include those of nets that merely cross a new cell's sites, which no trial reroutes: a met1 or li1 wire over a former filler site now meets the new cell's pins and cannot move. That is the cause to test next, by rerouting also every net whose wire crosses a new cell, which the trials' violation reports can confirm before the next run; it is not confirmed yet, since trial 4 was stopped before the router wrote its report.
+
+A one-pass route of trial 4's placement, made to get the router's violation report sooner, stopped on the same ``DRT-1231`` after its first pass (2,110 violations) before it wrote the report, so the report has to come from a route that gets past the retry. The violation report of trial 2 is the only one so far.
