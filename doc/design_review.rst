@@ -46,7 +46,7 @@ The plan of Cobarin-WRP was checked for faults before design work, against the r
    * - R7
      - With four requests outstanding, an identity warp on a row that straddles two tile rows (1,920 beats in 2,222 cycles) keeps up only for a first-beat latency of about 60 cycles. At 80 cycles the backlog reaches 627 entries and the map FIFO overflows on every odd row.
      - serious
-     - Eight requests outstanding, which carries one beat per cycle up to a first-beat latency of 112 cycles. The interface states the latency tolerated and the demand.
+     - Eight requests outstanding, which carries one beat per cycle up to a first-beat latency of 110 cycles. The interface states the latency tolerated and the demand.
      - Bench run workload (100-cycle latency, ``mpixel_per_s``, no overflow).
    * - R8
      - The lookup region stops after the field's last pixel while the pixel FIFO still holds pixels waiting on fills. Their reference releases arrive with the lookup clock stopped, so slots leak in every field until the lookup stalls for good.

@@ -29,7 +29,7 @@ Ports
      - in
      - 1
      -
-     - south, middle
+     - north, 150 um west of the middle
      - 74.25 MHz or 74.25/1.001 MHz video clock
    * - ``clk_cfg``
      - in
@@ -296,7 +296,7 @@ A beat received with no request outstanding is ignored and sets ``STATUS.spuriou
 Demand and latency
 ------------------
 
-The port sustains one beat per cycle while the first beat of each request arrives within 112 cycles of the edge at which the request is taken. The demand reaches one beat per pixel on rows whose quads straddle two tile rows. An identity warp at 1080i then needs 1,920 beats in every line of 2,222 core cycles. A longer latency is tolerated but lowers the throughput, as Cobarin-WRP Specification, Throughput shows.
+The port sustains one beat per cycle while the first beat of each request arrives within 110 cycles of the edge at which the request is taken. The demand reaches one beat per pixel on rows whose quads straddle two tile rows. An identity warp at 1080i then needs 1,920 beats in every line of 2,222 core cycles. A longer latency is tolerated but lowers the throughput, as Cobarin-WRP Specification, Throughput shows.
 
 Map input
 =========
@@ -350,7 +350,7 @@ A sample is taken at every clk_vid edge at which ``map_valid`` is 1. ``map_line_
 
 Each line carries ``MAP_SIZE`` width samples and each field ``MAP_SIZE`` height lines, the first sample of a field carrying both starts. Bits 7:0 of a sample are the x offset and bits 15:8 the y offset, in signed pixels.
 
-The block is specified for map timing of up to 1,920 samples in each line of 2,200 clk_vid cycles. Between a field's last sample and the next field's first sample, the map must leave at least two line times (4,400 clk_vid cycles), because the block forms the field's last output line after the last map line and must drain before it copies the next field's settings. The 1080i vertical blanking meets this.
+The block is specified for map timing of up to 1,920 samples in each line of 2,200 clk_vid cycles. A line of n samples must last at least n x 2,200 / 1,920 clk_vid cycles and at least n + (H_TAPS-1)/2 + 1 cycles, from its first sample to the next line's first sample. Between a field's last sample and the next field's first sample, the map must leave at least two of the map's line periods and at least 4,400 clk_vid cycles, because the block forms the field's last output line after the last map line and must drain before it copies the next field's settings. The 1080i vertical blanking meets this.
 
 The block aligns every line on ``map_line_start``, so a line of the wrong length disturbs only itself. A line is short when the next line's first sample arrives before the line has ``MAP_SIZE`` width samples, and long when it carries more.
 
@@ -475,12 +475,12 @@ Register port
      - 0
      - 0
 
-For a register held on clk_cfg (every register except ``STATUS``, ``FIELD_COUNT`` and ``FILL_COUNT``), ``cfg_ack`` is high in the cycle after ``cfg_req`` is first seen. A settings write that meets a transfer is held as described under Concurrent events.
+Every access other than a read of ``STATUS``, ``FIELD_COUNT`` or ``FILL_COUNT`` and a ``STATUS`` write that clears a bit is acknowledged in the cycle after ``cfg_req`` is first seen, unless it is a settings write held by a transfer, as described under Concurrent events.
 
 Status reads
 ------------
 
-``STATUS``, ``FIELD_COUNT`` and ``FILL_COUNT`` live in clk_core. A read of one of them, or a write that clears ``STATUS`` bits, goes to clk_core through a four-phase request and acknowledge. The core captures the three values together at the moment the request arrives and applies the clear in the same cycle, and the register side returns the value with ``cfg_ack``. Each read makes its own capture, so two reads can see different instants. A ``STATUS`` write with bits 1:0 both 0 is acknowledged at once without a core handshake.
+``STATUS``, ``FIELD_COUNT`` and ``FILL_COUNT`` live in clk_core. A read of one of them, or a write that clears ``STATUS`` bits, goes to clk_core through a four-phase request and acknowledge. The core captures the three values together at the moment the request arrives and applies the clear in the same cycle, and the register side returns the value with ``cfg_ack``. Each read makes its own capture, so two reads can see different instants. A ``STATUS`` write with bits 1:0 both 0 makes no core handshake.
 
 .. list-table:: Status read (cycle counts typical)
    :header-rows: 1
@@ -667,7 +667,7 @@ Concurrent events
    * - A map sample during a clk_cfg reset
      - Taken as usual.
    * - A ``map_field_start`` before the previous field has drained
-     - Held at the head of the map FIFO until the field drains. If the FIFO fills meanwhile, the overflow rule applies.
+     - Held at the head of the map FIFO until the field drains. If the FIFO fills meanwhile, the overflow rule applies to the held field, and the draining field is complete.
    * - A ``map_field_start`` while the core is still flushing after a clk_vid reset
      - Held at the head of the map FIFO until the flush ends, then taken. If the FIFO fills meanwhile, the overflow rule applies.
    * - A clk_cfg reset during a transfer
@@ -718,7 +718,7 @@ An access in the first cycles after a reset pin rises has these outcomes, counti
      - Dropped at edges 1 and 2, taken from edge 4 on, either at edge 3. A dropped field start means that output begins with the following field.
    * - clk_core
      - Status read
-     - Returns 0, either from the reset answer or from the freshly reset core.
+     - Returns 0 from the reset answer, or the values of the freshly reset core.
    * - clk_vid
      - Map sample with ``map_field_start``
      - Dropped at edges 1 to 3, taken from edge 5 on, and held until the core's flush has ended. At edge 4 it is taken when the clk_vid logic leaves reset at edge 2 and dropped when it leaves reset at edge 3.
@@ -727,7 +727,7 @@ An access in the first cycles after a reset pin rises has these outcomes, counti
      - ``out_valid`` stays 0 until the first pixel of the first field taken.
    * - clk_cfg
      - Any register access
-     - ``cfg_req`` is held. The access is taken at the fourth or fifth edge, one edge after the settings clear has ended, and ``cfg_ack`` follows in the next cycle. Reads return reset values.
+     - ``cfg_req`` is held. The access is taken at the fourth or fifth edge, one edge after the settings clear has ended, and ``cfg_ack`` follows in the next cycle, except for a status read. Reads of registers held on clk_cfg return reset values. A status read returns 0 in the next cycle, or its current value within the status bound of 16 cycles.
 
 Integration
 ===========
@@ -770,7 +770,7 @@ Drivers and loads. Every input other than a clock is timed with a sky130_fd_sc_h
      - 16 ns
      - 24 ns each way
 
-Each delay is counted from the mean arrival of the port's clock at the block's registers on that port's paths, not from the clock pin. The chip's clock tree must therefore balance that arrival against the registers at the other end of each port, the frame-memory arbiter's registers in particular. The block's insertion delay at its port registers is given by name in the clock report. The clock tree has not been built yet, and until it is, the insertion budget of 3.0 ns on clk_core and on clk_vid stands in for it. The minimum input and output delays are 0 ns.
+Each delay is counted from the mean arrival of the port's clock at the block's registers on that port's paths, not from the clock pin. The chip's clock tree must therefore balance that arrival against the registers at the other end of each port, the frame-memory arbiter's registers in particular. The block's insertion delay at its port registers is given by name in the clock report. The minimum input and output delays are 0 ns.
 
 Supply. The supply pins are the ends of the met5 straps at the west and east edges. The static drop limit of 3% (54 mV at 1.80 V) counts from those points, so the chip grid's own drop up to them is additional.
 

@@ -451,7 +451,7 @@ Crossings
      - Gray pointers through three-stage synchronizers, data read from the clk_core storage by a multiplexer addressed from clk_vid
    * - Overflow event
      - clk_vid to clk_core
-     - toggle through a two-flop synchronizer
+     - toggle through a three-stage synchronizer
    * - Settings bus
      - clk_cfg to clk_core
      - held stable by the freeze, loaded on the copy strobe
@@ -720,7 +720,7 @@ A depth of at least 19 sustains one pixel per cycle. The Gray pointers need a po
 Frame-memory demand
 -------------------
 
-An identity warp on a row whose quads straddle two tile rows needs 120 tile fills, 1,920 beats in the line's 2,222 cycles, which is one beat per pixel. With eight requests of 16 beats outstanding, a request is issued when the oldest completes, and its first beat must arrive before the other seven have delivered their 7 x 16 = 112 beats. The port therefore sustains one beat per cycle for a first-beat latency of up to 112 cycles, counted from the edge at which the request is taken. Beyond that it delivers 128 beats in every (latency + 16) cycles, which stays above the straddling row's 0.864 beats per cycle up to a latency of 128 / 0.864 - 16 = 132 cycles. The specification's tolerance is 112 cycles, and the workload run's memory model uses 100.
+An identity warp on a row whose quads straddle two tile rows needs 120 tile fills, 1,920 beats in the line's 2,222 cycles, which is one beat per pixel. With eight requests of 16 beats outstanding, the next request is taken at the third edge after the oldest one's last beat, because the response and the request are registered at the port, and eight requests therefore take (latency + 18) cycles for their 128 beats. The port sustains one beat per cycle for a first-beat latency of up to 110 cycles, counted from the edge at which the request is taken. Beyond that it delivers 128 beats in every (latency + 18) cycles, which stays above the straddling row's 0.864 beats per cycle up to a latency of 128 / 0.864 - 18 = 130 cycles. The specification's tolerance is 110 cycles, and the workload run's memory model uses 100.
 
 The demand averaged over a few hundred pixels must also stay at or below one beat per pixel. Within the 1,939 core cycles in which the map delivers a line, the front has only about 17 cycles to spare, so together with the map FIFO's 32 entries it tolerates about 50 cycles of lookup stall per line. A warp whose level changes every 120 to 240 pixels on rows that straddle two tile rows needs up to 1.6 beats per pixel over 256 pixels, and at a latency of 100 cycles it overflows the map FIFO within about 15 lines.
 
