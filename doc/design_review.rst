@@ -400,7 +400,7 @@ Route 13, the first run whose database passed sign-off (runs/back_15.rst), was r
 Review of the MAP_PEAK change request
 =====================================
 
-The change request for ``MAP_PEAK``, made after netlist freeze as an ECO on release 1.0's routed database, was checked for faults against the requirements alone before the change was made. Rows J1 to J5 are its findings. Rows J6 to J9 were found while the change was made. The fixes are part of the patched copy's Cobarin-WRP Specification (Map FIFO peak, ECO size) and Cobarin-WRP Interface (Map FIFO peak), and of the ECO flow (``mk/map_peak.mk``, ``flow/eco_map_peak.tcl``).
+The change request for ``MAP_PEAK``, made after netlist freeze as an ECO on release 1.0's routed database, was checked for faults against the requirements alone before the change was made. Rows J1 to J5 are its findings. Rows J6 to J9 were found while the change was made, and row J10 in release 1.0's status handshake, which the same patch mends. The fixes are part of the patched copy's Cobarin-WRP Specification (Map FIFO peak, ECO size) and Cobarin-WRP Interface (Map FIFO peak), and of the ECO flow (``mk/map_peak.mk``, ``flow/eco_map_peak.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -414,7 +414,7 @@ The change request for ``MAP_PEAK``, made after netlist freeze as an ECO on rele
    * - J1
      - A peak whose clear sits on a regional leaf misses it in blanking, since the status capture then reaches no edge of the stopped region.
      - major
-     - The peak, its capture into ``stat_data[72:67]`` and the restart are in ``wrp_gate_ctrl`` on the ungated clk_core, where ``STATUS`` is captured. The new registers take the clock, reset and scan enable of ``u_gate_ctrl.stat_data[66]``.
+     - The peak, its capture into ``stat_data[72:67]`` and the restart are in ``wrp_gate_ctrl`` on the ungated clk_core, where ``STATUS`` is captured. The new registers take the clock and scan enable, and ``map_peak`` the reset, of the status register nearest the new cells.
      - The bench's registers and overflow runs read ``MAP_PEAK`` twice in blanking, with every region stopped, and see it restarted (a held field of 20 samples reads 19, then 0); the ECO's clock report counts the new flops as ungated.
    * - J2
      - An ECO configuration with only ``files.synth`` moved judges the frozen RTL and bench.
@@ -456,3 +456,8 @@ The change request for ``MAP_PEAK``, made after netlist freeze as an ECO on rele
      - minor
      - The patched specification gives the bench's ``MAP_PEAK`` range, and the interface states how the view lags the write side.
      - The bench's workload and random runs print the range that they read.
+   * - J10
+     - The status handshake's data was cleared by its own domain's reset while the other side could still sample it: a clk_core reset between a capture and the acknowledge changed ``stat_data`` on the path into ``cfg_rdata``, which the register side then loaded, and a clk_cfg reset just before the core took a ``MAP_PEAK`` read changed ``stat_clear[2]`` while the six peak registers read it. Simulation without delays shows a clean 0 or a clean restart, so no port sequence shows it.
+     - serious
+     - ``stat_data`` and ``stat_clear`` have no reset. ``stat_data`` loads only in the capture cycle and ``stat_clear`` only as a request rises. On the base's registers the reset pins are tied high by tie cells.
+     - Two assertions in ``wrp_gate_ctrl`` (``stat_data`` holds from its capture until the request drops, ``stat_clear`` holds over the cycle before the take) under the resets run's clk_core resets at eight points of a ``FIELD_COUNT`` read and clk_cfg resets at nine points after a ``MAP_PEAK`` request; the planted faults ``status_data_reset`` and ``status_clear_reset`` restore each reset and fail the bench.

@@ -177,3 +177,13 @@ fails = "bench"
 name = "peak_write_pointer_only"
 build = "sh tests/faults/peak_write_pointer_only.sh"
 fails = "bench"
+
+[[fault]]
+name = "status_data_reset"
+build = "sh tests/faults/status_data_reset.sh"
+fails = "bench"
+
+[[fault]]
+name = "status_clear_reset"
+build = "sh tests/faults/status_clear_reset.sh"
+fails = "bench"

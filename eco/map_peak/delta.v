@@ -1,6 +1,7 @@
 // next-state logic that MAP_PEAK adds to the frozen netlist, over the nets
-// that it reads there; flip-flops and their connections are made by
-// flow/eco_map_peak.tcl
+// that it reads there, with the status handshake's clear bits loaded only as
+// a request rises; flip-flops, their connections and the removal of the
+// resets of stat_data and stat_clear are made by flow/eco_map_peak.tcl
 module map_peak_delta (
     // register side, clk_cfg
     input        cfg_req,
@@ -19,6 +20,7 @@ module map_peak_delta (
     input        stat_req_d,
     input        stat_wait_d,
     input  [1:0] stat_clear_d,
+    input  [1:0] stat_clear,
     input  [5:0] cfg_rdata_d,
     output       cfg_ack_next,
     output       stat_req_next,
@@ -59,9 +61,10 @@ module map_peak_delta (
     assign cfg_ack_next = cfg_ack_d && !peak_access;
     assign stat_req_next = stat_req_d || peak_start;
     assign stat_wait_next = stat_wait_d || peak_start;
-    assign stat_clear_next = peak_start ? 2'b00 : stat_clear_d;
-    assign peak_clear_next = stat_wait ? (core_running && !stat_ack_sync && peak_clear) :
-                             any_start ? peak_read : peak_clear;
+    // the base loads the clear bits of a STATUS clear as the request rises,
+    // and clears them as it completes; they now change only as a request rises
+    assign stat_clear_next = !any_start ? stat_clear : peak_start ? 2'b00 : stat_clear_d;
+    assign peak_clear_next = any_start ? peak_read : peak_clear;
 
     assign cfg_rdata_next[0] = (cfg_rdata_d[0] && !id_return) || (peak_return && stat_peak[0]);
     assign cfg_rdata_next[1] = cfg_rdata_d[1] || id_return || (peak_return && stat_peak[1]);
