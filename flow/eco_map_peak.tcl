@@ -98,13 +98,20 @@ proc point_distance {a b} {
 }
 
 # new registers, each beside the base register whose clock, reset and scan
-# enable it shares
-proc new_register {name neighbour} {
+# enable it shares; one without a reset is a plain scan flop, given the
+# mapper's suffix that synthesis of the patched RTL gives it
+proc new_register {name neighbour {suffix ""}} {
     set block [ord::get_db_block]
-    set suffix [regsub {^.*(\$_[A-Z0-9_]+_)$} [$neighbour getName] {\1}]
     set escaped [string map {[ \\[ ] \\]} $name]
-    set inst [odb::dbInst_create $block [$neighbour getMaster] $escaped$suffix]
-    foreach pin {CLK RESET_B SCE} {
+    if {$suffix eq ""} {
+        set suffix [regsub {^.*(\$_[A-Z0-9_]+_)$} [$neighbour getName] {\1}]
+        set inst [odb::dbInst_create $block [$neighbour getMaster] $escaped$suffix]
+        set pins {CLK RESET_B SCE}
+    } else {
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__sdfxtp_1] $escaped$suffix]
+        set pins {CLK SCE}
+    }
+    foreach pin $pins {
         [$inst findITerm $pin] connect [pin_net $neighbour $pin]
     }
     $inst setLocation {*}[$neighbour getLocation]
@@ -118,18 +125,156 @@ proc new_output {inst net_name} {
     return $net
 }
 
-set core_neighbour [register u_gate_ctrl.stat_data\[66\]]
-set cfg_neighbour [register u_regs.stat_clear\[1\]]
-set anchor [$core_neighbour getLocation]
-set cfg_anchor [$cfg_neighbour getLocation]
-set peak_clear [new_register u_regs.stat_clear\[2\] $cfg_neighbour]
+# Free space for the change
+# The status registers lie in the logic block's densest routing, where the
+# trials' routes stalled with the new cells among the base cells
+# (runs/eco_map_peak_1.rst). The new cells of each domain are gathered
+# instead in the emptiest window of 60 um near its status registers, where
+# no base pins compete for access, and reach the base through buffers
+# beside the base's drivers. Macros, placement blockages and the area
+# outside the core count as full.
+proc free_point {point} {
+    set block [ord::get_db_block]
+    set bin [expr {10 * [$block getDbUnitsPerMicron]}]
+    set window 6
+    set reach 30
+    set core [$block getCoreArea]
+    set full [expr {$bin * $bin}]
+    lassign $point px py
+    set ci [expr {$px / $bin}]
+    set cj [expr {$py / $bin}]
+    set low_i [expr {$ci - $reach - $window}]
+    set low_j [expr {$cj - $reach - $window}]
+    set high_i [expr {$ci + $reach + $window}]
+    set high_j [expr {$cj + $reach + $window}]
+    array set area {}
+    for {set i $low_i} {$i <= $high_i} {incr i} {
+        for {set j $low_j} {$j <= $high_j} {incr j} {
+            set inside [expr {$i * $bin >= [$core xMin] && ($i + 1) * $bin <= [$core xMax]
+                && $j * $bin >= [$core yMin] && ($j + 1) * $bin <= [$core yMax]}]
+            set area($i,$j) [expr {$inside ? 0 : $full}]
+        }
+    }
+    set boxes [lmap blockage [$block getBlockages] {$blockage getBBox}]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[[$inst getMaster] isBlock]} {
+            lappend boxes $box
+            continue
+        }
+        set i [expr {([$box xMin] + [$box xMax]) / 2 / $bin}]
+        set j [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]
+        if {[info exists area($i,$j)]} {
+            set area($i,$j) [expr {$area($i,$j) + [$box getDX] * [$box getDY]}]
+        }
+    }
+    foreach box $boxes {
+        for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin} {incr i} {
+            for {set j [expr {[$box yMin] / $bin}]} {$j <= [$box yMax] / $bin} {incr j} {
+                if {[info exists area($i,$j)]} {
+                    set area($i,$j) $full
+                }
+            }
+        }
+    }
+    set best ""
+    for {set i [expr {$ci - $reach}]} {$i <= $ci + $reach} {incr i} {
+        for {set j [expr {$cj - $reach}]} {$j <= $cj + $reach} {incr j} {
+            set sum 0
+            for {set di 0} {$di < $window} {incr di} {
+                for {set dj 0} {$dj < $window} {incr dj} {
+                    set sum [expr {$sum + $area([expr {$i + $di}],[expr {$j + $dj}])}]
+                }
+            }
+            set use [expr {double($sum) / ($full * $window * $window)}]
+            set x [expr {($i * $bin) + $window * $bin / 2}]
+            set y [expr {($j * $bin) + $window * $bin / 2}]
+            set distance [expr {abs($x - $px) + abs($y - $py)}]
+            # a window under a tenth full counts by distance alone
+            set score [expr {max($use, 0.1) * 1e12 + $distance}]
+            if {$best eq "" || $score < $best_score} {
+                set best [list $x $y]
+                set best_score $score
+                set best_use $use
+            }
+        }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    puts [format "eco: free window at %.1f %.1f um, %.0f%% used, for the registers at %.1f %.1f um" \
+        [expr {[lindex $best 0] / double($dbu)}] [expr {[lindex $best 1] / double($dbu)}] [expr {100 * $best_use}] \
+        [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]]
+    return $best
+}
+proc nearest_register {pattern point} {
+    set best ""
+    dict for {name inst} $::registers {
+        if {![string match $pattern $name]} continue
+        set distance [point_distance [$inst getLocation] $point]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+set anchor [free_point [[register u_gate_ctrl.stat_data\[66\]] getLocation]]
+set cfg_anchor [free_point [[register u_regs.stat_clear\[1\]] getLocation]]
+# the new registers share the clock, reset and scan enable of the status
+# register nearest their window
+set core_neighbour [nearest_register {u_gate_ctrl.stat_data\[*\]} $anchor]
+set cfg_neighbour [nearest_register {u_regs.stat_clear\[*\]} $cfg_anchor]
+set peak_clear [new_register u_regs.stat_clear\[2\] $cfg_neighbour {$_SDFFCE_PP0P_}]
 new_output $peak_clear stat_clear\[2\]
 for {set bit 0} {$bit < 6} {incr bit} {
     set flop [new_register u_gate_ctrl.map_peak\[$bit\] $core_neighbour]
     new_output $flop u_gate_ctrl.map_peak\[$bit\]
-    set flop [new_register u_gate_ctrl.stat_data\[[expr {67 + $bit}]\] $core_neighbour]
+    set flop [new_register u_gate_ctrl.stat_data\[[expr {67 + $bit}]\] $core_neighbour {$_DFFE_PP_}]
     new_output $flop stat_data\[[expr {67 + $bit}]\]
 }
+
+# The status handshake's data has no reset in the patched RTL, so that a
+# reset never changes it while the other side may sample it: the reset pins
+# of the base's stat_data and stat_clear registers are tied high, by one tie
+# cell for each group of nearby registers.
+set untied {}
+foreach name [dict keys $registers] {
+    if {[regexp {^(u_gate_ctrl\.stat_data|u_regs\.stat_clear)\[[0-9]+\]$} $name]} {
+        set flop [dict get $registers $name]
+        if {[$flop findITerm RESET_B] ne "NULL"} {
+            lappend untied $flop
+        }
+    }
+}
+set ::ties {}
+while {[llength $untied]} {
+    set first [lindex $untied 0]
+    set group {}
+    set rest {}
+    foreach flop $untied {
+        if {[llength $group] < 10 && [point_distance [$flop getLocation] [$first getLocation]] <= 40 * $dbu} {
+            lappend group $flop
+        } else {
+            lappend rest $flop
+        }
+    }
+    set untied $rest
+    set tie [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__conb_1] ${prefix}_tie[llength $::ties]]
+    set high [odb::dbNet_create $block ${prefix}_high[llength $::ties]]
+    [$tie findITerm HI] connect $high
+    set xs {}
+    set ys {}
+    foreach flop $group {
+        set term [$flop findITerm RESET_B]
+        $term disconnect
+        $term connect $high
+        lappend xs [lindex [$flop getLocation] 0]
+        lappend ys [lindex [$flop getLocation] 1]
+    }
+    $tie setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $tie setPlacementStatus PLACED
+    lappend ::ties $tie
+}
+puts "eco: [llength $::ties] tie cells hold the resets of the status handshake's data"
 
 # nets of the base and of the new registers that the next-state logic reads,
 # and the registers whose inputs it drives
@@ -161,6 +306,7 @@ for {set bit 0} {$bit < 12} {incr bit} {
 for {set bit 0} {$bit < 2} {incr bit} {
     dict set inputs cfg_wdata\[$bit\] [port_net cfg_wdata\[$bit\] $cfg_anchor]
     dict set inputs stat_clear_d\[$bit\] [pin_net [register u_regs.stat_clear\[$bit\]] D]
+    dict set inputs stat_clear\[$bit\] [pin_net [register u_regs.stat_clear\[$bit\]] Q]
     dict set outputs stat_clear_next\[$bit\] [register u_regs.stat_clear\[$bit\]]
 }
 for {set bit 0} {$bit < 6} {incr bit} {
@@ -247,7 +393,7 @@ foreach name [dict keys $outputs] {
     }
 }
 puts "eco: [llength $patch_cells] patch cells, [llength $::taps] input buffers, 13 registers,\
-    [llength $bound] register inputs driven"
+    [llength $::ties] tie cells, [llength $bound] register inputs driven"
 
 # Scan
 # Each clock's chains must stay within one flop of each other, so every
@@ -376,7 +522,7 @@ write_db $::env(RESULTS_DIR)/5_5_patched.odb
 # and the other new cells, moved in rounds. It is then legalized into free
 # sites with every base cell locked. A base net's other loads are left out,
 # since they can lie anywhere on the die.
-set new_cells [concat $patch_cells $::taps [lmap name {u_regs.stat_clear[2]} {register $name}]]
+set new_cells [concat $patch_cells $::taps $::ties [lmap name {u_regs.stat_clear[2]} {register $name}]]
 for {set bit 0} {$bit < 6} {incr bit} {
     lappend new_cells [register u_gate_ctrl.map_peak\[$bit\]] [register u_gate_ctrl.stat_data\[[expr {67 + $bit}]\]]
 }
@@ -393,10 +539,9 @@ foreach inst $patch_cells {
 }
 set movable [lmap inst $new_cells {expr {$inst in $::taps ? [continue] : $inst}}]
 
-# Each new cell is also drawn to its domain's status registers, with the
-# weight of three pins, so that the logic gathers beside them instead of
-# spreading into the lookup region's congested routing, where a trial route
-# of the change ended with 4,309 violations.
+# Each new cell is also drawn to its domain's free window, with the weight
+# of twenty pins, so that the logic gathers there instead of spreading into
+# the logic block's congested routing, where the trials' routes stalled.
 set home [dict create]
 dict for {name flop} $outputs {
     set point [expr {[string match u_regs.* [$flop getName]] ? $cfg_anchor : $anchor}]
@@ -422,8 +567,8 @@ for {set round 0} {$round < 30} {incr round} {
         set ys {}
         if {[dict exists $home [$inst getName]]} {
             lassign [dict get $home [$inst getName]] x y
-            lappend xs $x $x $x
-            lappend ys $y $y $y
+            lappend xs {*}[lrepeat 20 $x]
+            lappend ys {*}[lrepeat 20 $y]
         }
         foreach term [$inst getITerms] {
             set net [$term getNet]
@@ -664,7 +809,7 @@ proc reroute_changes {} {
     puts "eco: [dict size $changed] cells new or changed, [dict size $nets] nets to route, $removed wires removed"
     route_detailed
     set rounds 0
-    while {[check_antennas] && $rounds < 3} {
+    while {[check_antennas] && $rounds < 5} {
         repair_antennas
         route_detailed
         incr rounds

@@ -115,8 +115,8 @@ MP_FIXED = $(sort $(SRAM_VIEWS) $(wildcard $(MP_RESULTS)/* $(MP_BASE)/* $(MP_WOR
 	$(MP_HANDOFF)/* $(FLOW_WORK)/stamps/*/*) $(MP_FINAL) $(MP_RESULTS)/6_final.gds)
 MP_OWN_SETTINGS = SCAN_SOURCE=$(MP_FINAL) CHECK_SOURCE=$(MP_FINAL) SCAN_WORK=$(MP_DIR)/scan \
 	CLOCK_ODB=$(MP_FINAL) CLOCK_SPEF=$(MP_HANDOFF)/cobarin_wrp_ss_100C_1v60.spef CLOCK_WORK=$(MP_DIR)/clock \
-	XCHECK_WORK=$(MP_DIR)/xcheck DESIGN_FILES="$(MP_RTL)" $(MP_VIEWS)
-MP_OWN_CHECKS := scan-sim scan-sim-case scan-input-case xcheck xcheck-case clock-report clock-report-case \
+	$(MP_VIEWS)
+MP_OWN_CHECKS := scan-sim scan-sim-case scan-input-case map-peak-xcheck map-peak-xcheck-case clock-report clock-report-case \
 	check-floorplan check-floorplan-case check-floorplan-outline-case check-views check-views-case \
 	map-peak-eco-check map-peak-eco-check-case
 map-peak-own-checks:
@@ -132,6 +132,24 @@ map-peak-own-checks:
 		fi; \
 		printf "%-30s %s\n" $$check "$$verdict" | tee -a $(MP_DIR)/own.txt; \
 	done; exit $$status
+
+# four-state reset simulation of the patched RTL, and its bad case: the
+# frozen flow's xcheck targets read the RTL of the checkout
+.PHONY: map-peak-xcheck map-peak-xcheck-case
+MP_XCHECK := $(MP_DIR)/xcheck
+map-peak-xcheck: $(MP_DIR)/design.json
+	mkdir -p $(MP_XCHECK)
+	$(call XCHECK_COMPILE,$(MP_XCHECK),$(addprefix $(MP_SRC)/,$(MP_RTL)))
+	set -o pipefail; $(call XCHECK_RUN,$(MP_XCHECK)) && grep -q "^XCHECK PASS" $(MP_XCHECK)/xcheck.log
+
+map-peak-xcheck-case: $(MP_DIR)/design.json
+	rm -rf $(MP_XCHECK)/case
+	mkdir -p $(MP_XCHECK)/case
+	cd $(MP_SRC) && cp --parents $(MP_RTL) $(CURDIR)/$(MP_XCHECK)/case/
+	patch -d $(MP_XCHECK)/case -p1 < tests/cases/xcheck_no_reset.patch
+	$(call XCHECK_COMPILE,$(MP_XCHECK)/case,$(addprefix $(MP_XCHECK)/case/,$(MP_RTL)))
+	set -o pipefail; ! $(call XCHECK_RUN,$(MP_XCHECK)/case)
+	grep -q "^XCHECK FAIL" $(MP_XCHECK)/case/xcheck.log
 
 # the ECO's sign-off, after the base's in make signoff
 map-peak-signoff: $(MP_RESULTS)/6_final.gds $(MP_RESULTS)/1_2_yosys.v map-peak-handoff
