@@ -362,14 +362,16 @@ proc eco_output {name ref} {
 # Each base net that the patch reads reaches it through a buffer of its own
 # beside the net's driver, so that the base net gains one short load and the
 # repairs below never need to buffer a base net, whose other loads are
-# locked (ODB-1211).
+# locked (ODB-1211). A buffer beside the load nearest the new cells instead
+# put the buffers among the register side's cells, where a trial route
+# stalled at 904 violations.
 set ::taps {}
 proc tap {net fallback} {
     set block [ord::get_db_block]
-    set driver ""
+    set nearest ""
     foreach term [$net getITerms] {
         if {[$term isOutputSignal]} {
-            set driver [$term getInst]
+            set nearest [[$term getInst] getLocation]
         }
     }
     set index [llength $::taps]
@@ -377,7 +379,7 @@ proc tap {net fallback} {
     [$tap findITerm A] connect $net
     set tapped [odb::dbNet_create $block ${::prefix}_tapped$index]
     [$tap findITerm X] connect $tapped
-    $tap setLocation {*}[expr {$driver ne "" ? [$driver getLocation] : $fallback}]
+    $tap setLocation {*}[expr {$nearest ne "" ? $nearest : $fallback}]
     $tap setPlacementStatus PLACED
     lappend ::taps $tap
     return $tapped
@@ -471,7 +473,7 @@ proc clock_of {inst} {
 }
 proc insert_ahead {flop new_flops} {
     set term [$flop findITerm SCD]
-    set net [tap [$term getNet] [$flop getLocation]]
+    set net [tap [$term getNet] $::anchor]
     $term disconnect
     foreach new $new_flops {
         [$new findITerm SCD] connect $net
@@ -635,6 +637,20 @@ foreach name $base_cells {
     }
 }
 puts "eco: [llength [lsort -unique $driven]] base registers driven by new cells left free for repair"
+# The base's nets are kept from repair as well, so that the wire-length
+# repair below splits only new nets: a long new wire that ends on a small
+# gate breaks the side-area antenna rule on met4, and a trial without the
+# limit needed 23 diodes on 14 nets against 6 on 6 with wires of at most
+# 400 um.
+set ::kept_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || ![dict exists $::connected [$net getName]]} continue
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net ne "NULL" && $sta_net ne ""} {
+        lappend ::kept_nets $sta_net
+    }
+}
+puts "eco: [llength $::kept_nets] base nets kept from repair"
 estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SLOW_SPEF)
 read_spef -corner fast $::env(ECO_FAST_SPEF)
@@ -653,8 +669,11 @@ report_checks -path_delay min -group_path_count 2
 # a repair that meets a locked base cell stops there, and the check after
 # routing shows what is left
 proc repair_new {} {
+    # the base's nets only while the repairs run, since an antenna repair
+    # must still reach them
+    set_dont_touch $::kept_nets
     foreach command {
-        {repair_design -slew_margin 0 -cap_margin 0}
+        {repair_design -slew_margin 0 -cap_margin 0 -max_wire_length 400}
         {repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,buffer" -repair_tns 100}
         {repair_timing -hold -hold_margin 0.0 -repair_tns 100}
     } {
@@ -663,6 +682,7 @@ proc repair_new {} {
             puts "eco: [lindex $command 0] stopped: $message"
         }
     }
+    unset_dont_touch $::kept_nets
 }
 repair_new
 legalize_new
@@ -715,6 +735,50 @@ proc guide_local_nets {} {
     puts "eco: [llength $guided] nets without wire or guide given local guides: [join [lrange $guided 0 19] {, }]"
 }
 
+# the wires of the nets of the cells with these pins and of their neighbours
+proc clear_around {pins} {
+    set block [ord::get_db_block]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set reach_x [expr {4 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+    set nets [dict create]
+    foreach name $pins {
+        set cell [string range $name 0 [expr {[string last / $name] - 1}]]
+        set inst [$block findInst $cell]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $cell]]
+        }
+        if {$inst eq "NULL"} {
+            error "eco: the router names a pin of no cell: $name"
+        }
+        set box [$inst getBBox]
+        foreach other [$block getInsts] {
+            set other_box [$other getBBox]
+            if {[$other_box xMax] <= [$box xMin] - $reach_x || [$other_box xMin] >= [$box xMax] + $reach_x
+                || [$other_box yMax] <= [$box yMin] - $row_height || [$other_box yMin] >= [$box yMax] + $row_height} continue
+            foreach term [$other getITerms] {
+                set net [$term getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+    }
+    set removed 0
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr removed
+        }
+    }
+    if {$removed == 0} {
+        error "eco: no access point for [join $pins {, }], and no wire left to remove there"
+    }
+    foreach name [dict keys $nets] {
+        dict set ::rerouted $name 1
+    }
+    return $removed
+}
+
 # A stop on a pin without an access point (DRT-1231) removes the wires of
 # that cell's nets and its neighbours' and routes again, five times at most.
 # The design is never routed whole here, since that would not be an ECO.
@@ -734,41 +798,19 @@ proc route_detailed {} {
         if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt == 5} {
             error $message
         }
-        set nets [dict create]
-        foreach name $pins {
-            set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
-            if {$inst eq "NULL"} {
-                error "eco: the router names a pin of no cell: $name"
-            }
-            set box [$inst getBBox]
-            foreach other [$block getInsts] {
-                set other_box [$other getBBox]
-                if {[$other_box xMax] <= [$box xMin] - $reach_x || [$other_box xMin] >= [$box xMax] + $reach_x
-                    || [$other_box yMax] <= [$box yMin] - $row_height || [$other_box yMin] >= [$box yMax] + $row_height} continue
-                foreach term [$other getITerms] {
-                    set net [$term getNet]
-                    if {$net ne "NULL" && ![$net isSpecial]} {
-                        dict set nets [$net getName] $net
-                    }
-                }
-            }
-        }
-        set removed 0
-        dict for {name net} $nets {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr removed
-            }
-        }
-        if {$removed == 0} {
-            error "eco: no access point for [join $pins {, }], and no wire left to remove there"
-        }
+        set removed [clear_around $pins]
         puts "eco: attempt $attempt, no access point for [join $pins {, }]; $removed wires removed there"
-        foreach name [dict keys $nets] {
-            dict set ::rerouted $name 1
-        }
     }
 }
+
+# Every route of the change on this database stopped on this pin after its
+# first pass (DRT-1231), and after the stop's retry, in the same session, the
+# router held hundreds of violations that its later passes left untouched
+# (904 and 2,000 on two trials, runs/eco_map_peak_2.rst). With the wires
+# around it removed ahead of the first route, two trials routed clean in
+# under ten passes, so the first route clears them; the retry stays for any
+# other pin.
+set ::preclear {u_lookup.allocate_hits[21]$_DFF_PN0_/RESET_B}
 
 set ::rerouted [dict create]
 proc reroute_changes {} {
@@ -807,6 +849,10 @@ proc reroute_changes {} {
         }
     }
     puts "eco: [dict size $changed] cells new or changed, [dict size $nets] nets to route, $removed wires removed"
+    if {![info exists ::precleared]} {
+        set ::precleared 1
+        puts "eco: [clear_around $::preclear] wires removed ahead of the route around [join $::preclear {, }]"
+    }
     route_detailed
     set rounds 0
     while {[check_antennas] && $rounds < 5} {
