@@ -595,10 +595,12 @@ source $::env(FLOW_DIR)/padding.tcl
 # a site clear on either side of each patch cell, for pin access
 set_placement_padding -instances [get_cells ${prefix}_*] -left 1 -right 1
 
+# Only the base's cells are locked: the new cells of an earlier round keep
+# their padding, which the legalizer does not honour around locked cells.
 proc legalize_new {} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[dict exists $::placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        if {[dict exists $::base_placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -903,6 +905,16 @@ if {[detailed_route_num_drvs] > 0} {
     error "eco: the router ended with [detailed_route_num_drvs] violations"
 }
 
+# The new cells' padding served pin access; with the wires in place it is
+# cleared, since fill may abut them, and the tie cells keep theirs (npc.2).
+orfs_write_db $::env(OBJECTS_DIR)/5_5_routed.odb
+set unpadded {}
+foreach inst [$block getInsts] {
+    if {[string match ${prefix}_* [$inst getName]] && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
+        lappend unpadded [$inst getName]
+    }
+}
+set_placement_padding -instances [get_cells $unpadded] -left 0 -right 0
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
