@@ -76,9 +76,13 @@ $(MP_WORK)/5_5_eco_%.spef: $(MP_RESULTS)/5_5_eco.odb $(MP_STAMPS)/layout.sum
 MP_ECO_MAKE = $(MAKE) --no-print-directory ECO_RESULTS=$(MP_RESULTS) ECO_WORK=$(MP_WORK) ECO_STAMPS=$(MP_STAMPS) \
 	ECO_CHECK_STEM=5_5_eco
 
+# the sub-make's own rule for the check (mk/eco.mk) makes it; this rule is
+# left out there, where it would call itself
+ifneq ($(ECO_CHECK_STEM),5_5_eco)
 $(MP_WORK)/5_5_eco_check.txt: $(MP_RESULTS)/5_5_eco.odb $(MP_WORK)/5_5_eco_max.spef $(MP_WORK)/5_5_eco_min.spef \
 		$(MP_STAMPS)/eco_check.sum
 	$(MP_ECO_MAKE) $@
+endif
 
 map-peak-eco-check: $(MP_WORK)/5_5_eco_check.txt
 	@cat $<
