@@ -174,3 +174,15 @@ map-peak-netlist-case:
 		> $(MP_DIR)/case/netlist.log 2>&1
 	grep "^eco_netlist: constant" $(MP_DIR)/case/netlist.log
 	test ! -e $(MP_DIR)/case/netlist.tcl
+
+# the picture of the ECO's cells among the base's, around the status registers
+MP_PICTURE := $(MP_DIR)/picture
+MP_PICTURE_WINDOW := 850 1900 1450 2306
+doc/figures/eco_map_peak.png: $(MP_RESULTS)/6_final.odb $(MP_BASE)/5_4_eco.odb flow/eco_picture.tcl flow/eco_picture.py
+	mkdir -p $(MP_PICTURE)
+	PICTURE_ODB=$(MP_BASE)/5_4_eco.odb PICTURE_NAMES=$(MP_PICTURE)/base_names.txt \
+		openroad -no_init -no_splash -exit flow/eco_picture.tcl > $(MP_PICTURE)/names.log 2>&1
+	PICTURE_ODB=$(MP_RESULTS)/6_final.odb PICTURE_NAMES=$(MP_PICTURE)/base_names.txt \
+		PICTURE_SHAPES=$(MP_PICTURE)/shapes.txt PICTURE_WINDOW="$(MP_PICTURE_WINDOW)" \
+		openroad -no_init -no_splash -exit flow/eco_picture.tcl
+	klayout -zz -r flow/eco_picture.py -rd shapes=$(MP_PICTURE)/shapes.txt -rd png=$@
