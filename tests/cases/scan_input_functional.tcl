@@ -4,7 +4,7 @@ foreach inst [$block getInsts] {
     set pin [$inst findITerm D]
     if {$pin ne "NULL" && [$inst findITerm SCD] ne "NULL"} break
 }
-# the ECO's database keeps its cells marked dont_touch, which forbids the edit
+# the MAP_PEAK database keeps its cells marked dont_touch, which forbids the edit
 $inst setDoNotTouch 0
 $pin disconnect
 $pin connect [[$block findBTerm "scan_in\[2\]"] getNet]
