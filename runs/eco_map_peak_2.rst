@@ -73,6 +73,73 @@ The trials ran in the working build folder at the scripts of this session's comm
      - repaired and routed clean in two rounds (setup +0.025 ns, hold +0.051 ns, no slew or capacitance pin on its second extraction); the fill's placement check failed on the padding of an input buffer that fill had abutted
    * - 11 (12 threads, make)
      - the new cells' padding cleared before fill, the tie cells keeping theirs
-     - see below
+     - the layout below
 
 The route stops on ``u_lookup.allocate_hits[21]`` on every trial on the repaired database, in this session and in the earlier one (runs/eco_map_peak_1.rst). It did not stop there on the routed database before the repair stage. The cause is not known. The router names a pin whose access points lie outside the worker that routes it. The script now removes the wires around that pin ahead of the first route, and names the pin. This is a workaround that holds for this database only, and it is listed as a weakness. Why a retry in the same session leaves violations that the later passes never touch is not known either.
+
+The layout
+----------
+
+Trial 11 is ``make map-peak-layout`` at the scripts of commit 105963d. It ran from 04:24 to 04:46 UTC at twelve threads, on the rebuilt base's ``5_4_eco.odb`` and its extraction. The stage printed::
+
+    eco: 112 patch cells, 51 input buffers, 13 registers, 16 tie cells, 24 register inputs driven
+    eco patched: setup 0.033 ns (0 endpoints), hold 0.054 ns (0 endpoints), slew 136, capacitance 16
+    eco repaired: setup 0.033 ns (0 endpoints), hold 0.054 ns (0 endpoints), slew 0, capacitance 0
+    eco extracted, round 1: setup 0.025 ns (0 endpoints), hold 0.051 ns (0 endpoints), slew 7, capacitance 0
+    eco extracted, round 2: setup 0.025 ns (0 endpoints), hold 0.051 ns (0 endpoints), slew 0, capacitance 0
+    eco figures: cells added 300, removed 0, moved 0, resized 0, nets rerouted 381
+
+Its routes were:
+- the first route, after the wires around ``u_lookup.allocate_hits[21]`` were removed, with 0 violations at its end;
+- one antenna round (6 nets) and the second round's route, each with 0 violations and no antenna net left.
+
+The repair stage's check on the ECO's own extraction (``make map-peak-final``, commit 5042afc's make files) printed:
+- ``eco check flow``: setup +0.025 ns, hold +0.036 ns, slew worst 0.7446 ns against 0.75 ns, PASS.
+- ``func``: setup +0.025 ns, hold +0.053 ns, PASS.
+- ``shift``: setup +19.380 ns, hold +0.053 ns, PASS.
+
+Fill, final and GDS followed.
+
+Sign-off
+--------
+
+``signoff run signoff/cobarin_wrp_map_peak.toml -j 8 --out build/signoff/map_peak`` ran on the final database from 04:59 to 05:34 UTC. Every check group passed except ``record``, whose file had no row for this configuration yet::
+
+    SIGNOFF FAIL cobarin_wrp_map_peak (not signed off): 31 passed; failed: record; not applicable: rebuilt, levels
+
+Its figures:
+- frozen: 5 of 5 items;
+- goals: cells_added 292, cells_moved 0, nets_rerouted 636 (the sign-off's own counts);
+- faults: 9 of 9 planted faults caught, the two status handshake faults among them;
+- equiv and rtl against the patched RTL pass;
+- crossings: 13 of 13 items pass, with ``stat_data`` and ``stat_clear`` as qualified crossings;
+- setup +0.025 ns at ss_100C_1v60 and hold +0.051 ns at ff_n40C_1v95, in both modes;
+- clock skew 0.440 ns and clock slew 124 ps;
+- IR drop 0.557%, power 164.0 mW, 0 router violations, and DRC and LVS passed.
+
+The same command with ``--record``, from 05:35 to 06:11 UTC, wrote the ECO's rows of ``runs/signoff.csv``, whose absence had failed the first run. Its verdict::
+
+    SIGNOFF PASS cobarin_wrp_map_peak: 31 passed; not applicable: rebuilt, levels, record
+
+Record is not applicable in the run that writes the rows. The run's figures equal the first run's. ``signoff run --release`` was not run on the ECO, since it belongs to the release run.
+
+``make worst-paths`` on the ECO's repaired database (``WORST_STEM=5_5_eco`` with the ECO's folders) gives the same classes as release 1.0:
+- the ten worst setup paths are the lookup's slot allocation and compare stages, the worst at +0.025 ns into ``u_lookup.allocate_slots[20]``, which read +0.033 ns in release 1.0;
+- the worst hold paths are frame-memory inputs.
+
+No path through the new logic is among the ten worst, and paths through it were not listed on their own.
+
+The own checks (``make map-peak-own-checks``) first ran with four bad cases stopping on ``ODB-0370`` and ``ODB-0368``. The ECO stage leaves the base's cells marked dont_touch in the database, and those cases edit a cell, so they could not plant their fault. Each case now clears the mark on the one cell that it edits. Run again, all 14 pass with their bad cases:
+- scan shift through 8 chains of 883 or 884, 695 and 237 flops (1,140 cycles, 2,887 bits);
+- the four-state reset check of the patched RTL;
+- the clock report: clk_core latest 3.170 ns and skew 0.462 ns, clk_vid 1.800 ns and 0.293 ns, gated share 96.9% of 5,301 flops;
+- the floorplan;
+- the view check: worst difference 18 ps against the 20 ps tolerance;
+- the repair stage's check.
+
+What was not run
+----------------
+
+- The release run of release 1.1, one whole ``make signoff`` at its release commit, was not made in this session. There is therefore no ``runs/release_1_1.rst``, no release text for the integration notes, and no ``signoff run --release`` on the ECO.
+- The ECO's database keeps its cells marked dont_touch, which is a working mark of the stage. It does not reach the hand-off views. Clearing it would change the layout stage's output, so the layout would have to run again; that is left for the release run's commit.
+- Paths through the new logic were not listed on their own; none is among the ten worst of any class.

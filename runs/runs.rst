@@ -501,3 +501,14 @@ Each run was made from a clean build folder of the commit named, at four threads
      - 0 (router, main flow and repair stage); DRC and LVS pass
      - 582,424 um2 cell area; 2,439 diodes; every figure as route 13
      - Release 1.0
+   * - MAP_PEAK ECO, trial 11
+     - 105963d and 5042afc, in the working build folder, on a base rebuilt from an empty folder
+     - ECO final database and hand-off views, ``signoff run`` (SIGNOFF PASS with ``--record``), own checks; no release run
+     - +0.025 ns in func at ss (sign-off, the lookup's ``allocate_slots``)
+     - 0 (sign-off)
+     - +0.025 ns in func at ss (the repair stage's check)
+     - +0.051 ns at ff (sign-off, both modes)
+     - no global route of its own; incremental
+     - 0 (router); DRC and LVS pass
+     - 585,992 um2 cell area; 292 cells added, 0 moved
+     - runs/eco_map_peak_2.rst

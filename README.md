@@ -88,11 +88,45 @@ Run records are in `runs/`, with the table of runs in `runs/runs.rst`.
 
 ## Release 1.1, the MAP_PEAK ECO (in progress)
 
-Release 1.1 adds ``MAP_PEAK`` at 0x088, the highest map FIFO level since the clk_core reset or the last read, and revision 0x02 in ``ID``, as an ECO on release 1.0's repaired routed database, with its placement kept. The frozen RTL, bench and flow scripts are unchanged, so `make` still rebuilds release 1.0. The change is a patch in `eco/map_peak.patch` that make applies to a copy (`build/eco/map_peak/src`), its next-state logic over the base's nets in `eco/map_peak/delta.v`, mapped to cells by `scripts/eco_netlist.py`, and the layout stage `flow/eco_map_peak.tcl`, with its own sign-off configuration `signoff/cobarin_wrp_map_peak.toml` (the same locked limits, a `[frozen]` table and goals on the frozen figures, seven planted faults). `make signoff` signs off the base and then builds and signs off the ECO (`make map-peak-signoff`).
+Release 1.1 is an ECO on release 1.0's repaired routed database (`5_4_eco.odb`), with its placement kept. It makes two changes:
+- It adds ``MAP_PEAK`` at 0x088, the highest map FIFO level since the clk_core reset or the last read, and revision 0x02 in ``ID``.
+- It mends release 1.0's status handshake, whose data was cleared by its own domain's reset while the other side could still sample it (review row J10). ``stat_data`` and ``stat_clear`` now have no reset.
 
-Status at commit 4bd7d58 and the trials after it (runs/eco_map_peak_1.rst):
-- Closed: the patched bench passes (17 of 17 items, 100% of lines and branches, in CI as `make map-peak-function`), each planted fault fails it when applied by hand to a copy, and the netlist patch passes the ECO's equivalence check against the patched RTL before layout.
-- Open: the layout. The ECO stage places, stitches and repairs the change on estimates with no base cell moved or resized, but its incremental detailed route has not ended without violations yet (four trials; the second stalled at 4,309 router violations, mostly between rerouted base nets beside the new cells, and the fourth, which reroutes only the 294 changed nets, was near 2,000 when it was stopped), so the ECO has no final database, no hand-off views and no sign-off run, and release 1.1 has no release run. The ceilings on cells_added and nets_rerouted in its configuration (400 and 5,000, from the patched specification, ECO size) rest on the trials, not yet on a finished layout.
+The frozen RTL, bench and flow scripts are unchanged, so `make` still rebuilds release 1.0. The change consists of:
+- `eco/map_peak.patch`, which make applies to a copy (`build/eco/map_peak/src`);
+- `eco/map_peak/delta.v`, the next-state logic over the base's nets, mapped to cells by `scripts/eco_netlist.py`;
+- the layout stage `flow/eco_map_peak.tcl`;
+- its own sign-off configuration, `signoff/cobarin_wrp_map_peak.toml`: the same locked limits, a `[frozen]` table, goals on the frozen figures, and nine planted faults.
+
+`make signoff` signs off the base, and then builds and signs off the ECO (`make map-peak-signoff`).
+
+![MAP_PEAK ECO cells among the base's](doc/figures/eco_map_peak.png)
+
+The picture is the ECO's final database, drawn by `flow/eco_picture.tcl` and `flow/eco_picture.py` (`make doc/figures/eco_map_peak.png`). It covers the window x 850 to 1,450 um, y 1,900 um to the core's top edge, around the status registers:
+- base cells in light blue;
+- the ECO's new cells in red: the patch logic, gathered in the free window under the north edge, and the input buffers and repair buffers;
+- the 13 new registers in orange;
+- the 16 tie cells in green, which hold the reset pins of the base's status handshake registers high.
+
+Status: the figures below come from the working build folder, at the scripts of commits 105963d and 5042afc (runs/eco_map_peak_2.rst). The base was rebuilt there by `make eco` from an empty folder; its repair stage printed route 14's figures.
+
+Closed in that folder:
+- The layout (`make map-peak-layout`): 300 cells added, 0 moved, 0 resized, 0 removed, 381 nets rerouted. The router ended with 0 violations and no antenna net.
+- The repair stage's check on the ECO's own extraction (`make map-peak-eco-check`): setup +0.025 ns; hold +0.036 ns in the flow's constraints and +0.053 ns in `func` and `shift`; no slew or capacitance pin.
+- Fill, final and GDS.
+- Sign-off: `signoff run signoff/cobarin_wrp_map_peak.toml -j 8 --record` on the ECO's final database, 05:35 to 06:11 UTC on 2026-12-24, ended in `SIGNOFF PASS cobarin_wrp_map_peak: 31 passed; not applicable: rebuilt, levels, record`. Record was not applicable because this run wrote the ECO's rows of `runs/signoff.csv`, which later runs are compared with. Its passing groups include frozen, goals (cells_added 292, cells_moved 0, nets_rerouted 636 against 400, 0 and 5,000), equiv, rtl, crossings, faults (9 of 9), drc, lvs, antenna and slack. Setup is +0.025 ns at ss_100C_1v60, on the base's slot-allocation path, which read +0.033 ns in release 1.0. Hold is +0.051 ns at ff_n40C_1v95. Power is 164.0 mW and IR drop 0.557%.
+- The ECO's own checks (`make map-peak-own-checks`) all pass, 14 of 14 with their bad cases:
+  - scan shift through 8 chains (883 or 884 clk_core flops each, 695 clk_vid, 237 clk_cfg);
+  - four-state reset of the patched RTL;
+  - the clock report: clk_core insertion up to 3.170 ns and skew 0.462 ns, against 3.138 and 0.432 ns in release 1.0; gated share 96.9%;
+  - floorplan;
+  - views within 18 ps of flat timing;
+  - the repair stage's check.
+- The patched bench passes in CI (`make map-peak-function`): 17 of 17 items, 100% of lines and branches, 63.5 Mpixel/s.
+
+Open:
+- The release run has not been made. Release 1.1 needs one whole `make signoff` at its release commit, with no move of the clone.
+- Every route of the change on the repaired database stopped on a pin without an access point, `u_lookup.allocate_hits[21]$_DFF_PN0_/RESET_B`, and a retry in the same session left hundreds of violations. The stage now removes the wires around that named pin before its first route. The cause is not known, and the workaround holds for this database only.
 
 ## Building and testing
 
@@ -106,7 +140,7 @@ It runs `signoff run signoff/cobarin_wrp.toml --only lock,design,bench,coverage,
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | the flow's stages, each saving a database under `build/flow/`; a stage is redone when the checksum of its inputs changes |
 | `make signoff` | the layout to GDS, `signoff run` in both modes at every corner, and the project's own checks on the final database, each beside its bad case (scan shift, scan inputs reaching scan-data pins only, four-state reset simulation, clock report, floorplan and outline, supply feed points, hand-off views, the repair stage's check); a miss of an own check is open only when `signoff/pending` lists it; the own checks (`make own-checks`) never build, and fail when the database's recorded stage inputs differ from the checkout (`make own-checks-case` shows it) |
-| `make map-peak-source`, `make map-peak-synth`, `make map-peak-netlist`, `make map-peak-layout`, `make map-peak-final`, `make map-peak-handoff`, `make map-peak-signoff` | the MAP_PEAK ECO's patched copy, its synthesis for equivalence, its netlist patch, its layout on the base's `5_4_eco.odb` (`build/flow/results/sky130hd/cobarin_wrp/map_peak/5_5_eco.odb`), fill, final and GDS, its hand-off views in `build/eco/map_peak/handoff`, and its `signoff run` with its own checks (`make map-peak-own-checks`); `make map-peak-function` (in CI) runs the patched bench, and `make map-peak-netlist-case` (in CI) shows the netlist patch fail on logic that maps to a constant |
+| `make map-peak-source`, `make map-peak-synth`, `make map-peak-netlist`, `make map-peak-layout`, `make map-peak-final`, `make map-peak-handoff`, `make map-peak-signoff` | the MAP_PEAK ECO's patched copy, its synthesis for equivalence, its netlist patch, its layout on the base's `5_4_eco.odb` (`build/flow/results/sky130hd/cobarin_wrp/map_peak/5_5_eco.odb`), fill, final and GDS, its hand-off views in `build/eco/map_peak/handoff`, and its `signoff run` with its own checks (`make map-peak-own-checks`, with the four-state reset check of the patched RTL as `make map-peak-xcheck` and its bad case `make map-peak-xcheck-case`); `make doc/figures/eco_map_peak.png` draws the ECO's cells around the status registers; `make map-peak-function` (in CI) runs the patched bench, and `make map-peak-netlist-case` (in CI) shows the netlist patch fail on logic that maps to a constant |
 | `make eco`, `make eco-check`, `make eco-check-case` | the post-route repair on extracted parasitics (sign-off's extraction of `5_route.odb`), with the wires of changed cells and their neighbours rerouted, as `5_4_eco.odb`; its check extracts the result again and fails on any setup, hold, slew or capacitance violation; fill and final wait for its verdict, pass or fail, so that a repair that leaves violations is still finished and signed, and `make eco-check`, one of the own checks of `make signoff`, then fails; a check that ends without a verdict stops the flow; `make eco-check-case` shows the check fail, and `make eco-check-verdict-case` (in CI) shows the verdict rule on a stand-in check |
 | `make handoff` | the hand-off views in `build/handoff`: GDS, LEF, netlist, SPEF for ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, Liberty for each mode at each corner, SDC for both modes, the clock report, and `PROVENANCE` with each view's commit, database and checksum; with `VIEWS_RUN=DIR`, from the final database, SRAM views and stamps of a finished run's build folder, which is never remade, after its record of stage inputs is compared with the checkout |
 | `make check-views`, `make check-views-case` | the view check: a small parent (`tests/views_top.v`) timed in both modes at every corner once flat, with the block's netlist and SPEF, and once with the LEF and Liberty, each corner in a session of its own, compared within 20 ps, and the LEF against the GDS; the case target shows it fail on a moved pin, a wrong clock period and a slowed output arc; with `VIEWS_RUN=DIR`, the run's own views in `DIR/handoff`, after the same comparison |
