@@ -434,7 +434,7 @@ The change request for ``MAP_PEAK``, made after netlist freeze as an ECO on rele
    * - J5
      - With placement kept, a changed cell that moves, or a reroute of the whole design, is not an ECO.
      - major
-     - Every base cell stays where it is, locked through each legalization and kept from resizing, and only the new cells are legalized into free sites. The router reroutes the nets whose connections changed, and the nets around a pin that it cannot reach, and the stage stops rather than reroute the whole design. The ECO's goals hold cells_moved at 0 and cells_added and nets_rerouted under the ceilings of Cobarin-WRP Specification, ECO size.
+     - Every base cell stays where it is, locked through each legalization and kept from resizing, and only the new cells are legalized into free sites. The router reroutes the nets whose connections changed, and the nets around a pin that it cannot reach (one such pin, at which every route on this database stopped, is cleared ahead of the first route), and the stage stops rather than reroute the whole design. The ECO's goals hold cells_moved at 0 and cells_added and nets_rerouted under the ceilings of Cobarin-WRP Specification, ECO size.
      - The ECO's ``frozen`` and ``goals`` checks.
    * - J6
      - The patch's cells read base nets whose other loads lie anywhere, and a repair that buffers such a net meets a locked load and stops (``ODB-1211``, ``RSZ-3006``), which left 47 slew and 25 capacitance pins in a trial run.

@@ -108,7 +108,7 @@ The picture is the ECO's final database, drawn by `flow/eco_picture.tcl` and `fl
 - the 13 new registers in orange;
 - the 16 tie cells in green, which hold the reset pins of the base's status handshake registers high.
 
-Status: the figures below come from the working build folder, at the scripts of commits 105963d and 5042afc (runs/eco_map_peak_2.rst). The base was rebuilt there by `make eco` from an empty folder; its repair stage printed route 14's figures.
+Status: the figures below come from the working build folder (runs/eco_map_peak_2.rst). The layout ran at commit 105963d's stage script, fill and final at 5042afc's make files, and the own checks at af3304b's bad cases. The base was rebuilt there by `make eco` from an empty folder; its repair stage printed route 14's figures.
 
 Closed in that folder:
 - The layout (`make map-peak-layout`): 300 cells added, 0 moved, 0 resized, 0 removed, 381 nets rerouted. The router ended with 0 violations and no antenna net.
