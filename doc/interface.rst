@@ -727,7 +727,7 @@ An access in the first cycles after a reset pin rises has these outcomes, counti
      - ``out_valid`` stays 0 until the first pixel of the first field taken.
    * - clk_cfg
      - Any register access
-     - ``cfg_req`` is held. The access is taken at the fourth or fifth edge, one edge after the settings clear has ended, and ``cfg_ack`` follows in the next cycle, except for a status read. Reads of registers held on clk_cfg return reset values. A status read returns 0 in the next cycle, or its current value within the status bound of 16 cycles.
+     - ``cfg_req`` is held. The access is taken at the fourth or fifth edge, one edge after the settings clear has ended, and ``cfg_ack`` follows in the next cycle, except for a status access. Reads of registers held on clk_cfg return reset values. A status read returns 0 in the next cycle, or its current value within the status bound of 16 cycles. A ``STATUS`` write that clears a bit is acknowledged in the next cycle without effect, or takes effect within the status bound.
 
 Integration
 ===========
