@@ -632,12 +632,14 @@ foreach inst [$block getInsts] {
         }
     }
 }
+set ::locked_cells {}
 foreach name $base_cells {
     set inst [$block findInst $name]
     if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && $name ni $driven} {
-        set_dont_touch [sta::find_instance $name]
+        lappend ::locked_cells [sta::find_instance $name]
     }
 }
+set_dont_touch $::locked_cells
 puts "eco: [llength [lsort -unique $driven]] base registers driven by new cells left free for repair"
 # The base's nets are kept from repair as well, so that the wire-length
 # repair below splits only new nets: a long new wire that ends on a small
@@ -941,5 +943,9 @@ foreach name [dict keys $base_placed] {
     }
 }
 puts "eco figures: cells added $added, removed $removed, moved $moved, resized $resized, nets rerouted [dict size $::rerouted]"
+
+# The base cells' dont_touch marks served the repairs only; the database is
+# written without them, so that a later edit of it meets no working mark.
+unset_dont_touch $::locked_cells
 
 orfs_write_db $::env(RESULTS_DIR)/5_5_eco.odb

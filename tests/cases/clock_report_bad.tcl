@@ -1,7 +1,7 @@
 # four delay buffers between clk_core and the cache region's gate
 set block [ord::get_db_block]
 set gate [$block findInst u_cg_cache.u_gate]
-# the MAP_PEAK database keeps its cells marked dont_touch, which forbids the edit
+# a dont_touch mark on the cell would forbid the edit
 $gate setDoNotTouch 0
 set clock_pin [$gate findITerm CLK]
 set net [$clock_pin getNet]

@@ -26,7 +26,7 @@ foreach net [[ord::get_db_block] getNets] {
         set longest [$driver getInst]
     }
 }
-# the MAP_PEAK database keeps its cells marked dont_touch, which forbids the swap
+# a dont_touch mark on the cell would forbid the swap
 $longest setDoNotTouch 0
 replace_cell [$longest getName] sky130_fd_sc_hd__buf_1
 puts "eco check case: [$longest getName] is now sky130_fd_sc_hd__buf_1, driving [format %.0f [expr {$longest_span / 1000.0}]] um"

@@ -2,7 +2,7 @@
 # drops out of the chain and leaves it one flop short
 set skipped [lindex $chains 5 39]
 set follower [lindex $chains 5 40]
-# the MAP_PEAK database keeps its cells marked dont_touch, which forbids the edit
+# a dont_touch mark on the cell would forbid the edit
 $follower setDoNotTouch 0
 set pin [$follower findITerm SCD]
 $pin disconnect

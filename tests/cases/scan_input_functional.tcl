@@ -4,7 +4,7 @@ foreach inst [$block getInsts] {
     set pin [$inst findITerm D]
     if {$pin ne "NULL" && [$inst findITerm SCD] ne "NULL"} break
 }
-# the MAP_PEAK database keeps its cells marked dont_touch, which forbids the edit
+# a dont_touch mark on the cell would forbid the edit
 $inst setDoNotTouch 0
 $pin disconnect
 $pin connect [[$block findBTerm "scan_in\[2\]"] getNet]
