@@ -108,8 +108,11 @@ $(MP_RESULTS)/6_final.gds: $(MP_RESULTS)/6_final.odb
 MP_HANDOFF := $(MP_DIR)/handoff
 MP_VIEWS = HANDOFF=$(MP_HANDOFF) VIEWS_ODB=$(MP_RESULTS)/6_final.odb CHECK_VIEWS_WORK=$(MP_DIR)/views_check
 .PHONY: map-peak-handoff map-peak-signoff map-peak-own-checks
+# the views themselves are not given as old, so that a changed database
+# remakes them (through their database.sum)
 map-peak-handoff: $(MP_RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory $(MP_VIEWS) $(addprefix -o ,$(MP_FIXED)) $(MP_HANDOFF)/PROVENANCE
+	$(MAKE) --no-print-directory $(MP_VIEWS) $(addprefix -o ,$(filter-out $(MP_HANDOFF)/%,$(MP_FIXED))) \
+		$(MP_HANDOFF)/PROVENANCE
 
 # The own checks on the ECO database, and on the patched RTL where they read
 # RTL. The flow's and the hand-off's files are given to make as old, so that
