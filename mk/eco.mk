@@ -98,12 +98,14 @@ eco-check-case: $(ECO_RESULTS)/$(ECO_CHECK_STEM).odb $(ECO_WORK)/$(ECO_CHECK_STE
 WORST_STEM ?= $(ECO_CHECK_STEM)
 WORST_WORK := $(ECO_WORK)/worst
 WORST_CORNERS := ss_100C_1v60:max ff_n40C_1v95:min
+# a file of instance names: only paths through those instances
+WORST_THROUGH ?=
 .PHONY: worst-paths
 worst-paths: $(ECO_RESULTS)/$(WORST_STEM).odb $(ECO_WORK)/$(WORST_STEM)_max.spef $(ECO_WORK)/$(WORST_STEM)_min.spef
 	@mkdir -p $(WORST_WORK)
 	set -o pipefail; for mode in func shift; do for pair in $(WORST_CORNERS); do corner=$${pair%%:*}; rc=$${pair##*:}; \
 		WORST_ODB=$(ECO_RESULTS)/$(WORST_STEM).odb WORST_SDC=constraints/$$mode.sdc \
-		WORST_SPEF=$(ECO_WORK)/$(WORST_STEM)_$$rc.spef WORST_LABEL="$$mode $$corner" \
+		WORST_SPEF=$(ECO_WORK)/$(WORST_STEM)_$$rc.spef WORST_LABEL="$$mode $$corner" WORST_THROUGH=$(WORST_THROUGH) \
 		WORST_LIBERTY="$(ECO_CELL_LIBERTY)/sky130_fd_sc_hd__$$corner.lib $(ECO_SRAM_LIBERTY)" \
 		openroad -no_init -no_splash -threads 4 -exit scripts/worst_paths.tcl 2>&1 \
 		| tee $(WORST_WORK)/$${mode}_$$corner.log | grep "^worst" || exit 1; done; done

@@ -189,3 +189,15 @@ doc/figures/eco_map_peak.png: $(MP_RESULTS)/6_final.odb $(MP_BASE)/5_4_eco.odb f
 		PICTURE_SHAPES=$(MP_PICTURE)/shapes.txt PICTURE_WINDOW="$(MP_PICTURE_WINDOW)" \
 		openroad -no_init -no_splash -exit flow/eco_picture.tcl
 	klayout -zz -r flow/eco_picture.py -rd shapes=$(MP_PICTURE)/shapes.txt -rd png=$@
+
+# read-out of the cells that the change adds, by master, and of base cells
+# whose master or place changed, for the release record; and the worst paths
+# through the added cells on the layout stage's extraction
+.PHONY: map-peak-cells map-peak-worst-paths
+map-peak-cells: $(MP_RESULTS)/6_final.odb $(MP_BASE)/5_4_eco.odb
+	@mkdir -p $(MP_DIR)
+	set -o pipefail; ECO_BASE_ODB=$(MP_BASE)/5_4_eco.odb ECO_ODB=$(MP_RESULTS)/6_final.odb ECO_NAMES=$(MP_DIR)/cells_added.txt \
+		openroad -no_init -no_splash -exit scripts/eco_cells.tcl 2>&1 | tee $(MP_DIR)/cells.txt | grep "^eco cells"
+
+map-peak-worst-paths: map-peak-cells
+	$(MP_ECO_MAKE) worst-paths WORST_THROUGH=$(abspath $(MP_DIR)/cells_added.txt)

@@ -1,6 +1,8 @@
 # openroad -exit scripts/worst_paths.tcl with WORST_ODB, WORST_SDC, WORST_SPEF,
 # WORST_LIBERTY (one corner's files), WORST_LABEL and WORST_COUNT set; one
-# corner a session, so that no other corner's delays mix in
+# corner a session, so that no other corner's delays mix in. With
+# WORST_THROUGH, a file of instance names, the paths are only those that
+# start at, pass through or end at one of those instances.
 foreach name {WORST_ODB WORST_SDC WORST_SPEF WORST_LIBERTY WORST_LABEL} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "worst paths: $name is not set"
@@ -50,18 +52,68 @@ proc path_class {start end} {
     return logic
 }
 
+set through {}
+if {[info exists ::env(WORST_THROUGH)] && $::env(WORST_THROUGH) ne ""} {
+    set file [open $::env(WORST_THROUGH)]
+    set names [split [string trim [read $file]] \n]
+    close $file
+    foreach name $names {
+        set inst [get_cells -quiet $name]
+        if {$inst eq ""} {
+            error "worst paths: $name of $::env(WORST_THROUGH) is not in the database"
+        }
+        lappend through $inst
+    }
+    if {![llength $through]} {
+        error "worst paths: $::env(WORST_THROUGH) names no instance"
+    }
+    set through_pins [get_pins -of_objects $through -filter "direction == output"]
+    set end_pins {}
+    foreach inst $through {
+        if {[string match sky130_fd_sc_hd__*df* [get_property [get_lib_cells -of_objects $inst] name]]} {
+            lappend end_pins {*}[get_pins -quiet -of_objects $inst -filter "direction == input && name != CLK"]
+        }
+    }
+    puts "worst paths: [llength $names] instances, [llength $through_pins] output pins, [llength $end_pins] register inputs"
+}
+# the worst paths as {slack start end}, read out at once, since a later
+# search frees the path objects of an earlier one
+proc path_ends {paths} {
+    lmap path $paths {
+        list [get_property $path slack] [get_property $path startpoint] [get_property $path endpoint]
+    }
+}
+proc worst_ends {kind count} {
+    global through through_pins end_pins
+    if {![llength $through]} {
+        return [path_ends [find_timing_paths -path_delay $kind -group_path_count $count \
+            -endpoint_path_count 1 -sort_by_slack]]
+    }
+    # through an output of one of the instances, or ending at one of their
+    # registers' inputs
+    set ends [path_ends [find_timing_paths -path_delay $kind -through $through_pins -group_path_count $count \
+        -endpoint_path_count 1 -sort_by_slack]]
+    lappend ends {*}[path_ends [find_timing_paths -path_delay $kind -to $end_pins -group_path_count $count \
+        -endpoint_path_count 1 -sort_by_slack]]
+    return $ends
+}
+
 foreach {kind label} {max setup min hold} {
-    set ends [find_timing_paths -path_delay $kind -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+    set ends [worst_ends $kind $count]
     if {![llength $ends]} {
         error "worst paths $::env(WORST_LABEL): no $label path found"
     }
-    set ends [lrange [lsort -real -index 0 [lmap path $ends {
-        list [get_property $path slack] $path
-    }]] 0 [expr {$count - 1}]]
+    set seen {}
+    set listed {}
     foreach item $ends {
-        lassign $item slack path
-        set start [get_property $path startpoint]
-        set end [get_property $path endpoint]
+        lassign $item slack start end
+        set key "[get_full_name $start] [get_full_name $end]"
+        if {$key in $seen} continue
+        lappend seen $key
+        lappend listed $item
+    }
+    foreach item [lrange [lsort -real -index 0 $listed] 0 [expr {$count - 1}]] {
+        lassign $item slack start end
         puts [format "worst %s %-5s %8.3f  %-22s %s -> %s" $::env(WORST_LABEL) $label $slack \
             [path_class $start $end] [get_full_name $start] [get_full_name $end]]
     }
