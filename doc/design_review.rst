@@ -430,7 +430,7 @@ The change request for ``MAP_PEAK``, made after netlist freeze as an ECO on rele
      - An ECO built outside ``make signoff`` is not rebuilt from a clean checkout.
      - major
      - ``make signoff`` builds and signs off the base, then builds the ECO from the base's repaired database and runs its own ``signoff run`` and own checks (``make map-peak-signoff``).
-     - The release run of release 1.1.
+     - The release run of release 1.1 (runs/release_1_1.rst): one ``make signoff`` at 50c022a built the ECO from the base's repaired database and ended with status 0, the ECO's sign-off and own checks passing inside it.
    * - J5
      - With placement kept, a changed cell that moves, or a reroute of the whole design, is not an ECO.
      - major

@@ -4,9 +4,140 @@ Cobarin-WRP Integration
 
 ``cobarin_wrp`` is one hard macro of 3,274.74 x 2,339.2 um on sky130_fd_sc_hd with ten SRAM macros inside. It has four interfaces, each on its own edge and clock, three asynchronous clocks with a reset each, and two modes, ``func`` and ``shift``. This note gives the chip team what it needs to place, route, clock, supply and time the block. The behaviour at the ports is specified in Cobarin-WRP Interface and the design in Cobarin-WRP Specification.
 
-The block is signed off and released. Release 1.0 is route 14, one whole ``make signoff`` at commit 6ecc2a7 from an empty build folder, whose ``signoff run`` and ``signoff run --release`` both ended in SIGNOFF PASS in both modes at every corner, with ``signoff/pending`` empty and every own check passing inside the run (runs/release_1_0.rst). The views described here are route 14's hand-off, made by ``make handoff`` from its final database (``6_final.odb``, SHA-1 34e71e83), which is the database that sign-off judged. Route 13 (runs/back_15.rst) was the first run to sign the block off, and route 14 repeated it figure for figure. Route 14's views equal route 13's line for line, apart from the commit and date in their first lines and the clone's folder in some net names, and its clock report and view check results are byte for byte route 13's.
+The block is signed off and released. The current release is release 1.1, the MAP_PEAK change, an ECO on release 1.0's database: one whole ``make signoff`` at commit 50c022a, whose sign-off of the ECO and ``signoff run --release`` both ended in SIGNOFF PASS, with ``signoff/pending`` empty and every own check passing inside the run (runs/release_1_1.rst). Section Release 1.1 gives what it changes for the chip. The sections after it describe release 1.0's views and hold for release 1.1 wherever Release 1.1 gives no other figure.
+
+Release 1.0 is route 14, one whole ``make signoff`` at commit 6ecc2a7 from an empty build folder, whose ``signoff run`` and ``signoff run --release`` both ended in SIGNOFF PASS in both modes at every corner, with ``signoff/pending`` empty and every own check passing inside the run (runs/release_1_0.rst). The views described here are route 14's hand-off, made by ``make handoff`` from its final database (``6_final.odb``, SHA-1 34e71e83), which is the database that sign-off judged. Route 13 (runs/back_15.rst) was the first run to sign the block off, and route 14 repeated it figure for figure. Route 14's views equal route 13's line for line, apart from the commit and date in their first lines and the clone's folder in some net names, and its clock report and view check results are byte for byte route 13's.
 
 Every table names its run and where its figures were read. Figures of the views were read from the hand-off files (``PROVENANCE``, LEF, Liberty, SDC and ``clock_report.txt``) and from the view check results. Timing, clock, power and IR-drop figures of sign-off come from the sign-off report (``report.json`` of ``signoff run``). The few figures that neither holds were measured in OpenSTA sessions on route 13's hand-off views, which equal route 14's as above, and are marked so where they appear. The tables of views, clock report and view check were printed by ``scripts/release_text.py --format rst``, which ``make release-text`` runs, from route 14's hand-off folder and view check results. The withdrawn route 8 hand-off (runs/prerelease_route8.rst) failed sign-off, and none of its figures is used here.
+
+Release 1.1
+===========
+
+Release 1.1 adds the ``MAP_PEAK`` register at 0x088 (the highest map FIFO level since the clk_core reset or the last read), sets revision 0x02 in ``ID``, and keeps the status handshake's data free of reset, so that a reset of one domain no longer clears data that the other side may still sample. Its behaviour at the ports is given by the patched Cobarin-WRP Interface and Cobarin-WRP Specification, which ``make map-peak-source`` writes to ``build/eco/map_peak/src/doc``. The change is an ECO on release 1.0's repaired routed database: it adds 300 cells (112 of logic, 13 registers, 151 buffers, 16 tie cells, 8 antenna diodes), and every base cell keeps its master and place.
+
+For the chip:
+
+- Outline, pins and supply pins are unchanged: release 1.1's abstract equals that of release 1.0's database, rebuilt in the same release run, apart from its first two lines.
+- The constraints keep every delay and exception. Only each port delay's reference register, the one nearest the mean clock arrival, is another register.
+- The timing models change most on the register port's inputs, which now also reach the new status logic: at ss_100C_1v60 the setup of ``cfg_wdata[1:0]`` grows by up to 2.06 ns, and the setup and hold of ``cfg_addr``, ``cfg_req`` and ``cfg_we`` move by up to 0.86 ns. The group's largest setup is 9.268 ns (8.541 ns in release 1.0), within the 24 ns that the port's budget leaves, and its largest hold 0.076 ns (0.066 ns). Every arc of the other pins changes by at most 0.12 ns (runs/release_1_1.rst, Timing models against release 1.0).
+- Scan chains: clk_core chains of 883, 884, 883, 884, 883 and 884 flops, 695 on clk_vid and 237 on clk_cfg (own checks' scan shift, 1,140 cycles, 2,887 bits checked).
+- Clocks (hand-off clock report, ss_100C_1v60): clk_core 2.707 to 3.170 ns with 0.462 ns of skew, the latest on the 166 ungated flops, which now hold the 13 new registers; clk_vid unchanged at 1.507 to 1.800 ns; clk_cfg 2.743 to 2.983 ns over 237 sinks; 96.9% of the clk_core flops behind a regional gate. Sign-off's clock skew is 0.440 ns and its port skew 0.211 ns.
+- Power and supply (sign-off report): 164.0 mW at tt_025C_1v80 on the bench workload (91.1 mA at 1.80 V), 98.6 mW of it in the SRAM macros (estimate); static drop 9.93 mV on VDD and 10.0 mV on VSS (0.557%).
+- Margins (sign-off report): setup +0.025 ns in ``func`` at ss_100C_1v60 on the lookup's ``allocate_slots[20]`` (+0.033 ns in release 1.0), hold +0.051 ns at ff_n40C_1v95 on ``fm_rsp_data[21]`` (+0.054 ns). The worst slew of the block is 0.7446 ns against 0.75 ns on an input of an added cell (``eco_map_peak_cell65/B``, repair-stage check at ss_100C_1v60).
+
+The view check passes on release 1.1's own views in both modes at every corner, with the same worst differences as release 1.0's: 0.018 ns at ss_100C_1v60, 0.014 ns at tt_025C_1v80 and 0.009 ns at ff_n40C_1v95, each on ``cfg_wdata[23]``. Release 1.1's views come from the ECO's ``6_final.odb`` (SHA-1 ee638b4f4bdcec18ca993f218b2c1bbb985f0712) and were written at commit 50c022a; ``make map-peak-handoff`` writes them to ``build/eco/map_peak/handoff``. The table is printed by ``scripts/release_text.py`` (``make release-text``) from that folder in the release run's clone.
+
+.. list-table:: Hand-off views ("release 1.1")
+   :header-rows: 1
+   :widths: 36 22 42
+
+   * - File
+     - Commit
+     - SHA-1
+   * - ``cobarin_wrp.gds``
+     - 50c022a
+     - ``9edd1819866aae2124d7d2806d910a03d15c8471``
+   * - ``cobarin_wrp.lef``
+     - 50c022a
+     - ``345d9407d4ddc8ec308c171c755da9d613f5324a``
+   * - ``cobarin_wrp.v``
+     - 50c022a
+     - ``2fba436150f74dc6bc8ea33baecf4614b1672ccb``
+   * - ``cobarin_wrp_ss_100C_1v60.spef``
+     - 50c022a
+     - ``1d4cd6e261a72de390e3595500eb6eac3ce957f4``
+   * - ``cobarin_wrp_tt_025C_1v80.spef``
+     - 50c022a
+     - ``33cb678c715b2da1503d03a8ee12b0c4005060be``
+   * - ``cobarin_wrp_ff_n40C_1v95.spef``
+     - 50c022a
+     - ``3cafcfc7d847156874c0ff612368f30a69709af0``
+   * - ``cobarin_wrp_func_ss_100C_1v60.lib``
+     - 50c022a
+     - ``fa9c4c8e6dd5c3753e3a702af187ddc36fdd7da8``
+   * - ``cobarin_wrp_func_tt_025C_1v80.lib``
+     - 50c022a
+     - ``9e0423fc3ebf0c69187944c693260bb169236121``
+   * - ``cobarin_wrp_func_ff_n40C_1v95.lib``
+     - 50c022a
+     - ``c9f81732b7da61bc0a0981da0e6fcbde2d659e16``
+   * - ``cobarin_wrp_shift_ss_100C_1v60.lib``
+     - 50c022a
+     - ``6f1aa1f46dff01b439640e9722e46ea18f384f4c``
+   * - ``cobarin_wrp_shift_tt_025C_1v80.lib``
+     - 50c022a
+     - ``901d5ed1d23a43bd168a5301df7b310299881a82``
+   * - ``cobarin_wrp_shift_ff_n40C_1v95.lib``
+     - 50c022a
+     - ``b4ac49cb82b1d1d3b605f3ff5d61da8f646c9db2``
+   * - ``cobarin_wrp_func.sdc``
+     - 50c022a
+     - ``56592a4bcb01228cef06a2fa716333b30b6c608b``
+   * - ``cobarin_wrp_shift.sdc``
+     - 50c022a
+     - ``244ec5a3078b101eb88493000f01ce2fa61ae080``
+   * - ``clock_report.txt``
+     - 50c022a
+     - ``b247571f18f1a3701bedb6ab9622a187f0891d72``
+
+.. list-table:: Model figures, func (release 1.1, read from its hand-off Liberty views by ``scripts/model_figures.py``)
+   :header-rows: 1
+   :widths: 34 22 15 15 14
+
+   * - Pins
+     - Figure
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``fm_rsp_valid``, ``fm_rsp_data``
+     - setup / hold
+     - -0.234 / 2.295 ns
+     - -0.166 / 1.254 ns
+     - -0.125 / 0.830 ns
+   * - ``fm_req_ready``
+     - setup / hold
+     - -1.099 / 2.019 ns
+     - -0.675 / 1.128 ns
+     - -0.485 / 0.756 ns
+   * - ``fm_req_valid``, ``fm_req_addr``
+     - clock to output, longest / shortest
+     - 4.755 / 4.311 ns
+     - 2.541 / 2.306 ns
+     - 1.637 / 1.497 ns
+   * - ``map_*``
+     - setup / hold
+     - 2.609 / -0.411 ns
+     - 1.409 / -0.197 ns
+     - 0.904 / -0.078 ns
+   * - ``out_*``
+     - clock to output, longest / shortest
+     - 5.072 / 3.564 ns
+     - 2.740 / 1.940 ns
+     - 1.787 / 1.280 ns
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - setup / hold
+     - 9.268 / 0.076 ns
+     - 4.774 / 0.104 ns
+     - 2.942 / 0.116 ns
+   * - ``cfg_ack``, ``cfg_rdata``
+     - clock to output, longest / shortest
+     - 8.359 / 6.979 ns
+     - 4.534 / 3.833 ns
+     - 2.934 / 2.505 ns
+   * - ``scan_in``
+     - hold
+     - 1.687 ns
+     - 0.940 ns
+     - 0.619 ns
+   * - ``scan_out``
+     - clock to output, longest / shortest
+     - 8.239 / 5.223 ns
+     - 4.448 / 2.809 ns
+     - 2.908 / 1.834 ns
+
+The ``shift`` models add the same setup arcs on the scan inputs as release 1.0's, at most 1.271 ns at ss_100C_1v60, 0.687 ns at tt_025C_1v80 and 0.440 ns at ff_n40C_1v95. The same script on release 1.0's views gives the figures of Port budgets below.
+
+Open for release 1.1, besides the thin margins above: the ECO's layout stage removes the wires around one named pin (``u_lookup.allocate_hits[21]$_DFF_PN0_/RESET_B``) before its first detailed route, since every route without that stopped on a pin without an access point (``DRT-1231``); the cause is not known. SRAM timing and power remain estimates, as in release 1.0.
 
 Hand-off views
 ==============

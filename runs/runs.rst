@@ -512,3 +512,14 @@ Each run was made from a clean build folder of the commit named, at four threads
      - 0 (router); DRC and LVS pass
      - 585,992 um2 cell area; 292 cells added, 0 moved
      - runs/eco_map_peak_2.rst
+   * - release 1.1 (MAP_PEAK ECO)
+     - 50c022a, one whole ``make signoff`` in a fresh clone, the base's results up to its repaired routed database copied in with equal stage inputs
+     - base and ECO sign-off (SIGNOFF PASS, 30 and 32 groups), ``--release`` on the ECO (SIGNOFF PASS), own checks of both, status 0
+     - +0.025 ns in func at ss (sign-off, the lookup's ``allocate_slots``)
+     - 0 (sign-off)
+     - +0.025 ns in func at ss (the repair stage's check)
+     - +0.051 ns at ff (sign-off, both modes)
+     - no global route of its own; incremental
+     - 0 (router); DRC and LVS pass
+     - 585,992 um2 cell area; 292 cells added, 0 moved; layout equal to trial 11's
+     - Release 1.1, runs/release_1_1.rst

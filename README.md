@@ -6,7 +6,9 @@ Cobarin-WRP is the displacement-map warp engine for one channel of a broadcast D
 
 The picture is the final database of route 14 (`6_final.odb`), the release run (runs/release_1_0.rst), drawn by `flow/picture.tcl` and `flow/picture.py` run directly on it: the standard cells (blue) in one block under the north edge around the clk_core, clk_vid and frame-memory pins, with the clock tree's buffers and gates (orange) among them and along the macros' clock pins; the cache banks as a 2x2 group south of it with a 200 um middle channel and a 100 um row channel (shaded, where placement is held to 40% density); the pixel FIFO macros under the cache banks and the line buffers in columns at the west and east edges. Macro pins are red, signal pins green, and the supply pins (purple) line the west and east edges.
 
-**Status: release 1.0, signed off (SIGNOFF PASS), from route 14 at commit 6ecc2a7.** Route 14 is one whole `make signoff` in a fresh clone of commit 6ecc2a7, from an empty build folder, with a copy of the locked limits beside the clone and no move of the clone, at the flow's pinned thread counts, from 04:22 to 09:34 UTC on 2026-12-23 (5 hours 12 minutes). It ended with status 0. Its `signoff run -j 8` ends in `SIGNOFF PASS cobarin_wrp: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with `signoff/pending` empty, and every own check and every bad case passes inside it. `signoff run --release` on its final database ends in `SIGNOFF PASS cobarin_wrp: 30 passed; not applicable: frozen, rebuilt, levels, faults`. Setup passes in both modes at every corner (+0.033 ns in `func` at ss_100C_1v60, in the lookup's slot allocation; +19.4 ns in `shift`), hold too (+0.054 ns at ff_n40C_1v95), with no slew or capacitance pin at any corner. Release 1.0's views are route 14's hand-off, checked by the view check inside the same run, with their checksums in runs/release_1_0.rst. Every figure of the run, up to the routed database, through the repair stage and at sign-off, equals route 13's, apart from run times.
+**Status: release 1.1, signed off (SIGNOFF PASS), at commit 50c022a.** Release 1.1 is the MAP_PEAK change, an ECO on release 1.0's database (section Release 1.1 below, runs/release_1_1.rst). Its release run is one whole `make signoff` in a fresh clone of commit 50c022a, with a copy of the locked limits beside the clone and no move of the clone, from 07:01 to 09:13 UTC on 2026-12-24 (2 hours 12 minutes), which ended with status 0. Its build folder started with a copy of the base's results up to the repaired routed database, made the same day with equal stage inputs; everything after that ran inside the run. The ECO's `signoff run -j 8` and `signoff run --release` both end in `SIGNOFF PASS cobarin_wrp_map_peak: 32 passed; not applicable: rebuilt, levels`, the base's `signoff run` in the same run in `SIGNOFF PASS cobarin_wrp: 30 passed`, `signoff/pending` is empty, and every own check of both passes inside the run. The table of targets below gives release 1.0's figures; Release 1.1 gives the change's.
+
+**Release 1.0, signed off (SIGNOFF PASS), from route 14 at commit 6ecc2a7.** Route 14 is one whole `make signoff` in a fresh clone of commit 6ecc2a7, from an empty build folder, with a copy of the locked limits beside the clone and no move of the clone, at the flow's pinned thread counts, from 04:22 to 09:34 UTC on 2026-12-23 (5 hours 12 minutes). It ended with status 0. Its `signoff run -j 8` ends in `SIGNOFF PASS cobarin_wrp: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with `signoff/pending` empty, and every own check and every bad case passes inside it. `signoff run --release` on its final database ends in `SIGNOFF PASS cobarin_wrp: 30 passed; not applicable: frozen, rebuilt, levels, faults`. Setup passes in both modes at every corner (+0.033 ns in `func` at ss_100C_1v60, in the lookup's slot allocation; +19.4 ns in `shift`), hold too (+0.054 ns at ff_n40C_1v95), with no slew or capacitance pin at any corner. Release 1.0's views are route 14's hand-off, checked by the view check inside the same run, with their checksums in runs/release_1_0.rst. Every figure of the run, up to the routed database, through the repair stage and at sign-off, equals route 13's, apart from run times.
 
 Route 13 (runs/back_15.rst) was the first run to sign the block off. It ran `make signoff` in a fresh clone of 5c68385; its clone moved to 27020af before the repair stage ran, which gives route guides to every net that has two pins or more and neither wire nor guide before each of the stage's detailed routes, and later to three commits of documents, the pending list and the record. Its `signoff run` ended in SIGNOFF PASS, but `make signoff` ended with status 2 on the repair stage check's bad case, which commit efa2b7d mended; its own checks passed in full only when run again on the same database. The earlier hand-off recorded as release 1.0, route 8's, failed sign-off and is withdrawn (runs/prerelease_route8.rst). Routes 11 and 12 (runs/back_14.rst) did not finish, and route 10 (runs/back_13.rst) ended in SIGNOFF OPEN on one slew pin, with clk_core's skew over its limit.
 
@@ -66,9 +68,12 @@ Three trees missed the clk_core insertion limit on the previous floorplan, each 
 
 ## What is closed and what is open
 
+Closed, on release 1.1's final database: the ECO's `signoff run` and `signoff run --release` end in SIGNOFF PASS (32 check groups pass, the lock, frozen, goals, faults and record included), and its own checks pass with their bad cases, all inside the release run at 50c022a (runs/release_1_1.rst).
+
 Closed, on route 14's final database (release 1.0): `signoff run` in both modes at every corner ends in SIGNOFF PASS, and so does `signoff run --release` (30 check groups pass, the lock included; frozen, rebuilt, levels and faults are not applicable, since the configuration lists no frozen file, rebuilt view, hardened block or fault). Within it: the lock, setup and hold in both modes at every corner, slew and capacitance at every corner, port buffers, clocks, IR drop, DRC, LVS, antennas, equivalence, crossings, structure, bench, coverage, mutants and the record of figures. Of the own checks, inside the same `make signoff`: scan shift through every chain, scan inputs, four-state reset, the clock report (clk_core insertion and skew, clk_vid insertion and skew, gated share), the floorplan and outline, the supply feed points, the hand-off views and the repair stage's check, each beside its bad case. `signoff/pending` is empty.
 
 Open:
+- Release 1.1's margins are thinner still: +0.025 ns of setup on the same lookup path, +0.051 ns of hold on `fm_rsp_data[21]`, and 0.7446 ns of slew against 0.75 ns on an input of an added cell (the repair-stage check); its layout stage removes the wires around one named pin before its first route, a workaround whose cause is not known.
 - Margins are thin: +0.033 ns of setup on the lookup's slot allocation at ss_100C_1v60 (route 10: +0.097 ns; the repair stage's clock step made the lookup's latest capture branch earlier) and +0.054 ns of hold at ff_n40C_1v95 on a frame-memory input, below the repair stage's 0.06 ns hold margin on its estimates.
 - The repair stage needed all three of its extract-repair-reroute rounds (-0.223, then -0.009, then +0.033 ns of setup on its own extractions), so it has no round in hand; and its detailed router still stops once on a pin without an access point (`DRT-1231`), which the stage clears by removing the wires there and routing again.
 - Why the incremental global route gives five of the clock step's new nets no guide is not traced; the stage gives such nets guides of its own (tried on OpenROAD's small example design, and on routes 13 and 14, where it found exactly those five nets).
@@ -86,7 +91,7 @@ at the flow's pinned thread counts. The lock check applies where the locked limi
 
 Run records are in `runs/`, with the table of runs in `runs/runs.rst`.
 
-## Release 1.1, the MAP_PEAK ECO (in progress)
+## Release 1.1, the MAP_PEAK ECO
 
 Release 1.1 is an ECO on release 1.0's repaired routed database (`5_4_eco.odb`), with its placement kept. It makes two changes:
 - It adds ``MAP_PEAK`` at 0x088, the highest map FIFO level since the clk_core reset or the last read, and revision 0x02 in ``ID``.
@@ -108,25 +113,33 @@ The picture is the ECO's final database, drawn by `flow/eco_picture.tcl` and `fl
 - the 13 new registers in orange;
 - the 16 tie cells in green, which hold the reset pins of the base's status handshake registers high.
 
-Status: the figures below come from the working build folder (runs/eco_map_peak_2.rst). The layout ran at commit 105963d's stage script, fill and final at 5042afc's make files, and the own checks at af3304b's bad cases. The base was rebuilt there by `make eco` from an empty folder; its repair stage printed route 14's figures.
+Release 1.1 is the ECO's final database at commit 50c022a (runs/release_1_1.rst, with each view's checksum, the cells by kind, the worst paths through the new cells and the timing models against release 1.0's). It rebuilds from a clean checkout with
 
-Closed in that folder:
-- The layout (`make map-peak-layout`): 300 cells added, 0 moved, 0 resized, 0 removed, 381 nets rerouted. The router ended with 0 violations and no antenna net.
-- The repair stage's check on the ECO's own extraction (`make map-peak-eco-check`): setup +0.025 ns; hold +0.036 ns in the flow's constraints and +0.053 ns in `func` and `shift`; no slew or capacitance pin.
-- Fill, final and GDS.
-- Sign-off: `signoff run signoff/cobarin_wrp_map_peak.toml -j 8 --record` on the ECO's final database, 05:35 to 06:11 UTC on 2026-12-24, ended in `SIGNOFF PASS cobarin_wrp_map_peak: 31 passed; not applicable: rebuilt, levels, record`. Record was not applicable because this run wrote the ECO's rows of `runs/signoff.csv`, which later runs are compared with. Its passing groups include frozen, goals (cells_added 292, cells_moved 0, nets_rerouted 636 against 400, 0 and 5,000), equiv, rtl, crossings, faults (9 of 9), drc, lvs, antenna and slack. Setup is +0.025 ns at ss_100C_1v60, on the base's slot-allocation path, which read +0.033 ns in release 1.0. Hold is +0.051 ns at ff_n40C_1v95. Power is 164.0 mW and IR drop 0.557%.
-- The ECO's own checks (`make map-peak-own-checks`) all pass, 14 of 14 with their bad cases:
-  - scan shift through 8 chains (883 or 884 clk_core flops each, 695 clk_vid, 237 clk_cfg);
-  - four-state reset of the patched RTL;
-  - the clock report: clk_core insertion up to 3.170 ns and skew 0.462 ns, against 3.138 and 0.432 ns in release 1.0; gated share 96.9%;
-  - floorplan;
-  - views within 18 ps of flat timing;
-  - the repair stage's check.
-- The patched bench passes in CI (`make map-peak-function`): 17 of 17 items, 100% of lines and branches, 63.5 Mpixel/s.
+    git checkout 50c022a && make signoff
+    signoff run signoff/cobarin_wrp_map_peak.toml --release -j 6 --out build/signoff/map_peak_release
+
+The picture was drawn from trial 11's database in the working build folder (runs/eco_map_peak_2.rst); the release run's final DEF is equal to that one's.
+
+| Figure | Release 1.0 | Release 1.1 | Source |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS, 30 groups | SIGNOFF PASS, 32 groups (`--release` too) | release run, 50c022a |
+| Setup, func, ss_100C_1v60 | +0.033 ns | +0.025 ns (the same lookup path) | sign-off |
+| Hold, ff_n40C_1v95 | +0.054 ns | +0.051 ns (`fm_rsp_data[21]`) | sign-off |
+| Slew and capacitance | no pin over | no pin over; worst slew 0.7446 ns against 0.75 ns on an added cell | sign-off, repair-stage check |
+| clk_core insertion, skew | 3.138 ns, 0.432 ns | 3.170 ns, 0.462 ns | clock report |
+| Gated clk_core flops | 97.1% | 96.9% | clock report |
+| Power, IR drop | 163.8 mW, 0.556% | 164.0 mW, 0.557% | sign-off |
+| Cells | 59,340 placed | 300 added (292 in sign-off's count, without diodes), 0 moved, 0 resized, 0 removed; 636 nets rerouted | layout stage, sign-off goals |
+| Signal wire | 3,336 mm | 3,389 mm | sign-off |
+| Bench, mutants | 17 of 17, 63.5 Mpixel/s; 86.7%, 90.0% | 17 of 17, 63.5 Mpixel/s; 90.0%, 95.0% | sign-off |
+| Planted faults | - | 9 of 9 fail the bench | sign-off |
+| Scan chains | 881/882, 695, 236 | 883/884, 695, 237 | own checks |
+| Views against flat timing | within 18 ps | within 18 ps; abstract equal to that of release 1.0's database rebuilt in the same run | own checks |
+| Worst path through the added cells | - | setup +1.499 ns (`map_peak[3]`), hold +0.189 ns (a scan path) | `scripts/worst_paths.tcl` with `WORST_THROUGH` |
 
 Open:
-- The release run has not been made. Release 1.1 needs one whole `make signoff` at its release commit, with no move of the clone.
-- Every route of the change on the repaired database stopped on a pin without an access point, `u_lookup.allocate_hits[21]$_DFF_PN0_/RESET_B`, and a retry in the same session left hundreds of violations. The stage now removes the wires around that named pin before its first route. The cause is not known, and the workaround holds for this database only.
+- Every route of the change on the repaired database stopped on a pin without an access point, `u_lookup.allocate_hits[21]$_DFF_PN0_/RESET_B`, and a retry in the same session left hundreds of violations. The stage removes the wires around that named pin before its first route. The cause is not known, and the workaround holds for this database only.
+- The release run reused the base's results up to `5_4_eco.odb` from the working build folder, with equal stage inputs; a run from an empty folder would add about 3 hours.
 
 ## Building and testing
 
@@ -146,7 +159,9 @@ It runs `signoff run signoff/cobarin_wrp.toml --only lock,design,bench,coverage,
 | `make check-views`, `make check-views-case` | the view check: a small parent (`tests/views_top.v`) timed in both modes at every corner once flat, with the block's netlist and SPEF, and once with the LEF and Liberty, each corner in a session of its own, compared within 20 ps, and the LEF against the GDS; the case target shows it fail on a moved pin, a wrong clock period and a slowed output arc; with `VIEWS_RUN=DIR`, the run's own views in `DIR/handoff`, after the same comparison |
 | `make views-run-case VIEWS_RUN=DIR` | shows `make handoff` and `make check-views` stop on the run's record with one stage input's checksum altered, before either makes or checks anything |
 | `make release-text RELEASE_RUN=NAME` | the release text of a hand-off and its view check (`scripts/release_text.py`): commit, database, each view with its checksum, the clock report by region and the view check's verdict, in Markdown or, with `RELEASE_FORMAT=rst`, for the integration notes |
-| `make worst-paths` | the ten worst setup and hold paths of the repaired database (`WORST_STEM`, by default `5_4_eco`) by class (SRAM read data, fill bus, frame-memory port, gate enable, scan, logic), in both modes at ss_100C_1v60 and ff_n40C_1v95, one corner a session, and each scan input's hold slack (`scripts/worst_paths.tcl`) |
+| `make worst-paths` | the ten worst setup and hold paths of the repaired database (`WORST_STEM`, by default `5_4_eco`) by class (SRAM read data, fill bus, frame-memory port, gate enable, scan, logic), in both modes at ss_100C_1v60 and ff_n40C_1v95, one corner a session, and each scan input's hold slack (`scripts/worst_paths.tcl`); with `WORST_THROUGH`, a file of instance names, only the paths through those instances |
+| `make map-peak-cells`, `make map-peak-worst-paths` | the cells that the MAP_PEAK ECO adds to its base, by master, and any base cell whose master or place changed (`scripts/eco_cells.tcl`); the worst paths through the added cells |
+| `scripts/compare_liberty.py`, `scripts/model_figures.py` | read-outs of the hand-off timing models: the arcs that differ between two models, and the integration notes' model figures by pin group |
 | `make clock-report` | insertion delay and skew by region, the frame-memory port registers against the mean, clk_vid by side and the gated-flop share (`scripts/clock_report.tcl`) |
 | `make model` | the two Murphi models (`model/`), outside CI; `make model-faults` shows each broken copy fail |
 | `make scan-sim`, `make xcheck` | scan shift simulation of a netlist through every chain (`SCAN_SOURCE`, by default the placed one), after a check that each scan input reaches scan-data pins only, and four-state reset simulation of the RTL; the `-case` targets and `make scan-input-case` show each fail on its bad input |
