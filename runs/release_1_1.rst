@@ -5,7 +5,7 @@ Release 1.1 is the MAP_PEAK change: an ECO on release 1.0's repaired routed data
 
 The run was made in a fresh clone of main (``/var/cache/cobarin_rel/wrp``), with a copy of the locked limits beside the clone, so that the lock check applies, and at the flow's pinned thread counts (twelve threads in the ECO's layout stage, ``signoff run -j 8``). It started at 07:01:24 UTC on 2026-12-24 and ended at 09:13:04 UTC (2 hours 12 minutes). The clone stayed at 50c022a throughout, and no file of the checkout was changed.
 
-The clone's build folder was not empty at the start. It held a copy of the base's flow results up to its repaired routed database (``5_4_eco.odb``) and the repair stage's extractions, made earlier the same day by ``make eco`` in the working build folder, from an empty folder, with stage inputs equal to 50c022a's. The ECO's own results were not copied. ``make signoff`` compared each stage's recorded inputs by content and remade nothing up to ``5_4_eco.odb``; the hand-off record's comparison with the checkout's stage inputs (``provenance`` among the own checks) passes. Synthesis of that base ran in another folder, whose name synthesis writes into 390 net names of the netlist. So the base's GDS, SPEF and netlist differ from route 14's files in those names. Its clock report is byte for byte route 14's (the same SHA-1), ``scripts/model_figures.py`` gives route 14's model figures from its timing models, and its sign-off figures of timing, clocks, power, IR drop and layout equal route 14's in runs/release_1_0.rst. Of the 14 figures that ``runs/signoff.csv`` records for the base, 13 are equal and timed endpoints read 38,234 against 38,215 recorded, within the record group's tolerance; that difference was not traced.
+The clone's build folder was not empty at the start. It held a copy of the base's flow results up to its repaired routed database (``5_4_eco.odb``) and the repair stage's extractions, made earlier the same day by ``make eco`` in the working build folder, from an empty folder, as the base of the ECO's trial 11 (runs/eco_map_peak_2.rst), with stage inputs equal to 50c022a's. The ECO's own results were not copied. ``make signoff`` compared each stage's recorded inputs by content and remade nothing up to ``5_4_eco.odb``; the hand-off record's comparison with the checkout's stage inputs (``provenance`` among the own checks) passes. Synthesis of that base ran in another folder, whose name synthesis writes into 390 net names of the netlist. So the base's GDS, SPEF and netlist differ from route 14's files in those names. Its clock report is byte for byte route 14's (the same SHA-1), ``scripts/model_figures.py`` gives route 14's model figures from its timing models, and its sign-off figures of timing, clocks, power, IR drop and layout equal route 14's in runs/release_1_0.rst. Of the 14 figures that ``runs/signoff.csv`` records for the base, 13 are equal and timed endpoints read 38,234 against 38,215 recorded, within the record group's tolerance; that difference was not traced.
 
 Everything after ``5_4_eco.odb`` ran inside the run: the base's repair-stage check, fill, final, GDS, hand-off views, sign-off and own checks, then the whole ECO from the patched copy of the design to its sign-off and own checks. Every line of the ECO's layout log that starts with ``eco``, or reports slack or router violations, is equal to that of its run in the working build folder (runs/eco_map_peak_2.rst), and its final DEF is equal to that run's. The one difference in the database is intended: the stage now clears the base cells' dont_touch marks, which it sets for its repairs, before it writes the database. A read-out of the final database counts no instance and no net marked dont_touch.
 
@@ -155,14 +155,63 @@ Release 1.0's figures are those of the base's sign-off in this run, which equal 
    * - Crossings, timed endpoints
      - 2,022; 38,234
      - 2,034; 38,160
-   * - ECO goals
+   * - Frozen figures and ECO goals
      - -
-     - cells_added 292 (at most 400), cells_moved 0 (at most 0), nets_rerouted 636 (at most 5,000)
+     - cells_added 292 (at most 400), cells_moved 0 (at most 0), cells_removed 0, cells_resized 0, nets_rerouted 636 (at most 5,000); frozen passes (5 of 5: placement, pins, pin order, outline, ports)
    * - Planted faults
      - -
      - 9 of 9 fail the bench
 
-The worst setup path in ``func`` at ss_100C_1v60 is the base's own, ``u_lookup.allocate_valid`` to ``u_lookup.allocate_slots[20]``, 8 ps worse than in release 1.0; the ECO added no cell on it, and the difference comes from the clock branches and the wires around it. The hold minimum is the base's ``fm_rsp_data[21]`` into ``u_fill.response_data[21]``, 3 ps worse. The signal wire grew by 53 mm (1.6%) for 636 rerouted nets: the 381 nets that the stage routed again, and the nets whose pins the router moved around them.
+Causes of the differences:
+
+- Setup: the worst setup path in ``func`` at ss_100C_1v60 is the base's own, ``u_lookup.allocate_valid`` to ``u_lookup.allocate_slots[20]``, 8 ps worse than in release 1.0. The ECO added no cell on it, and the lookup region's clock arrivals moved by 2 ps at most (clock report below); the rest of the difference was not traced.
+- Hold: the minimum is the base's ``fm_rsp_data[21]`` into ``u_fill.response_data[21]``, 3 ps worse, on the same kind of small clock shift; the port's delays are counted from the mean clk_core arrival, which rose by 2 ps with the new sinks.
+- Clocks: of the clock nets, only leaf nets changed (a read-out of each clock tree's nets, their sinks and wire in both databases). The ungated clk_core leaf ``clk_core_ungated_1_leaf1`` took the 12 new clk_core registers, from 11 to 23 sinks with 2.4 times its wire, which moved the ungated region's latest sink from 3.138 to 3.170 ns and its mean from 2.981 to 3.004 ns, and with them clk_core's skew from 0.432 to 0.462 ns and sign-off's clock skew from 0.411 to 0.440 ns. The other regions moved by 4 ps at most. The clk_cfg leaf ``clk_cfg_3_leaf1`` took ``stat_clear[2]`` (22 to 23 sinks, 31% more wire), and clk_cfg's arrivals moved from 2.722 to 2.915 ns to 2.743 to 2.983 ns; why its earliest sink also moved by 21 ps was not traced. Three leaf nets of clk_core and two of clk_cfg were rerouted with a few percent more or less wire.
+- Gated share: the 12 new clk_core registers are on the ungated clock, where ``STATUS`` is captured (review row J1), so the share fell from 97.1% to 96.9% (5,135 of 5,301).
+- Power: +0.18 mW, from switching (+0.11 mW) and internal power (+0.07 mW) of the new cells and the 53 mm of added wire; leakage and the macros' power are unchanged within 4 uW.
+- IR drop: the worst VSS drop rose with the current, from 10.005 to 10.023 mV, at the same clk_core trunk buffer (``clk_core_trunk_2_2_1``); VDD's rose from 9.91 to 9.93 mV.
+- Cell counts: 300 added (section below); synthesis of the patched RTL gives 44,391 cells against 45,133 for the base, but that netlist serves equivalence only and places nothing.
+- Wire: the signal wire grew by 53 mm (1.6%) over 636 rerouted nets, the 381 nets that the stage routed again and the nets whose wires the router moved around them.
+
+.. list-table:: clk_core by region, ss_100C_1v60 (hand-off clock reports of the base and the ECO in this run), flops min / mean / max
+   :header-rows: 1
+   :widths: 16 12 30 12 30
+
+   * - Region
+     - Flops 1.0
+     - Release 1.0 (ns)
+     - Flops 1.1
+     - Release 1.1 (ns)
+   * - map
+     - 857
+     - 2.771 / 2.887 / 3.042
+     - 857
+     - 2.774 / 2.889 / 3.042
+   * - lookup
+     - 1,905
+     - 2.718 / 2.934 / 3.080
+     - 1,905
+     - 2.718 / 2.936 / 3.081
+   * - cache
+     - 974
+     - 2.707 / 2.935 / 3.042
+     - 974
+     - 2.707 / 2.939 / 3.042
+   * - out
+     - 1,399
+     - 2.750 / 2.927 / 3.113
+     - 1,399
+     - 2.751 / 2.927 / 3.113
+   * - ungated
+     - 154
+     - 2.804 / 2.981 / 3.138
+     - 166
+     - 2.808 / 3.004 / 3.170
+   * - all (skew)
+     - 5,289
+     - 2.707 / 2.926 / 3.138 (0.432)
+     - 5,301
+     - 2.707 / 2.929 / 3.170 (0.462)
 
 Cells that the change adds
 --------------------------
