@@ -74,7 +74,7 @@ Closed, on route 14's final database (release 1.0): `signoff run` in both modes 
 
 Open:
 - Release 1.1's margins are thinner still: +0.025 ns of setup on the same lookup path, +0.051 ns of hold on `fm_rsp_data[21]`, and 0.7446 ns of slew against 0.75 ns on an input of an added cell (the repair-stage check); its layout stage removes the wires around one named pin before its first route, a workaround whose cause is not known.
-- Margins are thin: +0.033 ns of setup on the lookup's slot allocation at ss_100C_1v60 (route 10: +0.097 ns; the repair stage's clock step made the lookup's latest capture branch earlier) and +0.054 ns of hold at ff_n40C_1v95 on a frame-memory input, below the repair stage's 0.06 ns hold margin on its estimates.
+- Release 1.0's margins are thin: +0.033 ns of setup on the lookup's slot allocation at ss_100C_1v60 (route 10: +0.097 ns; the repair stage's clock step made the lookup's latest capture branch earlier) and +0.054 ns of hold at ff_n40C_1v95 on a frame-memory input, below the repair stage's 0.06 ns hold margin on its estimates.
 - The repair stage needed all three of its extract-repair-reroute rounds (-0.223, then -0.009, then +0.033 ns of setup on its own extractions), so it has no round in hand; and its detailed router still stops once on a pin without an access point (`DRT-1231`), which the stage clears by removing the wires there and routing again.
 - Why the incremental global route gives five of the clock step's new nets no guide is not traced; the stage gives such nets guides of its own (tried on OpenROAD's small example design, and on routes 13 and 14, where it found exactly those five nets).
 - SRAM timing and power rest on the macros' typical-only views and are estimates.
