@@ -12,7 +12,7 @@ Everything after ``5_4_eco.odb`` ran inside the run: the base's repair-stage che
 Stages and times
 ----------------
 
-Times are UTC on 2026-12-24, from the dates of the run's result, stamp and log files, and from its logs. ``signoff run signoff/cobarin_wrp_map_peak.toml --release -j 6`` ran in the clone, beside ``make signoff``'s own ECO sign-off, from 08:29:43 to 09:01:37 UTC, into ``build/signoff/map_peak_release``. From 07:25 to 07:39 UTC the project's CI ran at three jobs in another clone, at commit de76f4d. The read-outs below (cells, worst paths, model comparisons, release text) ran after 09:13, or, reading only finished files, beside the ECO's sign-off, in OpenROAD and Python sessions outside the clone. None of these wrote into the clone's checkout or its flow folders.
+Times are UTC on 2026-12-24, from the dates of the run's result, stamp and log files, and from its logs. ``signoff run signoff/cobarin_wrp_map_peak.toml --release -j 6`` ran in the clone, beside ``make signoff``'s own ECO sign-off, from 08:29:43 to 09:01:37 UTC, into ``build/signoff/map_peak_release``. From 07:25 to 07:39 UTC the project's CI ran at three jobs in another clone, at commit de76f4d. The read-outs below (cells, worst paths, model comparisons) ran in OpenROAD and Python sessions outside the clone, at two to four threads, beside the ECO's hand-off, sign-off and own checks from 08:40 UTC, each reading only files that the run had finished; the release text ran in the clone after the run ended. None of these wrote into the clone's checkout or its flow folders.
 
 .. list-table::
    :header-rows: 1
